@@ -75,6 +75,7 @@ export QM_PIN_TRACKS      = 2
 
 export QM_PDN_PITCH_M5    = 5.4
 export QM_PDN_PITCH_M6    = 5.4
+export QM_PDN_PITCH_M7    = 5.4
 export QM_PDN_PITCH_TOP   = 21.6
 export QM_PDN_WIDTH_TOP   = 1.6
 
@@ -91,3 +92,9 @@ export QM_SCAN_CHAINS     = clk:0-6 ring_clk:7
 export QM_PLACE_DENSITY   = 0.60
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+export QM_CTS_ARGS        = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60

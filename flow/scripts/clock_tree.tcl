@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
-    -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+    -repair_clock_nets -dont_use_dummy_load {*}$::env(QM_CTS_ARGS)
 
 # SRAM clock pins on the register tree, at leaves that no clock gate drives
 proc ungated_root {inst} {
@@ -67,9 +67,11 @@ proc leaf_buffers {root} {
     return $leaves
 }
 
-# Each SRAM gets a buffer of its own, fed where the nearest leaf buffer is fed,
-# so that it sits at the register depth without loading that leaf (an SRAM
-# clock pin takes as much as 40 flops).
+# Each SRAM gets a buffer of its own beside the leaf buffer nearest to its
+# clock pin, fed from the same net, so that it sits at the register depth
+# without loading that leaf (an SRAM clock pin takes as much as 40 flops).
+# Placed at the pin instead, the buffer hung up to 60 um of wire on the
+# leaves' feed and clocked the SRAM 100 ps after the flops.
 set leaves [leaf_buffers clk]
 puts "qm: [llength $leaves] ungated leaf buffers on clk"
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -98,12 +100,59 @@ foreach entry $sram_clock_pins {
         $net setSigType CLOCK
         [$buffer findITerm A] connect [[$best findITerm A] getNet]
         [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
+        $buffer setLocation {*}[$best getLocation]
         $buffer setPlacementStatus PLACED
         dict set sram_nets [$macro getName] $net
         puts [format "qm: %s on %s, beside %s" [$macro getName] $name [$best getName]]
     }
     $iterm connect [dict get $sram_nets [$macro getName]]
+}
+# A leaf whose flops lie far from it, as a gated stage spread along the
+# match path, broke the clock-pin slew limit once routed (72 ps at TT on
+# 66 um). Its far flops get a buffer of their own at their centre.
+set reach [expr {35.0 * [$block getDbUnitsPerMicron]}]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+set split 0
+foreach inst $leaves {
+    lassign [$inst getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_flop $sink]} {
+            lassign [$sink getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                lappend far $sink
+            }
+        }
+    }
+    if {[llength $far] == 0} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+        lassign [$sink getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_far_$split]
+    set net    [odb::dbNet_create $block clknet_far_$split]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm Y] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach sink $far {
+        [$sink findITerm CLK] disconnect
+        [$sink findITerm CLK] connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "qm: %d flops of %s on %s" [llength $far] [$inst getName] [$buffer getName]]
+    incr split
 }
 detailed_placement
 
@@ -118,7 +167,15 @@ report_clock_latency -clocks clk
 # ==============================================================================
 
 repair_design -slew_margin 20 -cap_margin 20
+
+# Setup in the functional mode, hold with scan_en free (as at global route)
+set ::QM_MODE func
+read_constraints
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+unset_case_analysis [get_ports scan_en]
+unset ::QM_MODE
+read_constraints
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring

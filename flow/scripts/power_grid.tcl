@@ -34,14 +34,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # ==============================================================================
 
-# M8 and M9 form the mesh that the top continues, so both are pins. M7 keeps
-# no straps and is left to the top's routes over the partition.
+# M8 and M9 form the mesh that the top continues, so both are pins. M7 straps
+# join them to the M6 straps, and the top's routes over the partition take
+# the M7 tracks between them.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $::env(QM_PDN_PITCH_M5) -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(QM_PDN_PITCH_M6) -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $::env(QM_PDN_PITCH_M7) -offset 2.0
 
 # With the M8 and M9 offset at 3.0 um the VDD mesh was left unjoined to the
 # M5 straps (check_power_grid below), at 1.0 um both nets join
@@ -50,30 +52,36 @@ add_pdn_stripe -grid core -layer M8 -width $::env(QM_PDN_WIDTH_TOP) -spacing 2.0
 add_pdn_stripe -grid core -layer M9 -width $::env(QM_PDN_WIDTH_TOP) -spacing 2.0 \
     -pitch $::env(QM_PDN_PITCH_TOP) -offset 1.0
 
+# A stack from M5 straight to M8 leaves M6 landing pads 1.5 um tall, which
+# break the deck's 640 nm limit on M6 (M6.W.2), so each layer joins the next.
+# The cut pitches keep the V6, V7 and V8 arrays at the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-
-# M8 joins the M5 straps by stacks through M6 and M7, with cuts at 114 nm so
-# that the V6 and V7 arrays keep the deck's spacing (the generated 34 nm
-# fails it). M8 to M9 takes the same pitch, which the GDS check needs.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ==============================================================================
 # SRAM grid
 # ==============================================================================
 
-# The SRAM supply pins are M4 bars across the macro, joined by M5 straps
+# The SRAM supply pins are M4 bars across the macro. The core straps stop at
+# the halo, so the macro grid carries its own M5 to M7 up to the M8 mesh, and
+# joins the rails that run through the halo.
 define_pdn_grid -name sram -macro -voltage_domains CORE \
     -cells $::env(QM_MACROS) \
     -halo [list $::env(QM_MACRO_HALO_X) $::env(QM_MACRO_HALO_Y) $::env(QM_MACRO_HALO_X) $::env(QM_MACRO_HALO_Y)] \
     -grid_over_boundary
 
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7   -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7   -offset 0.513
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.5   -pitch 4.32  -offset 1.0
+add_pdn_connect -grid sram -layers {M2 M5}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.114
 
 pdngen
 
