@@ -29,6 +29,9 @@ module qm_head_in
     // The expected tag is that of the oldest dequeue awaiting its length, or
     // the next tag when none awaits one
     logic [7:0]  expected_tag;
+    logic [4:0]  write_pointer;
+    logic [4:0]  match_pointer;
+    logic [4:0]  apply_pointer;
     logic        tag_clear;
     logic        match;
     logic        match_valid;
@@ -38,8 +41,9 @@ module qm_head_in
 
     // Kept through a core reset, so a length from before it never matches.
     // The clear waits until no dequeue awaits a length, because the expected
-    // tag follows the counter.
-    assign tag_clear = config_clear && expected_tag == tag && !dequeue_valid;
+    // tag follows the counter. That is read from the pointers, which the
+    // reset clears, since the tags are unknown after power-up.
+    assign tag_clear = config_clear && write_pointer == match_pointer + 5'(match_valid) && !dequeue_valid;
 
     always_ff @(posedge clk) begin
         if (tag_clear)
@@ -76,10 +80,6 @@ module qm_head_in
 
     // Entries from write_pointer back to match_pointer await their length,
     // and from match_pointer back to apply_pointer their charge
-    logic [4:0] write_pointer;
-    logic [4:0] match_pointer;
-    logic [4:0] apply_pointer;
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= '0;
