@@ -91,7 +91,8 @@ $(eval $(call pipe_stage,3_4_placed,$(PIPE)/3_3_repair.odb,detail_place))
 $(eval $(call pipe_stage,4_1_cts,$(PIPE)/3_4_placed.odb,clock_tree))
 $(eval $(call pipe_stage,5_1_grt,$(PIPE)/4_1_cts.odb,global_route))
 $(eval $(call pipe_stage,5_2_drt,$(PIPE)/5_1_grt.odb,detail_route))
-$(eval $(call pipe_stage,6_1_fill,$(PIPE)/5_2_drt.odb,fill))
+$(eval $(call pipe_stage,5_3_repair,$(PIPE)/5_2_drt.odb,routed_repair))
+$(eval $(call pipe_stage,6_1_fill,$(PIPE)/5_3_repair.odb,fill))
 $(eval $(call pipe_stage,6_final,$(PIPE)/6_1_fill.odb,final))
 
 .PHONY: floorplan-pipe place-pipe report-pipe
@@ -108,12 +109,15 @@ report-pipe:
 # Clock tree, route and stream
 # ------------------------------------------------------------------------------
 
-.PHONY: cts-pipe route-pipe gds-pipe report-routed-pipe
+.PHONY: cts-pipe route-pipe repair-routed-pipe gds-pipe report-routed-pipe
 cts-pipe: $(PIPE)/4_1_cts.odb
 	$(MAKE) --no-print-directory report-routed-pipe PIPE_REPORT=4_1_cts PIPE_PARASITICS=placement
 
 route-pipe: $(PIPE)/5_2_drt.odb
 	$(MAKE) --no-print-directory report-routed-pipe PIPE_REPORT=5_2_drt PIPE_PARASITICS=extracted
+
+repair-routed-pipe: $(PIPE)/5_3_repair.odb
+	$(MAKE) --no-print-directory report-routed-pipe PIPE_REPORT=5_3_repair PIPE_PARASITICS=extracted
 
 PIPE_REPORT     ?= 6_final
 PIPE_PARASITICS ?= extracted
@@ -200,6 +204,7 @@ clean-pipe:
 
 CI           := build/ci
 SIGNOFF_JOBS := 8
+CI_CHECKS    := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-function ci-early
 ci: ci-model ci-function ci-flow ci-early
@@ -207,9 +212,18 @@ ci: ci-model ci-function ci-flow ci-early
 ci-model:
 	python3 model/test_model.py
 
+# Both levels at once, half the jobs each, so that one level's serial bench
+# builds overlap the other's mutant runs. The logs are printed at the end.
 ci-function:
-	signoff run signoff/qm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/qm_top_function
-	signoff run signoff/qm_pipe.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/qm_pipe_function
+	mkdir -p $(CI)
+	top=0; pipe=0; \
+	signoff run signoff/qm_top.toml --only $(CI_CHECKS) -j $$(( $(SIGNOFF_JOBS) / 2 )) --out $(CI)/qm_top_function \
+	    > $(CI)/qm_top_function.log 2>&1 & top_job=$$!; \
+	signoff run signoff/qm_pipe.toml --only $(CI_CHECKS) -j $$(( $(SIGNOFF_JOBS) / 2 )) --out $(CI)/qm_pipe_function \
+	    > $(CI)/qm_pipe_function.log 2>&1 || pipe=$$?; \
+	wait $$top_job || top=$$?; \
+	cat $(CI)/qm_top_function.log $(CI)/qm_pipe_function.log; \
+	test $$top = 0 && test $$pipe = 0
 
 ci-early: $(PIPE)/3_4_placed.odb
 	signoff run signoff/qm_pipe.toml --early $(PIPE)/3_4_placed.odb --out $(CI)/qm_pipe_early

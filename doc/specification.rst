@@ -832,8 +832,8 @@ Each micron of partition width adds 4 um to the top.
 6.2 Partition floorplan
 -----------------------
 
-Signals use M1 to M6. M7 is left to the top's routes over the partition, and
-M8 and M9 carry power. The pins are placed by edge as listed below, with
+Signals use M1 to M6. M7 carries supply straps and, between them, the top's
+routes over the partition, and M8 and M9 carry power. The pins are placed by edge as listed below, with
 spans from the partition's southwest corner as placed in run pipe 03. North
 and south pins are on M5, west and east pins on M4, at least two tracks
 apart. The south pins face the top's ports straight below.
@@ -1039,9 +1039,19 @@ M5         Vertical     0.12            5.4          Straps. The pitch is under 
                                                      of the narrowest macro, so a pair crosses
                                                      the M4 supply pins of each macro
 M6         Horizontal   0.288           5.4          Straps
+M7         Vertical     0.544           5.4          Straps of the partition, 10.8 um at the top
 M8, M9     Horizontal,  1.6             21.6         Mesh
            vertical
 =========  ===========  ==============  ===========  ============================================
+
+Each layer is joined to the next one up by via arrays at the deck's cut
+spacing. A via stack from M5 straight to M8 is not used, because its M6
+landing pads are 1.5 um tall and the deck allows at most 640 nm of vertical
+width on M6 (rule M6.W.2). The straps of the core grid stop at each macro's
+halo, so every macro carries its own straps: M5 at 2.7 um (2.16 um at the
+top), M6 at 2.7 um and M7 at 4.32 um, up to the M8 mesh. The partition's M7
+straps use about a fifth of the M7 tracks over it, and the top's routes over
+the partition take the tracks between them.
 
 Static IR drop is limited to 3% per rail in total, and the drops of the two
 levels add. It is shared as 2.0% inside a partition and 1.0% at the top. For
