@@ -188,6 +188,38 @@ def wdrr_sequence_with_late_charges():
 
 
 @test
+def wdrr_grant_after_refill_round():
+    # The testbench's refill trial: queue A (select 0) at a deficit of 1 with
+    # sixteen dequeues uncharged, queue B (select 3) backlogged at 0. The first
+    # charge leaves the slice waiting, one round refills both, and the next
+    # grant takes B, the first queue after A.
+    slice_ = 8
+    queue_a = slice_ * qm.SLICE_QUEUES
+    queue_b = queue_a + 3
+    scheduler = qm.Scheduler()
+
+    scheduler.step(enqueues=[(queue_a, 1)])
+    picks, _ = scheduler.step(grants=[slice_])
+    expect(picks[0][1], queue_a, "first pick")
+    scheduler.step(lengths=[(16383, 0)])
+    expect(scheduler.queues[queue_a].deficit, 1, "deficit of A")
+
+    scheduler.step(enqueues=[(queue_a, 1)] * 17)
+    for tag in range(1, 17):
+        picks, _ = scheduler.step(grants=[slice_])
+        expect(picks[0][1], queue_a, f"pick {tag}")
+    scheduler.step(enqueues=[(queue_b, 1)])
+    expect(scheduler.refills, 1, "refills before the charge")
+
+    scheduler.step(lengths=[(8000, 1)])
+    expect(scheduler.refills, 2, "one round")
+    expect(scheduler.pointers[slice_], 1, "pointer")
+    expect([scheduler.queues[queue].deficit for queue in (queue_a, queue_b)], [8385, 16384], "deficits")
+    picks, _ = scheduler.step(grants=[slice_])
+    expect(picks[0][1], queue_b, "pick after the round")
+
+
+@test
 def wdrr_byte_shares_follow_weights():
     weights = {0: 1, 1: 3, 2: 0, 3: 12, 4: 40}
     lengths = {0: 64, 1: 1500, 2: 512, 3: 9000, 4: 256}

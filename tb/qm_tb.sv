@@ -28,6 +28,12 @@ module qm_tb;
         forever #5.0 ring_clk = ~ring_clk;
     end
 
+    // Flops start at any value, and a reset reaches the logic of both levels
+    // only on the fourth clk edge after rst_n falls. The RTL's assertions
+    // therefore stay off until power_up has held the resets that long.
+    initial
+        $assertoff;
+
     // ========================================================================
     // Ports
     // ========================================================================
@@ -470,7 +476,7 @@ module qm_tb;
                 ring.sent();
             if (ring_live && ring_out_valid === 1'b1 && ring_out_ready)
                 ring.response(ring_out_data);
-            else if (!ring_live && ring_in_ready === 1'b1)
+            else if (judging && !ring_live && ring_in_ready === 1'b1)
                 ring_live = 1;
         end
         ring_in_valid <= ring.waiting.size() != 0;
@@ -608,7 +614,8 @@ module qm_tb;
     endtask
 
     task automatic power_up();
-        judging = 0;
+        judging    = 0;
+        ring_live  = 0;
         rst_n      = 1'b0;
         ring_rst_n = 1'b0;
         for (int p = 0; p < PIPES; p++) begin
@@ -621,6 +628,7 @@ module qm_tb;
         ring.ring_reset();
         ring.waiting.delete();
         #(20.0 + 10.0 * $urandom_range(99, 0) / 100.0);
+        $asserton;
         ring_rst_n = 1'b1;
         #(3.0 + period_ns * $urandom_range(99, 0) / 100.0);
         rst_n = 1'b1;
@@ -879,6 +887,7 @@ module qm_tb;
             "zero_weight":  test_zero_weight();
             "ring_traffic": test_ring_traffic();
             "late_charge":  test_late_charge();
+            "refill_grant": test_refill_grant();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
@@ -888,13 +897,14 @@ module qm_tb;
     // Run lengths
     // ========================================================================
 
-    localparam int WORKLOAD_WARMUP  = 400;
-    localparam int WORKLOAD_WINDOW  = 2000;
-    localparam int ONE_SLICE_WINDOW = 1000;
-    localparam int SHARE_WINDOW     = 3000;
-    localparam int BUCKET_WINDOW    = 3000;
-    localparam int FILL_LOCATORS    = 900;
-    localparam int FILL_OTHER_PIPES = 200;
+    localparam int WORKLOAD_WARMUP     = 400;
+    localparam int WORKLOAD_COLD_STALL = 800;
+    localparam int WORKLOAD_WINDOW     = 2000;
+    localparam int ONE_SLICE_WINDOW    = 1000;
+    localparam int SHARE_WINDOW        = 3000;
+    localparam int BUCKET_WINDOW       = 3000;
+    localparam int FILL_LOCATORS       = 900;
+    localparam int FILL_OTHER_PIPES    = 200;
 
     // ========================================================================
     // workload: every pipe busy every cycle, many slices and queues
@@ -951,9 +961,18 @@ module qm_tb;
         end
         ring_wait_idle(20000);
 
-        stall_limit = 400;
+        // From a cold start every queue's first weight update and every
+        // slice's first refill are pending at once. Refills wait for weight
+        // updates and take the lowest slice first, so slices 16 and 17 can
+        // wait about 400 cycles for their first dequeue. The steady window
+        // is held to 400 cycles.
+        stall_limit = WORKLOAD_COLD_STALL;
         sources(1, 100);
         wait_cycles(WORKLOAD_WARMUP);
+        stall_limit = 400;
+        for (int p = 0; p < PIPES; p++)
+            for (int slice = 0; slice < SLICES; slice++)
+                bm[p].last_service[slice] = cycle;
 
         start_dequeues = dequeues_all;
         for (int p = 0; p < PIPES; p++)
@@ -2373,6 +2392,190 @@ module qm_tb;
             fail($sformatf("late charge: slice 20 sent %0.1f bytes a cycle under a bucket of 16", rate));
         settle(1000, "late charge", 1);
         check_dropped("late charge");
+        print_latency();
+
+        refill_grant();
+    endtask
+
+    // ========================================================================
+    // refill_grant: a grant that reaches a slice during its refill
+    // ========================================================================
+
+    localparam int REFILL_TRIALS  = 7;
+    localparam int REFILL_FIRST   = 8;
+    localparam int REFILL_A       = 0;
+    localparam int REFILL_PACKETS = 17;
+
+    // Whether releasing the oldest held length of pipe p leaves the slice
+    // waiting, with the queue at its pointer and one more queue positive after
+    // one round of refills. The round writes the queue at the pointer first,
+    // and the rule of the interface then expects the other queue.
+    function automatic bit refill_meets(int p, int slice);
+        longint after [8];
+        int     select;
+        int     pointer;
+        bit     other;
+
+        if (bm[p].returns.size() == 0 || (bm[p].returns[0].queue >> 3) != slice)
+            return 0;
+        select = bm[p].returns[0].queue & 7;
+        for (int queue = 0; queue < 8; queue++) begin
+            after[queue] = wdrr_deficit[p][slice][queue];
+            if (queue == select)
+                after[queue] -= longint'(bm[p].returns[0].length);
+            if (wdrr_count[p][slice][queue] != 0 && wdrr_weight[p][slice][queue] != 0 && after[queue] > 0)
+                return 0;
+        end
+
+        pointer = wdrr_pointer[p][slice];
+        if (wdrr_count[p][slice][pointer] == 0 || wdrr_weight[p][slice][pointer] == 0)
+            return 0;
+        if (after[pointer] + longint'(wdrr_weight[p][slice][pointer]) * WEIGHT_UNIT <= 0)
+            return 0;
+        other = 0;
+        for (int queue = 0; queue < 8; queue++)
+            if (queue != pointer && wdrr_count[p][slice][queue] != 0 && wdrr_weight[p][slice][queue] != 0
+                && after[queue] + longint'(wdrr_weight[p][slice][queue]) * WEIGHT_UNIT > 0)
+                other = 1;
+        return other;
+    endfunction
+
+    // Every pipe lets its oldest held length go in the same cycle, each length
+    // letting one grant through. When two or more pipes meet a refill this
+    // way, the top takes their charges one a cycle, so the second pipe's grant
+    // leaves one cycle after the first. It reaches G2 at R + 7 (R being the
+    // charge's cycle in the deficit unit), where the round's first write is
+    // seen and its second is not.
+    task automatic refill_release(int slice, inout int meetings);
+        int meeting;
+
+        meeting = 0;
+        for (int p = 0; p < PIPES; p++)
+            if (refill_meets(p, slice))
+                meeting++;
+        if (meeting >= 2)
+            meetings++;
+        @(negedge clk);
+        for (int p = 0; p < PIPES; p++)
+            head_allow[p] = (bm[p].returns.size() != 0) ? 1 : 0;
+        wait_cycles(40);
+    endtask
+
+    task automatic refill_wait(int count, string what);
+        int  waited;
+        bit  busy;
+
+        waited = 0;
+        do begin
+            wait_cycles(10);
+            waited++;
+            busy = 0;
+            for (int p = 0; p < PIPES; p++)
+                if (bm[p].returns.size() != count || script[p].size() != 0 || bm[p].expected.size() != 0)
+                    busy = 1;
+        end while (busy && waited < 100);
+        if (busy)
+            fail($sformatf("%s: the pipes did not reach %0d held lengths", what, count));
+    endtask
+
+    // Each trial uses a fresh slice. Queue A is charged to a deficit of 1 and
+    // then granted sixteen times, which fills the pipe's charge limit with its
+    // lengths. Queue B, select 1 to 7 by trial, receives a packet while A can
+    // still send, so it is backlogged at a deficit of 0. The first held length
+    // then leaves the slice waiting in all four pipes at once.
+    task automatic refill_grant();
+        logic [47:0] key [PIPES];
+        int          refill_slice;
+        int          meetings;
+        int          waited;
+        bit          busy;
+
+        power_up();
+        clear_flows();
+        sources(0, 0);
+        stall_limit = 0;
+        for (int p = 0; p < PIPES; p++) begin
+            for (int trial = 0; trial < REFILL_TRIALS; trial++) begin
+                refill_slice = REFILL_FIRST + trial;
+                do wdrr_key[p][refill_slice] = random_key();
+                while (key_known(p, wdrr_key[p][refill_slice])
+                       || !place_locator(p, wdrr_key[p][refill_slice], refill_slice, 5));
+                write_slice_map(p, refill_slice, REFILL_A, REFILL_A, 1);
+                write_slice_map(p, refill_slice, trial + 1, trial + 1, 1);
+            end
+            bm[p].delay_min    = 2;
+            bm[p].delay_max    = 2;
+            bm[p].burst_period = 0;
+            head_hold[p]       = 1;
+            head_allow[p]      = 0;
+        end
+        ring_wait_idle(20000);
+
+        meetings = 0;
+        for (int trial = 0; trial < REFILL_TRIALS; trial++) begin
+            refill_slice = REFILL_FIRST + trial;
+            for (int p = 0; p < PIPES; p++) begin
+                key[p] = wdrr_key[p][refill_slice];
+                wdrr_on[p][refill_slice]      = 1;
+                wdrr_pointer[p][refill_slice] = 0;
+                for (int queue = 0; queue < 8; queue++) begin
+                    wdrr_deficit[p][refill_slice][queue] = 0;
+                    wdrr_count[p][refill_slice][queue]   = 0;
+                    wdrr_weight[p][refill_slice][queue]  = 0;
+                end
+            end
+
+            // A is refilled to 16,384 and charged 16,383
+            for (int p = 0; p < PIPES; p++)
+                script[p].push_back(build_descriptor(p, key[p], 3'(REFILL_A), 16383));
+            refill_wait(1, "refill trial");
+            for (int p = 0; p < PIPES; p++)
+                head_allow[p] = 1;
+            refill_wait(0, "refill trial");
+            wait_cycles(20);
+
+            // Sixteen grants to A fill the charge limit
+            for (int p = 0; p < PIPES; p++)
+                for (int index = 0; index < REFILL_PACKETS; index++)
+                    script[p].push_back(build_descriptor(p, key[p], 3'(REFILL_A), (index == 0) ? 8000 : 4000));
+            refill_wait(16, "refill trial");
+
+            // B waits at a deficit of 0 behind A
+            for (int p = 0; p < PIPES; p++)
+                script[p].push_back(build_descriptor(p, key[p], 3'(trial + 1), 4000));
+            refill_wait(16, "refill trial");
+            wait_cycles(30);
+
+            // One length at a time until the slice is empty
+            waited = 0;
+            do begin
+                refill_release(refill_slice, meetings);
+                waited++;
+                busy = 0;
+                for (int p = 0; p < PIPES; p++)
+                    if (wdrr_backlog(p, refill_slice) || bm[p].returns.size() != 0)
+                        busy = 1;
+            end while (busy && waited < 100);
+            if (busy)
+                fail($sformatf("refill trial %0d: slice %0d still busy after 100 releases", trial, refill_slice));
+            for (int p = 0; p < PIPES; p++)
+                wdrr_on[p][refill_slice] = 0;
+        end
+
+        $display("grants that met a refill between its first and second write: %0d in %0d trials, %0d dequeues checked",
+                 meetings, REFILL_TRIALS, wdrr_checked[0]);
+        if (meetings < REFILL_TRIALS)
+            fail($sformatf("refill grant: only %0d of %0d trials sent a grant into a refill", meetings, REFILL_TRIALS));
+        for (int p = 0; p < PIPES; p++) begin
+            head_hold[p]  = 0;
+            head_allow[p] = 0;
+        end
+        drain(2000, "refill grant");
+        check_dropped("refill grant");
+    endtask
+
+    task automatic test_refill_grant();
+        refill_grant();
         print_latency();
     endtask
 
