@@ -92,6 +92,7 @@ $(eval $(call pipe_stage,4_1_cts,$(PIPE)/3_4_placed.odb,clock_tree))
 $(eval $(call pipe_stage,5_1_grt,$(PIPE)/4_1_cts.odb,global_route))
 $(eval $(call pipe_stage,5_2_drt,$(PIPE)/5_1_grt.odb,detail_route))
 $(eval $(call pipe_stage,5_3_repair,$(PIPE)/5_2_drt.odb,routed_repair))
+$(PIPE)/5_3_repair.odb: $(PIPE)/5_2_drt.spef
 $(eval $(call pipe_stage,6_1_fill,$(PIPE)/5_3_repair.odb,fill))
 $(eval $(call pipe_stage,6_final,$(PIPE)/6_1_fill.odb,final))
 
@@ -134,21 +135,27 @@ $(PIPE)/5_1_grt.ok: $(PIPE)/5_1_grt.odb
 
 $(PIPE)/6_final.def: $(PIPE)/6_final.odb
 
-# Cell layouts in both flavours; the SRAMs have no layout
+$(PIPE)/5_2_drt.spef: $(PIPE)/5_2_drt.odb $(PIPE_SCRIPTS)/extract.tcl
+	QM_STAGE=5_2_drt_spef QM_INPUT=$< QM_SPEF=$@ $(OPENROAD) $(PIPE_SCRIPTS)/extract.tcl 2>&1 | tee $(PIPE)/logs/5_2_drt_spef.log
+
+# Cell layouts in every flavour used; the SRAM macros have no layout
 PIPE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
             $(ADDITIONAL_LEFS)
 PIPE_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
-            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 
 # The layer map's LEF paths count from the DEF's folder
 $(PIPE)/klayout.lyt: $(PIPE_CONFIG)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $@ --lef-files $(PIPE_LEFS) --reference-dir $(PIPE)
 
-$(PIPE)/6_final.gds: $(PIPE)/6_final.def $(PIPE)/klayout.lyt
-	klayout -zz -rd design_name=qm_pipe -rd in_def=$(PIPE)/6_final.def -rd in_files="$(PIPE_GDS)" \
+$(PIPE)/6_final.gds: $(PIPE)/6_final.def $(PIPE)/klayout.lyt flow/scripts/def_short_ends.py
+	python3 flow/scripts/def_short_ends.py $(PIPE)/6_final.def $(PIPE)/6_final.stream.def
+	klayout -zz -rd design_name=qm_pipe -rd in_def=$(PIPE)/6_final.stream.def -rd in_files="$(PIPE_GDS)" \
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PIPE)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PIPE)/logs/6_final_gds.log
 
@@ -235,3 +242,26 @@ ci-early: $(PIPE)/3_4_placed.odb
 # ==============================================================================
 
 -include flow/qm_top.mk
+
+# ==============================================================================
+# Own checks on the final layouts
+# ==============================================================================
+
+include flow/checks.mk flow/gatesim.mk
+
+# ==============================================================================
+# Sign-off of both levels
+# ==============================================================================
+
+# Every level from RTL to GDS, then sign-off and the project's own checks.
+# Each step runs even when an earlier check fails, and any failure fails the
+# target. The own checks read sign-off's parasitics and reports.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds-pipe
+	$(MAKE) --no-print-directory views-pipe gds-top
+	status=0; \
+	signoff run signoff/qm_pipe.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/qm_top.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks gate-checks || status=1; \
+	exit $$status

@@ -6,6 +6,15 @@ source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 open_stage {SS FF}
 
+# Hold repair on routed wires may leave cells in the SRAM flavour
+foreach corner {SS FF} {
+    foreach group [list AO_SRAM_${corner}_nldm_211120.lib.gz INVBUF_SRAM_${corner}_nldm_220122.lib.gz \
+                       OA_SRAM_${corner}_nldm_211120.lib.gz SEQ_SRAM_${corner}_nldm_220123.lib \
+                       SIMPLE_SRAM_${corner}_nldm_211120.lib.gz] {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$group
+    }
+}
+
 set block   [current_block]
 set reports $build/reports
 file mkdir $reports
@@ -28,6 +37,9 @@ if {$parasitics eq "placement"} {
         read_spef -corner $corner $reports/$stage.spef
     }
 }
+
+# Port budgets count from the mean clock arrival, which needs the parasitics
+read_constraints
 
 # ==============================================================================
 # Timing
