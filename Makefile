@@ -247,7 +247,8 @@ ci-early: $(PIPE)/3_4_placed.odb
 # Own checks on the final layouts
 # ==============================================================================
 
-include flow/checks.mk flow/gatesim.mk
+include flow/gatesim.mk
+-include flow/checks.mk
 
 # ==============================================================================
 # Sign-off of both levels

@@ -1,0 +1,353 @@
+// ============================================================================
+// xsim_top_tb.sv : four-state reset and traffic run of qm_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module xsim_top_tb;
+
+    localparam real CLK_PERIOD  = 1.1764;
+    localparam real RING_PERIOD = 10.0;
+    localparam int  PIPES       = 4;
+    localparam int  LATENCY     = 4;
+    localparam int  IDLE        = 300;
+    localparam int  DESCRIPTORS = 8;
+
+    // ========================================================================
+    // Ports
+    // ========================================================================
+
+    logic               clk            = 1'b0;
+    logic               ring_clk       = 1'b0;
+    logic               rst_n          = 1'b1;
+    logic               ring_rst_n     = 1'b1;
+    logic               scan_en        = 1'b0;
+    logic [7:0]         scan_in        = '0;
+    wire  [7:0]         scan_out;
+    logic [PIPES-1:0]   desc_valid     = '0;
+    logic [255:0]       desc_data [PIPES];
+    wire  [PIPES-1:0]   desc_ready;
+    wire  [PIPES-1:0]   enq_valid;
+    wire  [63:0]        enq_data [PIPES];
+    wire  [PIPES-1:0]   deq_valid;
+    wire  [31:0]        deq_data [PIPES];
+    logic [PIPES-1:0]   head_valid     = '0;
+    logic [31:0]        head_data [PIPES];
+    wire  [PIPES-1:0]   head_ready;
+    logic               ring_in_valid  = 1'b0;
+    logic [53:0]        ring_in_data   = '0;
+    wire                ring_in_ready;
+    wire                ring_out_valid;
+    wire  [53:0]        ring_out_data;
+    logic               ring_out_ready = 1'b1;
+
+    qm_top dut (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .ring_clk         (ring_clk),
+        .ring_rst_n       (ring_rst_n),
+        .scan_en          (scan_en),
+        .scan_in          (scan_in),
+        .scan_out         (scan_out),
+        .p0_desc_valid   (desc_valid[0]),
+        .p0_desc_data    (desc_data[0]),
+        .p0_desc_ready   (desc_ready[0]),
+        .p0_enq_valid    (enq_valid[0]),
+        .p0_enq_data     (enq_data[0]),
+        .p0_deq_valid    (deq_valid[0]),
+        .p0_deq_data     (deq_data[0]),
+        .p0_head_valid   (head_valid[0]),
+        .p0_head_data    (head_data[0]),
+        .p0_head_ready   (head_ready[0]),
+        .p1_desc_valid   (desc_valid[1]),
+        .p1_desc_data    (desc_data[1]),
+        .p1_desc_ready   (desc_ready[1]),
+        .p1_enq_valid    (enq_valid[1]),
+        .p1_enq_data     (enq_data[1]),
+        .p1_deq_valid    (deq_valid[1]),
+        .p1_deq_data     (deq_data[1]),
+        .p1_head_valid   (head_valid[1]),
+        .p1_head_data    (head_data[1]),
+        .p1_head_ready   (head_ready[1]),
+        .p2_desc_valid   (desc_valid[2]),
+        .p2_desc_data    (desc_data[2]),
+        .p2_desc_ready   (desc_ready[2]),
+        .p2_enq_valid    (enq_valid[2]),
+        .p2_enq_data     (enq_data[2]),
+        .p2_deq_valid    (deq_valid[2]),
+        .p2_deq_data     (deq_data[2]),
+        .p2_head_valid   (head_valid[2]),
+        .p2_head_data    (head_data[2]),
+        .p2_head_ready   (head_ready[2]),
+        .p3_desc_valid   (desc_valid[3]),
+        .p3_desc_data    (desc_data[3]),
+        .p3_desc_ready   (desc_ready[3]),
+        .p3_enq_valid    (enq_valid[3]),
+        .p3_enq_data     (enq_data[3]),
+        .p3_deq_valid    (deq_valid[3]),
+        .p3_deq_data     (deq_data[3]),
+        .p3_head_valid   (head_valid[3]),
+        .p3_head_data    (head_data[3]),
+        .p3_head_ready   (head_ready[3]),
+        .ring_in_valid    (ring_in_valid),
+        .ring_in_data     (ring_in_data),
+        .ring_in_ready    (ring_in_ready),
+        .ring_out_valid   (ring_out_valid),
+        .ring_out_data    (ring_out_data),
+        .ring_out_ready   (ring_out_ready)
+    );
+
+    always #(CLK_PERIOD / 2.0) clk = !clk;
+    always #(RING_PERIOD / 2.0) ring_clk = !ring_clk;
+
+    // ========================================================================
+    // Unknown outputs
+    // ========================================================================
+
+    // Six a pipe (readies, valids, commands), then the ring's three
+    localparam int OUTPUTS = PIPES * 6 + 3;
+
+    bit judge_core = 0;
+    bit judge_ring = 0;
+    int checked [OUTPUTS];
+    int unknown [OUTPUTS];
+    int failures;
+
+    function automatic string output_name(int index);
+        if (index >= PIPES * 6) begin
+            case (index - PIPES * 6)
+                0:       return "ring_in_ready";
+                1:       return "ring_out_valid";
+                default: return "ring_out_data (with ring_out_valid)";
+            endcase
+        end
+        case (index % 6)
+            0:       return $sformatf("p%0d_desc_ready", index / 6);
+            1:       return $sformatf("p%0d_head_ready", index / 6);
+            2:       return $sformatf("p%0d_enq_valid", index / 6);
+            3:       return $sformatf("p%0d_deq_valid", index / 6);
+            4:       return $sformatf("p%0d_enq_data (with valid)", index / 6);
+            default: return $sformatf("p%0d_deq_data (with valid)", index / 6);
+        endcase
+    endfunction
+
+    function automatic void judge(int index, logic [63:0] value);
+        checked[index]++;
+        if ((^value) !== 1'bx)
+            return;
+        unknown[index]++;
+        failures++;
+        if (failures <= 20)
+            $display("UNKNOWN at %0.3f ns: %s = %h", $realtime, output_name(index), value);
+    endfunction
+
+    always @(negedge clk) begin
+        if (judge_core) begin
+            for (int pipe = 0; pipe < PIPES; pipe++) begin
+                judge(pipe * 6 + 0, desc_ready[pipe]);
+                judge(pipe * 6 + 1, head_ready[pipe]);
+                judge(pipe * 6 + 2, enq_valid[pipe]);
+                judge(pipe * 6 + 3, deq_valid[pipe]);
+                if (enq_valid[pipe] === 1'b1)
+                    judge(pipe * 6 + 4, enq_data[pipe]);
+                if (deq_valid[pipe] === 1'b1)
+                    judge(pipe * 6 + 5, deq_data[pipe]);
+            end
+        end
+    end
+
+    always @(negedge ring_clk) begin
+        if (judge_ring) begin
+            judge(PIPES * 6 + 0, ring_in_ready);
+            judge(PIPES * 6 + 1, ring_out_valid);
+            if (ring_out_valid === 1'b1)
+                judge(PIPES * 6 + 2, ring_out_data);
+        end
+    end
+
+    // ========================================================================
+    // Traffic counts and length returns
+    // ========================================================================
+
+    int         enqueues [PIPES];
+    int         dequeues [PIPES];
+    int         heads [PIPES];
+    int         responses;
+    int         response_errors;
+    logic [7:0] tags0 [$];
+    logic [7:0] tags1 [$];
+    logic [7:0] tags2 [$];
+    logic [7:0] tags3 [$];
+
+    always @(posedge clk) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+            if (enq_valid[pipe] === 1'b1)
+                enqueues[pipe]++;
+            if (head_valid[pipe] && head_ready[pipe] === 1'b1)
+                heads[pipe]++;
+            if (deq_valid[pipe] === 1'b1)
+                dequeues[pipe]++;
+        end
+        if (head_valid[0] && head_ready[0] === 1'b1) void'(tags0.pop_front());
+        if (head_valid[1] && head_ready[1] === 1'b1) void'(tags1.pop_front());
+        if (head_valid[2] && head_ready[2] === 1'b1) void'(tags2.pop_front());
+        if (head_valid[3] && head_ready[3] === 1'b1) void'(tags3.pop_front());
+        if (deq_valid[0] === 1'b1) tags0.push_back(deq_data[0][15:8]);
+        if (deq_valid[1] === 1'b1) tags1.push_back(deq_data[1][15:8]);
+        if (deq_valid[2] === 1'b1) tags2.push_back(deq_data[2][15:8]);
+        if (deq_valid[3] === 1'b1) tags3.push_back(deq_data[3][15:8]);
+    end
+
+    // Lengths go back in order, and never while head_ready is low
+    function automatic void offer(int pipe, int waiting, logic [7:0] tag);
+        head_valid[pipe] = waiting > 0 && head_ready[pipe] === 1'b1;
+        head_data[pipe]  = {8'b0, waiting > 0 ? tag : 8'b0, 16'd100};
+    endfunction
+
+    always @(negedge clk) begin
+        offer(0, tags0.size(), tags0.size() > 0 ? tags0[0] : 8'b0);
+        offer(1, tags1.size(), tags1.size() > 0 ? tags1[0] : 8'b0);
+        offer(2, tags2.size(), tags2.size() > 0 ? tags2[0] : 8'b0);
+        offer(3, tags3.size(), tags3.size() > 0 ? tags3[0] : 8'b0);
+    end
+
+    always @(posedge ring_clk) begin
+        if (ring_out_valid === 1'b1 && ring_out_ready) begin
+            responses++;
+            if (ring_out_data[53] !== 1'b0)
+                response_errors++;
+        end
+    end
+
+    // ========================================================================
+    // Steps
+    // ========================================================================
+
+    int seed = 30;
+
+    task automatic ring_write(int target, logic [15:0] address, logic [31:0] data);
+        int answered;
+        int waited;
+        answered = responses;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data  = {1'b0, 1'b0, 1'b1, 3'(target), address, data};
+        waited = 0;
+        do begin
+            @(posedge ring_clk);
+            waited++;
+        end while (ring_in_ready !== 1'b1 && waited < 200);
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        waited = 0;
+        while (responses == answered && waited < 200) begin
+            @(posedge ring_clk);
+            waited++;
+        end
+        if (responses == answered)
+            $display("TRAFFIC no ring response to the write of %h at target %0d", address, target);
+    endtask
+
+    task automatic send_descriptors(int pipe);
+        int waited;
+        for (int serial = 0; serial < DESCRIPTORS; serial++) begin
+            @(negedge clk);
+            desc_valid[pipe] = 1'b1;
+            desc_data[pipe]  = {89'b0, 1'b0, 3'd0, 3'd0, 32'(serial), 48'($random(seed)), 80'($random(seed))};
+            waited = 0;
+            do begin
+                @(posedge clk);
+                waited++;
+            end while (desc_ready[pipe] !== 1'b1 && waited < 600);
+            @(negedge clk);
+            desc_valid[pipe] = 1'b0;
+            if (waited >= 600) begin
+                $display("TRAFFIC pipe %0d: desc_ready not high for 600 cycles, descriptors stopped", pipe);
+                break;
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Run
+    // ========================================================================
+
+    initial begin
+        int waited;
+        int total_enqueues;
+        int total_dequeues;
+
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+            desc_data[pipe] = '0;
+            head_data[pipe] = '0;
+        end
+        $display("CHECKED clk outputs: pN_desc_ready pN_head_ready pN_enq_valid pN_deq_valid, N = 0 to 3");
+        $display("CHECKED ring_clk outputs: ring_in_ready ring_out_valid");
+        $display("CHECKED under valid: pN_enq_data pN_deq_data ring_out_data");
+
+        // Both resets at power-up, asserted and released off the clock edges
+        #3.3;
+        rst_n      = 1'b0;
+        ring_rst_n = 1'b0;
+        #(20 * RING_PERIOD + 1.7);
+        fork
+            begin
+                ring_rst_n = 1'b1;
+                repeat (LATENCY) @(posedge ring_clk);
+                judge_ring = 1;
+            end
+            begin
+                #0.41;
+                rst_n = 1'b1;
+                repeat (LATENCY) @(posedge clk);
+                judge_core = 1;
+            end
+        join
+        $display("RESET released at %0.3f ns", $realtime);
+
+        // Sweeps, then idle
+        waited = 0;
+        while (desc_ready !== '1 && waited < 600) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (desc_ready === '1)
+            $display("SWEEP every desc_ready high %0d cycles after release", waited);
+        else
+            $display("SWEEP desc_ready %b after %0d cycles, traffic goes on", desc_ready, waited);
+        repeat (IDLE) @(posedge clk);
+
+        // Class 0 of slice 0 to queue 0, weight 1, in every pipe; every
+        // descriptor misses to the default slice 0. Costs and buckets stay
+        // cleared, so the shaper does not hold grants back.
+        for (int pipe = 0; pipe < PIPES; pipe++)
+            ring_write(pipe + 1, 16'h0800, {21'b0, 8'd1, 3'd0});
+        fork
+            send_descriptors(0);
+            send_descriptors(1);
+            send_descriptors(2);
+            send_descriptors(3);
+        join
+        repeat (300) @(posedge clk);
+
+        total_enqueues = 0;
+        total_dequeues = 0;
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+            $display("TRAFFIC pipe %0d: descriptors %0d, enqueues %0d, dequeues %0d, lengths %0d",
+                     pipe, DESCRIPTORS, enqueues[pipe], dequeues[pipe], heads[pipe]);
+            total_enqueues += enqueues[pipe];
+            total_dequeues += dequeues[pipe];
+        end
+        $display("TRAFFIC ring responses %0d (%0d with error)", responses, response_errors);
+        for (int index = 0; index < OUTPUTS; index++)
+            $display("OUTPUT %-36s checked %6d  unknown %6d", output_name(index), checked[index], unknown[index]);
+        if (failures > 0)
+            $display("XSIM FAIL: %0d unknown output samples", failures);
+        if (total_enqueues == 0 || total_dequeues == 0 || responses == 0)
+            $display("XSIM FAIL: no traffic reached the outputs");
+        if (failures == 0 && total_enqueues > 0 && total_dequeues > 0 && responses > 0)
+            $display("XSIM PASS");
+        $finish;
+    end
+
+endmodule
