@@ -247,8 +247,7 @@ ci-early: $(PIPE)/3_4_placed.odb
 # Own checks on the final layouts
 # ==============================================================================
 
-include flow/gatesim.mk
--include flow/checks.mk
+include flow/checks.mk flow/gatesim.mk
 
 # ==============================================================================
 # Sign-off of both levels

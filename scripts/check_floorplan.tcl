@@ -65,12 +65,20 @@ set die  [$block getDieArea]
 # Utilization
 # ==============================================================================
 
+# Fill and decap of a routed database are left out, and taps are counted
 set area 0
+set spacers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        incr spacers
+        continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
+puts [format "utilization: cells and macros %.1f um2 over a core of %.1f um2, %d fill and decap cells left out" \
+    [expr {$area / $unit / $unit}] [expr {double([$core dx]) * [$core dy] / $unit / $unit}] $spacers]
 set target $setting(QM_UTILIZATION)
 verdict [format "utilization %.1f%% within %s +- 2" $utilization $target] \
     [expr {abs($utilization - $target) <= 2.0}] [format "%.1f%%" $utilization]
@@ -241,7 +249,12 @@ if {$clock ne "NULL" && [llength [$clock getBPins]]} {
 # ==============================================================================
 
 verdict "layers: signals end at M6" [expr {$setting(MAX_ROUTING_LAYER) eq "M6"}] $setting(MAX_ROUTING_LAYER)
+
+# Routed wires are walked segment by segment. A placed database has none.
 set wired {}
+set decoder [odb::dbWireDecoder]
+set layer_steps [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                      $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -250,8 +263,9 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_layer} {
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$step in $layer_steps && [[$decoder getLayer] getRoutingLevel] > $max_layer} {
             lappend wired [$net getName]
             break
         }
