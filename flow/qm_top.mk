@@ -5,7 +5,7 @@
 # The shared Makefile holds the partition's settings, so each target runs in a
 # make of its own that reads only the top's configuration.
 TOP_TARGETS := synth-top floorplan-top place-top report-top views-pipe \
-               abstract-top early-top clean-top
+               cts-top route-top gds-top abstract-top early-top clean-top
 
 ifndef TOP_INNER
 
@@ -36,18 +36,22 @@ NUM_CORES    := $(TOP_THREADS)
 export NUM_CORES
 OPENROAD     := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TIME         := /usr/bin/time -f "elapsed %e s, peak %M kB"
+PYTHON_EXE   ?= /opt/eda/bin/python3
 
 # ==============================================================================
 # Partition views
 # ==============================================================================
 
-# Once the placed partition exists, views written from it replace the
-# provisional abstract, and are written again whenever it changes.
+# Once the partition is placed, views written from it replace the
+# provisional abstract. The routed partition takes over from the placed one
+# as soon as it exists, and the views are written again whenever it changes.
 PIPE_VIEWS       := $(PIPE_BUILD)/views
-PIPE_DB          := $(PIPE_BUILD)/3_4_placed.odb
+PIPE_ROUTED      := $(PIPE_BUILD)/6_final.odb
+PIPE_PLACED      := $(PIPE_BUILD)/3_4_placed.odb
+PIPE_DB          := $(firstword $(wildcard $(PIPE_ROUTED) $(PIPE_PLACED)))
 PROVISIONAL      := $(TOP)/abstract
 
-ifneq ($(wildcard $(PIPE_DB)),)
+ifneq ($(PIPE_DB),)
 TOP_PIPE_LEF     := $(PIPE_VIEWS)/qm_pipe.lef
 TOP_PIPE_LIB     := $(PIPE_VIEWS)/qm_pipe_ss.lib
 else
@@ -68,16 +72,25 @@ $(PROVISIONAL)/qm_pipe.lef $(PROVISIONAL)/qm_pipe_ss.lib $(PROVISIONAL)/qm_pipe_
 	    yosys -q -c $(TOP_SCRIPTS)/top_pipe_abstract.tcl 2>&1 | tee $(TOP)/logs/abstract.log
 
 # One corner a session: with several loaded, every view takes the slow
-# clock-to-output.
+# clock-to-output. Only build/qm_pipe/views is written; the rest of the
+# partition's build is read-only here.
+VIEW_CORNERS     := ss tt ff
+VIEW_CORNER_ss   := SS
+VIEW_CORNER_tt   := TT
+VIEW_CORNER_ff   := FF
+
+PIPE_VIEW_FILES  := $(foreach c,$(VIEW_CORNERS),$(PIPE_VIEWS)/qm_pipe_$(c).lib) \
+                    $(PIPE_VIEWS)/qm_pipe.lef $(PIPE_VIEWS)/qm_pipe.v $(PIPE_VIEWS)/qm_pipe.sdc
+ifeq ($(PIPE_DB),$(PIPE_ROUTED))
+PIPE_VIEW_FILES  += $(foreach c,$(VIEW_CORNERS),$(PIPE_VIEWS)/qm_pipe_$(c).spef)
+endif
+
 .PHONY: views-pipe
-views-pipe: $(PIPE_VIEWS)/qm_pipe_ss.lib $(PIPE_VIEWS)/qm_pipe_tt.lib $(PIPE_VIEWS)/qm_pipe_ff.lib
+views-pipe: $(PIPE_VIEW_FILES)
 
-VIEW_CORNER_ss := SS
-VIEW_CORNER_tt := TT
-VIEW_CORNER_ff := FF
-
-# The slow corner's session writes the abstract too
-$(PIPE_VIEWS)/qm_pipe.lef: $(PIPE_VIEWS)/qm_pipe_ss.lib ;
+# The slow corner's session writes the abstract, netlist and constraints too
+$(PIPE_VIEWS)/qm_pipe.lef $(PIPE_VIEWS)/qm_pipe.v $(PIPE_VIEWS)/qm_pipe.sdc: $(PIPE_VIEWS)/qm_pipe_ss.lib ;
+$(PIPE_VIEWS)/qm_pipe_%.spef: $(PIPE_VIEWS)/qm_pipe_%.lib ;
 
 $(PIPE_VIEWS)/qm_pipe_%.lib: $(PIPE_DB) $(TOP_SCRIPTS)/top_pipe_views.tcl constraints/qm_pipe.sdc
 	mkdir -p $(PIPE_VIEWS) $(TOP)/logs
@@ -127,22 +140,82 @@ endef
 $(eval $(call top_stage,2_1_floorplan,$(TOP)/1_synth.v,top_floorplan,$(TOP_PIPE_LEF)))
 $(eval $(call top_stage,2_2_pins,$(TOP)/2_1_floorplan.odb,top_pins))
 $(eval $(call top_stage,2_3_grid,$(TOP)/2_2_pins.odb,top_power_grid))
-$(eval $(call top_stage,3_1_global,$(TOP)/2_3_grid.odb,top_global_place,$(TOP_PIPE_LIB) constraints/qm_top.sdc))
-$(eval $(call top_stage,3_2_legal,$(TOP)/3_1_global.odb,top_detail_place))
-$(eval $(call top_stage,3_3_placed,$(TOP)/3_2_legal.odb,top_repair))
+$(eval $(call top_stage,2_4_scan,$(TOP)/2_3_grid.odb,top_scan_swap,$(TOP_PIPE_LIB) constraints/qm_top.sdc))
+$(eval $(call top_stage,3_1_global,$(TOP)/2_4_scan.odb,top_global_place))
+$(eval $(call top_stage,3_2_stitch,$(TOP)/3_1_global.odb,top_scan_stitch))
+$(eval $(call top_stage,3_3_legal,$(TOP)/3_2_stitch.odb,top_detail_place))
+$(eval $(call top_stage,3_4_placed,$(TOP)/3_3_legal.odb,top_repair))
+$(eval $(call top_stage,4_1_cts,$(TOP)/3_4_placed.odb,top_clock_tree,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))
+$(eval $(call top_stage,4_2_repair,$(TOP)/4_1_cts.odb,top_cts_repair,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))
+$(eval $(call top_stage,4_3_hold,$(TOP)/4_2_repair.odb,top_cts_hold,constraints/qm_top.sdc))
+$(eval $(call top_stage,5_1_grt,$(TOP)/4_3_hold.odb,top_global_route,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))
+$(eval $(call top_stage,5_2_hold,$(TOP)/5_1_grt.odb,top_global_route_hold,constraints/qm_top.sdc))
+$(eval $(call top_stage,5_3_drt,$(TOP)/5_2_hold.odb,top_detail_route))
+$(eval $(call top_stage,6_1_fill,$(TOP)/5_3_drt.odb,top_fill))
+$(eval $(call top_stage,6_final,$(TOP)/6_1_fill.odb,top_final))
 
 .PHONY: floorplan-top place-top report-top
 floorplan-top: $(TOP)/2_3_grid.odb
 
-place-top: $(TOP)/3_3_placed.odb
+place-top: $(TOP)/3_4_placed.odb
 	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 report-top
 
+TOP_REPORT      ?= 3_4_placed
+TOP_PARASITICS  ?= placement
 report-top:
-	TOP_STAGE=report TOP_INPUT=$(TOP)/3_3_placed.odb QM_MODE=func \
-	    $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_report.tcl 2>&1 | tee $(TOP)/logs/report.log
+	TOP_STAGE=report_$(TOP_REPORT) TOP_INPUT=$(TOP)/$(TOP_REPORT).odb QM_MODE=func TOP_PARASITICS=$(TOP_PARASITICS) \
+	    $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_report.tcl 2>&1 | tee $(TOP)/logs/report_$(TOP_REPORT).log
+
+# ==============================================================================
+# Clock tree, route and stream
+# ==============================================================================
+
+.PHONY: cts-top route-top gds-top
+cts-top: $(TOP)/4_3_hold.odb
+	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 report-top TOP_REPORT=4_3_hold
+
+route-top: $(TOP)/5_3_drt.odb
+	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 report-top TOP_REPORT=5_3_drt TOP_PARASITICS=extracted
+
+# Detailed route starts only from a global route without overflow, read
+# from the last global route before it
+$(TOP)/5_3_drt.odb: | $(TOP)/5_2_hold.ok
+$(TOP)/5_2_hold.ok: $(TOP)/5_2_hold.odb
+	overflow=$$(grep -E "^Total +[0-9]+ +[0-9]+ " $(TOP)/logs/5_2_hold.log | tail -1 | awk '{print $$NF}'); \
+	    echo "global route overflow: $$overflow"; test -n "$$overflow" && test "$$overflow" = 0
+	touch $@
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
+
+# The partition's stream keeps its own via cells, whose names the top's
+# may share, so a copy with those cells renamed is merged instead
+TOP_PIPE_GDS  := $(TOP)/qm_pipe_merge.gds
+$(TOP_PIPE_GDS): $(PIPE_BUILD)/6_final.gds $(TOP_SCRIPTS)/top_pipe_gds.py
+	$(PYTHON_EXE) $(TOP_SCRIPTS)/top_pipe_gds.py $< $@ qm_pipe \
+	    2>&1 | tee $(TOP)/logs/qm_pipe_merge.log
+
+# The layer map's LEF paths count from the DEF's folder
+TOP_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+            $(TOP_PIPE_LEF)
+TOP_GDS   = $(foreach f,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds) \
+            $(TOP_PIPE_GDS)
+
+$(TOP)/klayout.lyt: flow/qm_top/config.mk $(TOP_PIPE_LEF)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_PIPE_GDS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	    klayout -zz -rd design_name=qm_top -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_final_gds.log
+
+gds-top: $(TOP)/6_final.gds
 
 .PHONY: early-top
-early-top: $(TOP)/3_3_placed.odb
+early-top: $(TOP)/3_4_placed.odb
 	signoff run signoff/qm_top.toml --early $<
 
 .PHONY: clean-top

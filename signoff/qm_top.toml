@@ -5,6 +5,16 @@
 include = "signoff/qm_top.limits.toml"
 design  = "designs/qm_top.json"
 
+# The top's checks read four routed partitions flat; drc alone takes most of
+# an hour
+patience = 4
+
+# The partition's abstract and stream that the top was built on; a run on
+# a top built before the partition's last route names the copies it used
+[vars]
+pipe_lef = "build/qm_pipe/views/qm_pipe.lef"
+pipe_gds = "build/qm_pipe/6_final.gds"
+
 [files]
 synth = "build/qm_top/1_synth.v"
 odb   = "build/qm_top/6_final.odb"
@@ -55,9 +65,11 @@ reason = "scan flops are swapped in and stitched by placement after synthesis; t
 # Macros
 # ============================================================================
 
+# Views written from the routed partition, with its own stream
 [[macro]]
 name = "qm_pipe"
-lef  = "build/qm_pipe/views/qm_pipe.lef"
+lef  = "$pipe_lef"
+gds  = "$pipe_gds"
 lib  = { slow = "build/qm_pipe/views/qm_pipe_ss.lib", typical = "build/qm_pipe/views/qm_pipe_tt.lib", fast = "build/qm_pipe/views/qm_pipe_ff.lib" }
 
 [[macro]]

@@ -76,6 +76,7 @@ export TOP_PIN_LAYER_EW    = M4
 
 export TOP_PDN_PITCH_M5    = 5.4
 export TOP_PDN_PITCH_M6    = 5.4
+export TOP_PDN_PITCH_M7    = 10.8
 
 # ==============================================================================
 # Placement
@@ -86,4 +87,4 @@ export TOP_PDN_PITCH_M6    = 5.4
 export TOP_PLACE_DENSITY   = 0.50
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
-export TOP_THREADS         = 4
+export TOP_THREADS         = 5

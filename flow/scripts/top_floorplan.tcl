@@ -109,8 +109,9 @@ foreach pipe $pipes {
 # the one-cycle pick, fill and charge loops, and the slot phase fans out to
 # every bucket lane, so they stay together between the two SRAM pairs. The
 # cluster is sized from its cells at a low density, because repair and
-# routing in a 38 um spine need the room. The region is inclusive, so that
-# repair buffers on its nets may stay inside.
+# routing in a 38 um spine need the room. Flops count at the size of their
+# scan twins, which replace them before placement. The region is inclusive,
+# so that repair buffers on its nets may stay inside.
 set spine_y0    [expr {$pipe_top + $halo}]
 set spine_depth [expr {$core_top - $spine_y0}]
 
@@ -156,6 +157,9 @@ foreach inst [$block getInsts] {
         || [string match u_shaper/u_wheel/* $name] || [regexp {^u_shaper/[^/]+$} $name]} {
         lappend cluster $inst
         set master [$inst getMaster]
+        if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+            set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        }
         set cluster_area [expr {$cluster_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
 }

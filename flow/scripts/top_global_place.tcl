@@ -19,6 +19,11 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # Global placement
 # ==============================================================================
 
+# Placement is timed in the functional mode. The scan enable joins its flops
+# only at the stitch, and shift paths are met after the clock tree.
+set ::QM_MODE func
+read_constraints
+
 # Buffers from the timing-driven passes are not kept. Kept, they raised the
 # target density to 0.74 and packed the east end of the centre cluster to
 # that density, where global routing overflowed, and the placer diverged in

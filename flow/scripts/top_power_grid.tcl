@@ -63,6 +63,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch $::env(TOP_PDN_PITCH_M5) -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP_PDN_PITCH_M6) -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5   -pitch $::env(TOP_PDN_PITCH_M7) -offset 2.0
 
 # All partitions sit at one height, so one set of M8 rows lines up with the
 # M8 pins of all four. pdngen places a strap by its centre from the core
@@ -96,21 +97,29 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
-# Cuts at 114 nm, as in the partition, keep the V6 to V8 arrays at the
-# deck's spacing
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+# A stack from M5 straight to M8 leaves M6 landing pads 1.5 um tall, which
+# break the deck's 640 nm limit on M6 (M6.W.2), so each layer joins the next,
+# as in the partition. The cut pitches keep the V6 to V8 arrays at the deck's
+# spacing.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ==============================================================================
 # SRAM supply
 # ==============================================================================
 
-# The register files bring VDD and VSS out on M4; M5 straps cross them
+# The register files bring VDD and VSS out on M4. The top's straps stop at
+# the halo, so the macro grid carries its own M5 to M7 up to the M8 mesh.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(TOP_MACROS) \
     -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe  -grid sram -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe  -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
+add_pdn_stripe  -grid sram -layer M7 -width 0.544 -spacing 0.5   -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.114
 
 pdngen
 
@@ -190,8 +199,15 @@ foreach net_name {VDD VSS} {
                     set above $other_lo
                 }
             }
+            # A short strap that the partition's grid adds over a macro has
+            # no top strap on its line. It is joined to the rest of its net
+            # inside the partition, so only full-length pins must be joined.
             if {$below eq "" && $above eq ""} {
-                lappend unjoined "$net_name $layer_name [microns [lindex $pin 0]] [microns [lindex $pin 1]]"
+                if {$hi - $lo < $reach} {
+                    puts "qm_top: short partition pin left to its partition, $net_name $layer_name [microns [lindex $pin 0]] [microns [lindex $pin 1]]"
+                } else {
+                    lappend unjoined "$net_name $layer_name [microns [lindex $pin 0]] [microns [lindex $pin 1]]"
+                }
                 continue
             }
             set overlap [dbu [expr {$along == 0 ? $width_m8 : $width_m9}]]

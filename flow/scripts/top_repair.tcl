@@ -17,7 +17,15 @@ repair_design -slew_margin 20 -cap_margin 20
 # Setup
 # ==============================================================================
 
+# Setup is repaired in the functional mode. In the flow's mode scan_en
+# reaches every scan flop and clock gate at the functional period, which no
+# mode does, and its fan-out holds up the repair of real paths.
+set ::QM_MODE func
+read_constraints
 repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+unset ::QM_MODE
+read_constraints
 
 # Buffer removal and resizing in setup repair leave a few long nets over the
 # slew limit, so the electrical repair runs once more

@@ -3,12 +3,27 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] top_common.tcl]
+source [file join [file dirname [info script]] top_clocks.tcl]
 
-open_stage
+# Clocks propagate once the trunk exists
+read_db $::env(TOP_INPUT)
 set block   [current_block]
+set ::clock_tree_built [expr {[$block findInst clk_root] ne "NULL"}]
+read_timing_libraries
+read_constraints
 set reports $build/reports
 file mkdir $reports
-estimate_parasitics -placement
+
+set parasitics [expr {[info exists ::env(TOP_PARASITICS)] ? $::env(TOP_PARASITICS) : "placement"}]
+switch $parasitics {
+    placement { estimate_parasitics -placement }
+    extracted {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $reports/$stage.spef
+        read_spef $reports/$stage.spef
+    }
+    default   { error "qm_top: unknown parasitics $parasitics" }
+}
 
 # ==============================================================================
 # Timing
@@ -17,22 +32,22 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-check_setup -verbose > $reports/check_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
+check_setup -verbose > $reports/$stage.check_setup.rpt
 
 # Worst ten endpoints of the core clock
-set worst [open $reports/worst_paths.txt w]
+set worst [open $reports/$stage.worst_paths.txt w]
 puts $worst [format "%-9s  %-60s  %-60s" slack startpoint endpoint]
 foreach path [find_timing_paths -path_delay max -path_group clk -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
     puts $worst [format "%9.1f  %-60s  %-60s" [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $worst
-puts [exec cat $reports/worst_paths.txt]
+puts [exec cat $reports/$stage.worst_paths.txt]
 
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} \
-    -digits 1 > $reports/setup_paths.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/hold_paths.rpt
+    -digits 1 > $reports/$stage.setup_paths.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/$stage.hold_paths.rpt
 
 # ==============================================================================
 # Area and cells
@@ -84,8 +99,22 @@ puts [format "qm_top: utilization %.1f%% of the core (cells, taps and macros), %
 report_design_area
 
 # ==============================================================================
+# Clocks
+# ==============================================================================
+
+if {$::clock_tree_built} {
+    report_clock_latency -clock clk
+    report_clock_latency -clock ring_clk
+    report_clock_figures SS
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+# ==============================================================================
 # Congestion
 # ==============================================================================
 
+if {$parasitics ne "placement" || $::clock_tree_built} {
+    exit
+}
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/$stage.congestion.rpt -verbose

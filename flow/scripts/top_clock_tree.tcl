@@ -1,0 +1,288 @@
+# ==============================================================================
+# top_clock_tree.tcl : core clock trunk, spine tree and timing repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] top_common.tcl]
+source [file join [file dirname [info script]] top_clocks.tcl]
+
+open_stage {SS FF}
+set block  [current_block]
+set db     [ord::get_db]
+set tech   [$db getTech]
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+
+# ==============================================================================
+# SRAM clock pins off
+# ==============================================================================
+
+# The tree builder gives macros a tree of their own, which clocks the SRAMs
+# well ahead of the flops. Their clock pins are taken off for the build and
+# joined to the register tree afterwards.
+set sram_clock_pins {}
+foreach macro [instances_of fakeregfile_128x64] {
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+            lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "qm_top: [llength $sram_clock_pins] SRAM clock pins taken off for the tree"
+
+# ==============================================================================
+# Trunk geometry
+# ==============================================================================
+
+# The floorplan holds the trunk's tracks with obstructions on M5 and M6,
+# which are lifted now that the trunk's nets exist
+set lifted 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] in {M5 M6}} {
+        odb::dbObstruction_destroy $obstruction
+        incr lifted
+    }
+}
+if {$lifted != 2} {
+    error "qm_top: $lifted trunk reservations found, 2 expected"
+}
+
+set core      [$block getCoreArea]
+set die       [$block getDieArea]
+set centre_x  [expr {[microns [$die xMax]] / 2}]
+set pipe_box  [[lindex [instances_of qm_pipe] 0] getBBox]
+set strip_y   [expr {([microns [$core yMin]] + [microns [$pipe_box yMin]] - $::env(TOP_ROW_HALO)) / 2}]
+set spine_y   [expr {[microns [$pipe_box yMax]] + $::env(TOP_ROW_HALO) + 1.0}]
+
+set clk_port  [$block findBTerm clk]
+set clk_net   [$clk_port getNet]
+set port_box  [lindex [[lindex [$clk_port getBPins] 0] getBoxes] 0]
+set port_x    [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+
+# Partition clock pins, west to east
+set pipe_pins {}
+foreach pipe [instances_of qm_pipe] {
+    set iterm [$pipe findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    lappend pipe_pins [list $iterm [microns $x]]
+}
+if {[llength $pipe_pins] != 4} {
+    error "qm_top: [llength $pipe_pins] partition clock pins, 4 planned"
+}
+
+proc trunk_buffer {name x y} {
+    global block buffer_master
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+
+proc feed {inst net} {
+    [$inst findITerm A] connect $net
+}
+
+# ==============================================================================
+# Trunk
+# ==============================================================================
+
+# clk runs east in the strip from the southwest port to the root at the die
+# centre, through three repeaters about 90 um apart
+set sinks [$clk_net getITerms]
+foreach iterm $sinks {
+    $iterm disconnect
+}
+
+set step      [expr {($centre_x - $port_x) / 3.0}]
+set trunk_0   [trunk_buffer clk_trunk_0 [expr {$port_x + 2.0}] $strip_y]
+set trunk_1   [trunk_buffer clk_trunk_1 [expr {$port_x + $step}] $strip_y]
+set trunk_2   [trunk_buffer clk_trunk_2 [expr {$port_x + 2 * $step}] $strip_y]
+set root      [trunk_buffer clk_root $centre_x $strip_y]
+feed $trunk_0 $clk_net
+feed $trunk_1 [[$trunk_0 findITerm Y] getNet]
+feed $trunk_2 [[$trunk_1 findITerm Y] getNet]
+feed $root    [[$trunk_2 findITerm Y] getNet]
+set root_net  [[$root findITerm Y] getNet]
+
+# The root feeds a buffer midway between each pair of partition pins, so
+# that all four pins are 135 um plus 68 um of strip from the root
+set pairs [list west [lrange $pipe_pins 0 1] east [lrange $pipe_pins 2 3]]
+foreach {side pair} $pairs {
+    set mid_x  [expr {([lindex $pair 0 1] + [lindex $pair 1 1]) / 2}]
+    set middle [trunk_buffer clk_${side} $mid_x $strip_y]
+    feed $middle $root_net
+    foreach entry $pair {
+        [lindex $entry 0] connect [[$middle findITerm Y] getNet]
+    }
+    puts [format "qm_top: clk_%s at %.1f um feeds the pins at %.1f and %.1f um" \
+        $side $mid_x [lindex $pair 0 1] [lindex $pair 1 1]]
+}
+
+# The root also feeds the spine up the centre channel, which has no rows,
+# so the spine's entry buffer sits at the channel's north end
+set spine     [trunk_buffer clk_spine $centre_x $spine_y]
+feed $spine $root_net
+set tap_net   [[$spine findITerm Y] getNet]
+set moved 0
+foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getName] eq "qm_pipe"} {
+        continue
+    }
+    $iterm connect $tap_net
+    incr moved
+}
+puts "qm_top: $moved core clock sinks of the top moved to the spine tap"
+
+set trunk [list $trunk_0 $trunk_1 $trunk_2 $root [$block findInst clk_west] [$block findInst clk_east] $spine]
+detailed_placement
+foreach inst $trunk {
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts [format "qm_top: %s at %.2f %.2f" [$inst getName] [microns $x] [microns $y]]
+}
+
+# ==============================================================================
+# Spine and ring trees
+# ==============================================================================
+
+# The core clock is moved to the spine entry's output for the build, so that
+# the tree builder starts below the trunk and balances the clock gates'
+# branches against the free registers itself. Listing the gated nets with
+# -clk_nets instead left the gated registers 220 ps behind the others.
+delete_clock [get_clocks clk]
+create_clock -name clk -period 1176.4 [get_pins clk_spine/Y]
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# ==============================================================================
+# SRAM clock pins on the register tree
+# ==============================================================================
+
+# The ungated clock port behind a clock buffer
+proc ungated_root {inst} {
+    set net [[$inst findITerm A] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        if {[string match *dbBTerm* $driver]} {
+            return [$driver getName]
+        }
+        set gate [$driver getInst]
+        if {![is_buffer $gate]} {
+            return ""
+        }
+        set net [[$gate findITerm A] getNet]
+    }
+    return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [ungated_root $inst] ne "clk"} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+puts "qm_top: [llength $leaves] ungated leaf buffers on clk"
+
+# Each SRAM gets a buffer of its own, fed where the nearest leaf buffer is
+# fed, so that it sits at the register depth without loading that leaf
+set sram_nets [dict create]
+foreach entry $sram_clock_pins {
+    lassign $entry iterm root_name
+    set macro [$iterm getInst]
+    if {![dict exists $sram_nets [$macro getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set best_distance 1e30
+        foreach leaf $leaves {
+            set box [$leaf getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        set index  [dict size $sram_nets]
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+        set net    [odb::dbNet_create $block clknet_sram_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set sram_nets [$macro getName] $net
+        puts [format "qm_top: %s on clkbuf_sram_%d, beside %s" [$macro getName] $index [$best getName]]
+    }
+    $iterm connect [dict get $sram_nets [$macro getName]]
+}
+detailed_placement
+
+# ==============================================================================
+# Spine balanced to the partitions
+# ==============================================================================
+
+# Port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+lassign [pipe_latency $::env(TOP_PIPE_LIB)] pipe_low pipe_high
+set registers [top_registers]
+set pipe_arrivals {}
+foreach entry $pipe_pins {
+    lappend pipe_arrivals [arrival [get_pins [[[lindex $entry 0] getInst] getName]/clk]]
+}
+set pin_mean  [expr {([tcl::mathop::+ {*}$pipe_arrivals]) / [llength $pipe_arrivals]}]
+set target    [expr {$pin_mean + ($pipe_low + $pipe_high) / 2}]
+puts [format "qm_top: partition pins at %s ps, partition registers %.1f to %.1f ps behind them" \
+    [join [lmap time $pipe_arrivals {format %.1f $time}] ", "] $pipe_low $pipe_high]
+
+# Buffers go in between the spine's entry and its tree until the top's
+# registers sit at the middle of the partitions' register window
+set pads 0
+while {$pads < 12} {
+    lassign [spread $registers] low mean high
+    puts [format "qm_top: top registers %.1f to %.1f ps, mean %.1f, target %.1f" $low $high $mean $target]
+    if {$target - $mean < 12.0} {
+        break
+    }
+    set pad [odb::dbInst_create $block $buffer_master clk_spine_pad_$pads]
+    set net [odb::dbNet_create $block clk_spine_pad_${pads}_net]
+    $net setSigType CLOCK
+    set driver [$spine findITerm Y]
+    $driver disconnect
+    $driver connect $net
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $tap_net
+    lassign [$spine getLocation] x y
+    $pad setLocation [expr {$x + [dbu [expr {1.0 * ($pads + 1)}]]}] $y
+    $pad setPlacementStatus PLACED
+    set spine $pad
+    incr pads
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "qm_top: $pads buffers pad the spine"
+
+report_clock_latency -clock clk
+report_clock_latency -clock ring_clk
+
+estimate_parasitics -placement
+report_clock_figures SS
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage

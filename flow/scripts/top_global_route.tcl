@@ -1,0 +1,60 @@
+# ==============================================================================
+# top_global_route.tcl : global route, antennas and setup repair at SS
+# ==============================================================================
+
+source [file join [file dirname [info script]] top_common.tcl]
+source [file join [file dirname [info script]] top_clocks.tcl]
+
+set ::clock_tree_built 1
+open_stage SS
+set reports $build/reports
+file mkdir $reports
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+
+# The route is kept even with overflow, so that the congestion can be read;
+# make refuses the detailed route from such a database
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $reports/$stage.congestion.rpt -verbose
+
+# ==============================================================================
+# Antennas
+# ==============================================================================
+
+# The kit's technology LEF has no antenna rules, so this is expected to find none
+check_antennas -report_file $reports/$stage.antenna.rpt
+
+# ==============================================================================
+# Setup repair
+# ==============================================================================
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_clock_figures SS
+
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+
+# Setup is repaired in the functional mode. In the flow's mode scan_en reaches
+# the clock gates and scan pins at the functional period, which no mode does.
+# A full pass after the tree took 24 minutes for 60 ps, so this one works on
+# the worst tenth of the failing endpoints.
+set ::QM_MODE func
+read_constraints
+repair_timing -setup -setup_margin 10 -repair_tns 10 -skip_last_gasp
+
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/$stage.congestion_final.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_clock_figures SS
+
+save_stage

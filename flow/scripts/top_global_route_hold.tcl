@@ -1,0 +1,33 @@
+# ==============================================================================
+# top_global_route_hold.tcl : hold repair at FF on global-route parasitics
+# ==============================================================================
+
+source [file join [file dirname [info script]] top_common.tcl]
+
+set ::clock_tree_built 1
+open_stage FF
+set reports $build/reports
+file mkdir $reports
+
+# The route is not kept in the database, so it is run again for the
+# parasitics of this corner
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -allow_congestion -congestion_iterations 30
+
+estimate_parasitics -global_routing
+report_worst_slack -min
+
+# The flow's mode leaves scan_en free, so shift paths are repaired too
+global_route -start_incremental
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/$stage.congestion_final.rpt -verbose
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+report_worst_slack -min
+report_worst_slack -max
+
+save_stage

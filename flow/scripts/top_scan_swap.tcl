@@ -1,0 +1,92 @@
+# ==============================================================================
+# top_scan_swap.tcl : top flops replaced by their scan twins
+# ==============================================================================
+
+source [file join [file dirname [info script]] top_common.tcl]
+
+open_stage
+set block [current_block]
+set db    [ord::get_db]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    error "qm_top: scan_en drives nothing"
+}
+
+# ==============================================================================
+# Clock gates
+# ==============================================================================
+
+# Every gate must open in shift, so its test enable sits on scan_en
+set gates     0
+set misplaced {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+        lappend misplaced [$inst getName]
+    }
+}
+if {[llength $misplaced] > 0} {
+    error "qm_top: [llength $misplaced] clock gates without scan_en on SE: [lrange $misplaced 0 4]"
+}
+puts "qm_top: $gates clock gates with SE on scan_en"
+
+# ==============================================================================
+# Swap
+# ==============================================================================
+
+# swapMaster refuses masters with other pins, so each flop is rebuilt under
+# its own name at the same place. Synchronizer first stages are swapped too;
+# the stitch keeps them off the ends of the chains. The reset synchronizers
+# use DFFASRHQN, which has no scan twin, and stay as they are. The scan
+# enable is joined by the stitch after global placement, because a net of
+# 5,500 pins across the spine swamps the placer's congestion and timing
+# estimates.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+        continue
+    }
+    set name  [$inst getName]
+    set group [$inst getGroup]
+    set twin  [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] ${name}_scan]
+    foreach pin {CLK D QN} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            [$twin findITerm $pin] connect $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    $twin rename $name
+
+    # The centre cluster's flops keep their place in its group
+    if {$group ne "NULL"} {
+        $group addInst $twin
+    }
+    incr swapped
+}
+
+global_connect
+check_supplies
+
+# ==============================================================================
+# Check
+# ==============================================================================
+
+set plain {}
+foreach inst [$block getInsts] {
+    if {[is_flop $inst] && ![string match SDFH* [[$inst getMaster] getName]]} {
+        lappend plain [$inst getName]
+        if {![regexp {^u_(core|ring)_reset_sync/} [$inst getName]]} {
+            error "qm_top: [$inst getName] ([[$inst getMaster] getName]) is neither a scan flop nor a reset synchronizer"
+        }
+    }
+}
+puts "qm_top: $swapped flops replaced by scan flops"
+puts "qm_top: [llength $plain] reset synchronizer flops kept out of scan: $plain"
+
+save_stage
