@@ -926,7 +926,7 @@ and the spine is 0.54 um shorter, so these leave the height unchanged.
 A channel carries the ring hop between neighbours, a pair of the top's M5
 straps at their 5.4 um pitch, and in the centre channel the clock's run up to
 the spine. The channels are 9.936 um against the limit of 12 um. The
-partition pitch is not a multiple of the partition's 21.6 um M9 strap pitch,
+partition pitch is not a multiple of the partition's 10.8 um M9 strap pitch,
 and the channels that would make it one (3.888 um or 25.488 um) are outside
 the range of 6 um to 12 um, so one top M9 mesh cannot land on the straps of
 all four partitions (section 8). The top has 1,560 ``pN_*`` ports (390 per
@@ -1040,7 +1040,7 @@ M5         Vertical     0.12            5.4          Straps. The pitch is under 
                                                      the M4 supply pins of each macro
 M6         Horizontal   0.288           5.4          Straps
 M7         Vertical     0.544           5.4          Straps of the partition, 10.8 um at the top
-M8, M9     Horizontal,  1.6             21.6         Mesh
+M8, M9     Horizontal,  1.6             10.8         Mesh
            vertical
 =========  ===========  ==============  ===========  ============================================
 

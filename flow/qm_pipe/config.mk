@@ -76,7 +76,9 @@ export QM_PIN_TRACKS      = 2
 export QM_PDN_PITCH_M5    = 5.4
 export QM_PDN_PITCH_M6    = 5.4
 export QM_PDN_PITCH_M7    = 5.4
-export QM_PDN_PITCH_TOP   = 21.6
+# The M8 and M9 mesh at 21.6 um dropped 3.81% on VSS at the east SRAM column
+# (run pipe 07, limit 2.0%); 10.8 um halves the run to the next M9 feed
+export QM_PDN_PITCH_TOP   = 10.8
 export QM_PDN_WIDTH_TOP   = 1.6
 
 # ==============================================================================

@@ -150,7 +150,7 @@ dict for {name info} $ports {
 # Supply mesh on M8 and M9 as in the partition's grid, VSS first, to be met
 # by the top's mesh
 set strap_width 1.6
-set strap_pitch 21.6
+set strap_pitch 10.8
 set strap_start 2.16
 foreach {net use offset} {VSS GROUND 2.36 VDD POWER 5.96} {
     puts $lef "  PIN $net"
