@@ -60,6 +60,10 @@ TOP_PIPE_LIB     := $(PROVISIONAL)/qm_pipe_ss.lib
 endif
 export TOP_PIPE_LEF TOP_PIPE_LIB
 
+# Every stage from the scan swap on reads the partition's libraries at all
+# three corners
+TOP_PIPE_LIBS    := $(foreach c,ss tt ff,$(subst _ss.lib,_$(c).lib,$(TOP_PIPE_LIB)))
+
 PIPE_CELL_LIBS   := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                     $(foreach m,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(LIB_DIR)/$(m).lib)
 
@@ -140,7 +144,7 @@ endef
 $(eval $(call top_stage,2_1_floorplan,$(TOP)/1_synth.v,top_floorplan,$(TOP_PIPE_LEF)))
 $(eval $(call top_stage,2_2_pins,$(TOP)/2_1_floorplan.odb,top_pins))
 $(eval $(call top_stage,2_3_grid,$(TOP)/2_2_pins.odb,top_power_grid))
-$(eval $(call top_stage,2_4_scan,$(TOP)/2_3_grid.odb,top_scan_swap,$(TOP_PIPE_LIB) constraints/qm_top.sdc))
+$(eval $(call top_stage,2_4_scan,$(TOP)/2_3_grid.odb,top_scan_swap,$(TOP_PIPE_LIBS) constraints/qm_top.sdc))
 $(eval $(call top_stage,3_1_global,$(TOP)/2_4_scan.odb,top_global_place))
 $(eval $(call top_stage,3_2_stitch,$(TOP)/3_1_global.odb,top_scan_stitch))
 $(eval $(call top_stage,3_3_legal,$(TOP)/3_2_stitch.odb,top_detail_place))
