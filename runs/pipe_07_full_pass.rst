@@ -61,3 +61,20 @@ tails are dropped from the DEF that is streamed.
 
 The layout picture ``qm_pipe_routed.png`` shows the routed partition with
 its cells coloured by unit.
+
+Sign-off
+========
+
+``signoff run signoff/qm_pipe.toml -j 4 --record`` ran in full on the final
+database and GDS of this run (flow of commit 0308f59, RTL of commit
+ea08e05). The verdict was SIGNOFF FAIL with 25 checks passed. The one real
+miss was the static IR drop, VSS 3.81% and VDD 2.73% against 2.0%, worst
+at the queue-state SRAMs in the east column. ``drc`` and ``record`` failed
+only on pending rows that nothing failed under any more (the M6.W.2 markers
+of run pipe 05 and the missing record row). Among the checks that passed:
+slack, clocks, electrical, routing, lvs, drc rules, gatesim, bench (16 of
+16 items), coverage, mutants, power and equiv. ``--record`` wrote the
+partition's figures of this run to ``runs/signoff.csv``.
+
+The database of this run did not survive a change of build machine; run
+pipe 08 rebuilt the partition from the committed files with the wider mesh.
