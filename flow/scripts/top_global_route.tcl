@@ -1,5 +1,5 @@
 # ==============================================================================
-# top_global_route.tcl : global route, antennas and setup repair at SS
+# top_global_route.tcl : global route, antennas and slew repair at SS
 # ==============================================================================
 
 source [file join [file dirname [info script]] top_common.tcl]
@@ -28,7 +28,7 @@ global_route -allow_congestion -congestion_iterations 30 \
 check_antennas -report_file $reports/$stage.antenna.rpt
 
 # ==============================================================================
-# Setup repair
+# Slew repair
 # ==============================================================================
 
 estimate_parasitics -global_routing
@@ -38,14 +38,11 @@ report_clock_figures SS
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 
-# Setup is repaired in the functional mode. In the flow's mode scan_en reaches
-# the clock gates and scan pins at the functional period, which no mode does.
-# A full pass after the tree took 24 minutes for 60 ps, so this one works on
-# the worst tenth of the failing endpoints.
-set ::QM_MODE func
-read_constraints
-repair_timing -setup -setup_margin 10 -repair_tns 10 -skip_last_gasp
-
+# Setup is not repaired at this stage. repair_timing inside the incremental
+# route stopped at its first pass with GRT-0228 (an edge usage of 65535 at
+# one gcell, against a limit of 3300), and the misses at SS in ``func``
+# at global route (-342 ps, worst at u_shaper/reinsert[0]) stand as
+# measured.
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/$stage.congestion_final.rpt
 check_placement -verbose
