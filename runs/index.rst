@@ -26,6 +26,9 @@ P6     qm_pipe     Refill mask ahead of the pick          -1.2      -6.3        
 T1A    qm_top      Provisional abstract                   -9.4      -164        not run    wall    not run    7,496        top_01_placement
 T1F    qm_top      Partition views, wheel in cluster      -283.2    -246,202    not run    18,675  not run    5,949        top_01_placement
 T1G    qm_top      Lanes pipelined, placement converging  +7.1      0           not run    0       not run    5,322        top_01_placement
+P7     qm_pipe     Grid, tree, routing, routed repair     +3.7      0           +0.2 (FF)  0       drc rule   not read     pipe_07_full_pass
+P8     qm_pipe     Mesh at 10.8 um; SIGNOFF PASS          +0.6      0           +1.1       0       pass       4,179        pipe_08_mesh
+T2     qm_top      Clock tree, global route               -342      not kept    +14.9      0       not run    not read     top_02_route
 =====  ==========  =====================================  ========  ==========  =========  ======  =========  ===========  ======================
 
 The commits of each run are given in its record.

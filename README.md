@@ -8,93 +8,89 @@ ASAP7. The block is built as two hardened levels: the partition `qm_pipe`,
 placed four times, and the top `qm_top`, which holds the shaper, the grant
 arbiter, the register-ring master and the reset synchronizers.
 
-![qm_pipe placed, cells coloured by unit](runs/qm_pipe_placed.png)
+![qm_pipe routed, cells coloured by unit](runs/qm_pipe_routed.png)
 
-The picture shows the placed partition (run pipe 06): the locator match and
-configuration logic between the four locator ways in the west, the queue
-state, deficit unit and WDRR pick around the queue-state memories in the east.
+The picture shows the routed partition of run pipe 07, whose placement and
+routing run pipe 08 repeated with a denser supply mesh: the locator match
+and configuration logic between the four locator ways in the west, the
+queue state, deficit unit and WDRR pick around the queue-state memories in
+the east.
+
+## RTL freeze
+
+The RTL is frozen at commit ea08e05 (the dequeue tag cleared from the
+pointers); the top's RTL has not changed since commit fbda2c1. Both levels
+were taken through layout from this RTL. A later RTL change needs a reason
+from a report, a review finding or a failing test.
 
 ## Targets and results
 
-The table lists each target of the specification against the measured
-result, with the run that made it and its commit. Timing figures before the
-clock tree use ideal clocks and placement parasitics at SS (0.63 V, 100 C)
-with 5% derates and 35 ps setup uncertainty. Figures that rest on the
-typical-only SRAM models or on the partition's abstract are estimates.
+Each figure names the run that made it and the commit of the files it was
+built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
+35 ps setup uncertainty; hold at FF.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Placed setup slack, `qm_pipe`, SS, `func` | no worse than -59 ps (5% of 1.1764 ns) | WNS -1.2 ps, TNS -6.3 ps | pipe 06 | 2f704f8 |
-| Placed setup slack, `qm_top`, SS, `func` (partition model) | no worse than -59 ps | WNS +7.1 ps, TNS 0 (estimate) | top 01 G | 70e5740 |
-| Global-route overflow at placement | 0 | 0 (`qm_pipe`), 0 (`qm_top`) | pipe 06, top 01 G | 2f704f8, 70e5740 |
-| Partition utilization | 46% | 45.6% | pipe 06 | 2f704f8 |
-| Partition cells (plan 28,000; `SHORT_ENTRIES` 8 to 24) | nearest 28,000 | 28,250 at `SHORT_ENTRIES` = 17 | pipe 03 | a85da89 |
-| Top's own cells (plan 19,000) | 57,000 (1.5 x locked 38,000) | about 43,000 synthesized; 44,305 placed with 1,691 port buffers | top 01 G | 70e5740 |
-| Channels between partitions | at most 12 um | 9.936 um | top 01 G | 70e5740 |
-| Top outline (plan about 526 x 189 um) | | 549.072 x 199.8 um | top 01 G | 70e5740 |
-| SLVT share | at most 35% | 0% (`qm_pipe` placed, SLVT kept out of repair), 6.0% (`qm_top` placed) | pipe 06, top 01 G | 2f704f8, 70e5740 |
-| Descriptor to enqueue command | at most 10 cycles | 7 | signoff bench, all runs | 2f704f8 |
-| Grant to result at the top | at most 7 cycles | 4 (RTL assertion held in every run) | signoff bench, all runs | 2f704f8 |
-| `bench_grants_per_cycle` (workload) | at least 1.0 | 1.0000 | bench workload | 2f704f8 |
-| `bench_descriptors_per_cycle` (workload) | at least 1.0 | 1.0000 | bench workload | 2f704f8 |
-| All traffic in one slice | one grant a cycle | 0.999 dequeues a cycle | bench one_slice | 2f704f8 |
-| One queue per pipe | at least 149 M dequeues/s | 209 M/s (0.2460 a cycle) | bench one_slice | 2f704f8 |
+| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | pipe 08 | 483ad22 |
+| Routed setup slack, `qm_pipe` | not negative | +0.557 ps (signoff) | pipe 08 | 483ad22 |
+| Routed hold slack, `qm_pipe` | not negative | +1.081 ps (signoff) | pipe 08 | 483ad22 |
+| Static IR drop, `qm_pipe` | at most 2.0% | 1.00% VDD, 0.65% VSS (signoff) | pipe 08 | 483ad22 |
+| Partition utilization | 46% (own check: within 2 points) | 47.69% (signoff) | pipe 08 | 483ad22 |
+| Partition clock skew / insertion (partition alone) | budget about 250 ps inside | skew 81.0 ps (signoff); insertion 234.8 to 326.2 ps (flow report) | pipe 08 | 483ad22 |
+| SLVT share, `qm_pipe` | own check | 0% (32,133 cells, 3.4% LVT) | pipe 08 | 483ad22 |
+| Partition power (workload) | stated | 71.06 mW (estimate: SRAM power is the specification's) | pipe 08 | 483ad22 |
+| Partition die / core | | 125.712 x 149.04 um = 18,736 um2 die outline; core 121.824 x 146.88 um = 17,893.5 um2 (signoff reads die 19,073 um2 with the pin extension) | pipe 08 | 483ad22 |
+| Top die | plan about 526 x 189 um | 549.072 x 199.8 um | top 01 G, top 02 | 70e5740 |
+| Global-route overflow, `qm_top` | 0 | 0 | top 02 | 3557643 |
+| Setup at global route, `qm_top` (flow report) | not negative | -342 ps, 2,124 endpoints, worst in `u_shaper` | top 02 | 3557643 |
+| Flat clock insertion / skew over all `clk` flops (flow estimate at the top) | at most 595 ps / 100 ps | 522.7 to 640.0 ps, skew 117.3 ps at global route | top 02 | 3557643 |
+| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | not run on a routed top yet | | |
+| Descriptor to enqueue command | at most 10 cycles | 7 | signoff bench | 483ad22 |
+| `bench_grants_per_cycle` / `bench_descriptors_per_cycle` | at least 1.0 | 1 / 1 | signoff bench | 483ad22 |
+| All traffic in one slice | one grant a cycle | 0.999 | signoff bench | 483ad22 |
+| One queue per pipe | at least 149 M dequeues/s | 0.246 a cycle, 209 M/s | signoff bench | 483ad22 |
 | Locator table fill | stated | 991 of 1,024 (minimum over 20 seeds) | model | 276f8b9 |
 | Late changes | at most 3% of instances | eco1 +165 cells (0.58%), eco2 about 20 cells (estimates) | eco estimate | 200235d |
-| Skew over all core-clock flops | at most 100 ps, flat | 74 ps inside the partition alone; flat not yet measured | pipe 04 | 90c7aef |
-| Clock insertion | at most 595 ps, flat | 273 to 347 ps inside the partition alone (budget about 250 ps); flat not yet measured | pipe 04 | 90c7aef |
-| Routed setup slack, `qm_pipe`, SS, `func` | not negative | -19.3 ps, 10 endpoints (signoff, first pass) | pipe 04 | 90c7aef |
-| Routed hold slack, `qm_pipe`, FF | not negative | +6.7 ps (signoff, first pass) | pipe 04 | 90c7aef |
-| Static IR drop | 2.0% partition, 1.0% top | partition 18.7% VSS, 4.1% VDD (signoff, first pass); top not yet measured | pipe 05 | 90c7aef |
 
 ## Status
 
-Each figure above names the commit of the run that made it.
-
 Closed:
-- The RTL of both levels at full size: every unit of the plan, the three
-  SRAM wrappers with the project's own models of the macros, clock gates,
-  synchronizers and scan ports. `SHORT_ENTRIES` is 17.
-- The reference model (`model/`) and the classification cases it writes
-  (`tests/cases/`).
-- The self-checking testbench: twelve runs, all passing at both levels, with
-  the three workload figures within their goals. Coverage is 99% of lines
-  and branches at both levels. Mutants caught at commit 2f704f8: 26 of 30
-  and 20 of 20 in control logic at `qm_pipe`, 26 of 30 and 16 of 20 at
-  `qm_top` (bars 26 and 14).
-- Constraints by level and mode, with every exception's reason;
-  `signoff --early` passes (SIGNOFF PARTIAL) on both placed databases.
-- Both levels placed at full size with timing met at SS in `func`, no
-  global-route overflow, and the power grid checked at both levels.
-- The late changes written as RTL patches (`eco/`) with their cell
-  estimates.
+- `qm_pipe` is signed off: `signoff run signoff/qm_pipe.toml` gives
+  SIGNOFF PASS on the final database and GDS of run pipe 08 (commit
+  483ad22), with an empty pending list and its figures in
+  `runs/signoff.csv`. The scan chains of the partition shift through in
+  the gate-level simulation of its final netlist, and no control output is
+  unknown after reset in the four-state run (`make scan-shift-pipe
+  xsim-pipe`; the damaged inputs fail).
+- The RTL of both levels, the reference model, the bench (16 items, 99% of
+  lines and branches at both levels; coverage runs in CI), constraints by
+  level and mode with every exception's reason, and the late changes as
+  RTL patches (`eco/`).
+- The partition's hand-off views: LEF abstract, Liberty at SS, TT and FF
+  each written in a session of its own from an SDC without
+  `set_driving_cell`, netlist, SPEF and SDC (`make views-pipe`).
 
 Open:
-- A grant that reached a slice between the first and the last refill write
-  of a round took the wrong queue; the WDRR order check showed it only with
-  more rounds at some seeds. The design is fixed (commit 2f704f8), but the
-  committed bench does not hit the case at its own seed, so a directed test
-  of a grant during a refill is still to be written.
-- The partition has had one pass through clock tree, routing and GDS
-  (run pipe 04) and one full `signoff run` (run pipe 05, SIGNOFF FAIL with
-  19 checks passed). Setup misses by 19.3 ps at SS, clock-pin slew is 72 ps
-  on five flops, 57 ports lack a buffer, static IR drop is 18.7% on VSS and
-  4.1% on VDD, one DRC rule fails on the power straps (36 markers), and
-  gate-level simulation stops on the top's wheel assertion from random
-  starts. Each stands in `signoff/pending` with its figure and cause.
-  Crossings and unread inputs, which that run also failed, are now listed
-  and pass. The top has not been taken past placement, so flat skew,
-  insertion and IR drop are not yet measured.
-- The top's own logic is about 43,000 cells against the plan's estimate of
-  19,000; the specification corrects the estimate. It stays within the
-  sign-off size check (1.5 times the locked 38,000).
-- The top outline follows the placed partition (549.072 x 199.8 um against
-  the plan's 526 x 189 um), as derived in the specification, section 6.
-- The project's own checks for flat timing, skew and insertion, SLVT share,
-  IR sharing and the four-state simulation are not written yet.
+- `qm_top` has been placed, given its clock tree and routed globally without
+  overflow on the views of run pipe 08 (run top 02). Detailed routing was
+  running when this README was written; fill, GDS and the top's
+  `signoff run` have not run, so the top is not signed off and its misses
+  are not yet in `signoff/pending`.
+- Top timing: setup misses by 342 ps at global route in the top's own
+  shaper logic (2,124 endpoints). The setup repair inside the incremental
+  global route stopped with GRT-0228, and was taken out of that stage.
+- Flat clock insertion 522.7 to 640.0 ps and skew 117.3 ps (flow estimate
+  at global route) break the 595 ps and 100 ps limits; the partition pins
+  are reached at about 353 ps.
+- The project's own checks (flat timing, flat skew and insertion, SLVT,
+  utilization with channels, IR sum) have run only on earlier databases
+  (run checks 01); they are to run on the routed top. The partition's
+  utilization, 47.69%, is within the 2-point tolerance.
+- Review case C7: after a cold start with every slice backlogged, the
+  highest slices wait about 400 cycles for their first dequeue; the bench
+  allows 800 cycles during its warm-up.
 
-Nothing is signed off: no level has had a full `signoff run`, and only
-SIGNOFF PASS signs a level off.
+Nothing but `qm_pipe` is signed off; only SIGNOFF PASS signs a level off.
 
 ## Documents
 
@@ -112,6 +108,9 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 
 | Command | What it does |
 |---|---|
+| `make signoff` | Every level from RTL to GDS, then `signoff run --record` at both levels and the own checks |
+| `make gds-pipe`, `make gds-top` | Each level to GDS, a database per stage under `build/` |
+| `make -k own-checks gate-checks` | The project's own layout and gate-level checks on the final layouts; the `-fails` targets run them on damaged inputs |
 | `make ci` | The CI test: the model's self-checks, `signoff --only lock,design,bench,mutants` at both levels, the partition flow through placement with its checks, and `signoff --early` at both levels |
 | `make place-pipe` | `qm_pipe` from RTL through detailed placement, a database per stage under `build/qm_pipe/` |
 | `make place-top` | `qm_top` through placement on the partition's views |
