@@ -26,6 +26,11 @@ LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
 export FLOW_HOME PLATFORM_DIR
 
 TOP          := build/qm_top
+
+# Stamps follow content, not dates
+STAMP        := flow/scripts/stamp.sh
+.PHONY: FORCE
+FORCE:
 PIPE_BUILD   := build/qm_pipe
 TOP_SCRIPTS  := flow/scripts
 TOP_ORFS      = $(TOP)/orfs
@@ -96,7 +101,10 @@ views-pipe: $(PIPE_VIEW_FILES)
 $(PIPE_VIEWS)/qm_pipe.lef $(PIPE_VIEWS)/qm_pipe.v $(PIPE_VIEWS)/qm_pipe.sdc: $(PIPE_VIEWS)/qm_pipe_ss.lib ;
 $(PIPE_VIEWS)/qm_pipe_%.spef: $(PIPE_VIEWS)/qm_pipe_%.lib ;
 
-$(PIPE_VIEWS)/qm_pipe_%.lib: $(PIPE_DB) $(TOP_SCRIPTS)/top_pipe_views.tcl constraints/qm_pipe.sdc
+$(TOP)/stamps/views: FORCE
+	@$(STAMP) $@ $(TOP_SCRIPTS)/top_pipe_views.tcl constraints/qm_pipe.sdc
+
+$(PIPE_VIEWS)/qm_pipe_%.lib: $(PIPE_DB) $(TOP)/stamps/views
 	mkdir -p $(PIPE_VIEWS) $(TOP)/logs
 	TOP_CORNER=$(VIEW_CORNER_$*) TOP_INPUT=$(PIPE_DB) TOP_VIEWS=$(PIPE_VIEWS) \
 	    $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_pipe_views.tcl 2>&1 | tee $(TOP)/logs/views_$*.log
@@ -122,7 +130,10 @@ synth-top: $(TOP)/1_synth.v
 # The black box keeps the partition's parameters, which the timer's netlist
 # reader refuses. The partition is built with its defaults, so they are
 # dropped.
-$(TOP)/1_synth.v: $(TOP_RTL_FILES) constraints/qm_top.sdc flow/qm_top/config.mk
+$(TOP)/stamps/synth: FORCE
+	@$(STAMP) $@ $(TOP_RTL_FILES) constraints/qm_top.sdc flow/qm_top/config.mk
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
 	mkdir -p $(TOP)/logs
 	rm -rf $(TOP_ORFS)
 	$(TIME) $(ORFS_TOP) $(abspath $(TOP_SYNTH)) 2>&1 | tee $(TOP)/logs/1_synth.log
@@ -136,7 +147,10 @@ $(TOP)/1_synth.v: $(TOP_RTL_FILES) constraints/qm_top.sdc flow/qm_top/config.mk
 
 # stage name, input, script, extra dependencies
 define top_stage
-$(TOP)/$(1).odb: $(2) $(TOP_SCRIPTS)/$(3).tcl $(TOP_SCRIPTS)/top_common.tcl $(4)
+$(TOP)/stamps/$(1): FORCE $(filter $(TOP)/% $(PIPE_BUILD)/%,$(4))
+	@$(STAMP) $$@ $(TOP_SCRIPTS)/$(3).tcl $(TOP_SCRIPTS)/top_common.tcl $(4)
+
+$(TOP)/$(1).odb: $(2) $(TOP)/stamps/$(1)
 	mkdir -p $(TOP)/logs $(TOP)/reports
 	TOP_STAGE=$(1) TOP_INPUT=$(2) $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/$(3).tcl 2>&1 | tee $(TOP)/logs/$(1).log
 endef
@@ -194,7 +208,10 @@ $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
 # The partition's stream keeps its own via cells, whose names the top's
 # may share, so a copy with those cells renamed is merged instead
 TOP_PIPE_GDS  := $(TOP)/qm_pipe_merge.gds
-$(TOP_PIPE_GDS): $(PIPE_BUILD)/6_final.gds $(TOP_SCRIPTS)/top_pipe_gds.py
+$(TOP)/stamps/pipe_gds: FORCE
+	@$(STAMP) $@ $(TOP_SCRIPTS)/top_pipe_gds.py
+
+$(TOP_PIPE_GDS): $(PIPE_BUILD)/6_final.gds $(TOP)/stamps/pipe_gds
 	$(PYTHON_EXE) $(TOP_SCRIPTS)/top_pipe_gds.py $< $@ qm_pipe \
 	    2>&1 | tee $(TOP)/logs/qm_pipe_merge.log
 

@@ -87,4 +87,4 @@ export TOP_PDN_PITCH_M7    = 10.8
 export TOP_PLACE_DENSITY   = 0.50
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
-export TOP_THREADS         = 5
+export TOP_THREADS         = 8
