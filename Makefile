@@ -189,7 +189,7 @@ check-floorplan-fails: $(CHECK_DB)
 
 ci-flow:
 	$(TIME) $(MAKE) --no-print-directory $(PIPE)/3_4_placed.odb
-	$(MAKE) --no-print-directory check-constraints check-floorplan check-floorplan-fails
+	$(MAKE) --no-print-directory -j 1 check-constraints check-floorplan check-floorplan-fails
 
 .PHONY: early-pipe
 early-pipe: $(PIPE)/3_4_placed.odb
@@ -214,7 +214,12 @@ SIGNOFF_JOBS := 8
 CI_CHECKS    := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow ci-early
+# The sign-off checks run beside the partition's placement, which uses
+# NUM_CORES threads to their SIGNOFF_JOBS
+ci:
+	$(MAKE) --no-print-directory ci-model
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-early
 
 ci-model:
 	python3 model/test_model.py
