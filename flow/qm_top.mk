@@ -169,7 +169,14 @@ $(eval $(call top_stage,4_3_hold,$(TOP)/4_2_repair.odb,top_cts_hold,constraints/
 $(eval $(call top_stage,5_1_grt,$(TOP)/4_3_hold.odb,top_global_route,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))
 $(eval $(call top_stage,5_2_hold,$(TOP)/5_1_grt.odb,top_global_route_hold,constraints/qm_top.sdc))
 $(eval $(call top_stage,5_3_drt,$(TOP)/5_2_hold.odb,top_detail_route))
-$(eval $(call top_stage,6_1_fill,$(TOP)/5_3_drt.odb,top_fill))
+$(eval $(call top_stage,5_4_swap,$(TOP)/5_3_drt.odb,top_routed_repair,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP)/5_3_drt.spef))
+$(eval $(call top_stage,6_1_fill,$(TOP)/5_4_swap.odb,top_fill))
+
+$(TOP)/stamps/extract: FORCE
+	@$(STAMP) $@ $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_common.tcl
+
+$(TOP)/5_3_drt.spef: $(TOP)/5_3_drt.odb $(TOP)/stamps/extract
+	TOP_STAGE=5_3_drt_spef TOP_INPUT=$< TOP_SPEF=$@ $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_extract.tcl 2>&1 | tee $(TOP)/logs/5_3_drt_spef.log
 $(eval $(call top_stage,6_final,$(TOP)/6_1_fill.odb,top_final))
 
 .PHONY: floorplan-top place-top report-top
@@ -218,18 +225,20 @@ $(TOP_PIPE_GDS): $(PIPE_BUILD)/6_final.gds $(TOP)/stamps/pipe_gds
 # The layer map's LEF paths count from the DEF's folder
 TOP_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
             $(TOP_PIPE_LEF)
-TOP_GDS   = $(foreach f,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds) \
+TOP_GDS   = $(foreach f,R L SL SRAM,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds) \
             $(TOP_PIPE_GDS)
 
 $(TOP)/klayout.lyt: flow/qm_top/config.mk $(TOP_PIPE_LEF)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_PIPE_GDS)
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_PIPE_GDS) flow/scripts/def_short_ends.py
+	python3 flow/scripts/def_short_ends.py $(TOP)/6_final.def $(TOP)/6_final.stream.def
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
-	    klayout -zz -rd design_name=qm_top -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS)" \
+	    klayout -zz -rd design_name=qm_top -rd in_def=$(TOP)/6_final.stream.def -rd in_files="$(TOP_GDS)" \
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_final_gds.log
 
