@@ -5,7 +5,7 @@
 # The shared Makefile holds the partition's settings, so each target runs in a
 # make of its own that reads only the top's configuration.
 TOP_TARGETS := synth-top floorplan-top place-top report-top views-pipe \
-               cts-top route-top gds-top abstract-top early-top clean-top
+               cts-top route-top gds-top abstract-top early-top clean-top picture-top
 
 ifndef TOP_INNER
 
@@ -243,6 +243,13 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_PIPE_GDS) flow/s
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_final_gds.log
 
 gds-top: $(TOP)/6_final.gds
+
+# Layout picture, cells coloured by unit
+TOP_PICTURE ?= 6_final
+.PHONY: picture-top
+picture-top: $(TOP)/$(TOP_PICTURE).odb
+	QM_INPUT=$< QM_BOXES=$(TOP)/reports/$(TOP_PICTURE).boxes $(OPENROAD) $(TOP_SCRIPTS)/picture.tcl
+	$(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py $(TOP)/reports/$(TOP_PICTURE).boxes $(TOP)/reports/$(TOP_PICTURE).png
 
 .PHONY: early-top
 early-top: $(TOP)/3_4_placed.odb
