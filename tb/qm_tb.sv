@@ -2,6 +2,17 @@
 // qm_tb.sv : self-checking top-level testbench of the QM block
 // ============================================================================
 
+// Clk edges until the condition holds, at most timeout of them
+`define QM_TB_AWAIT(condition, timeout) \
+    begin \
+        int waited; \
+        waited = 0; \
+        do begin \
+            @(posedge clk); \
+            waited++; \
+        end while (!(condition) && waited < (timeout)); \
+    end
+
 module qm_tb;
 
     import qm_tb_pkg::*;
@@ -536,6 +547,17 @@ module qm_tb;
         end
     endfunction
 
+    // Slice checked from here on, from a cleared state
+    function automatic void wdrr_start(int p, int slice);
+        wdrr_on[p][slice]      = 1;
+        wdrr_pointer[p][slice] = 0;
+        for (int select = 0; select < 8; select++) begin
+            wdrr_deficit[p][slice][select] = 0;
+            wdrr_count[p][slice][select]   = 0;
+            wdrr_weight[p][slice][select]  = 0;
+        end
+    endfunction
+
     function automatic void wdrr_enqueue(int p, int slice, int select, int weight);
         wdrr_count[p][slice][select]++;
         wdrr_weight[p][slice][select] = weight;
@@ -588,6 +610,38 @@ module qm_tb;
         repeat (count) @(posedge clk);
     endtask
 
+    // Lengths return two cycles after their dequeue and wait in the bench
+    // until head_allow lets them go
+    function automatic void hold_lengths(int p);
+        bm[p].delay_min = 2;
+        bm[p].delay_max = 2;
+        head_hold[p]    = 1;
+        head_allow[p]   = 0;
+    endfunction
+
+    function automatic void release_lengths(int p);
+        head_hold[p]  = 0;
+        head_allow[p] = 0;
+    endfunction
+
+    // Every pipe holds count lengths and has nothing left to enqueue
+    task automatic await_held(int count, string what, string held);
+        int  waited;
+        bit  busy;
+
+        waited = 0;
+        do begin
+            wait_cycles(10);
+            waited++;
+            busy = 0;
+            for (int p = 0; p < PIPES; p++)
+                if (bm[p].returns.size() != count || script[p].size() != 0 || bm[p].expected.size() != 0)
+                    busy = 1;
+        end while (busy && waited < 100);
+        if (busy)
+            fail($sformatf("%s: the pipes did not reach %0d %s", what, count, held));
+    endtask
+
     task automatic finish_run();
         if (errors == 0)
             $display("BENCH PASS");
@@ -596,18 +650,16 @@ module qm_tb;
         $finish;
     endtask
 
+    function automatic bit pipes_ready();
+        for (int p = 0; p < PIPES; p++)
+            if (desc_ready[p] !== 1'b1 || head_ready[p] !== 1'b1)
+                return 0;
+        return 1;
+    endfunction
+
     task automatic wait_pipes_ready(int timeout, string what);
-        int waited = 0;
-        bit ready;
-        do begin
-            @(posedge clk);
-            waited++;
-            ready = 1;
-            for (int p = 0; p < PIPES; p++)
-                if (desc_ready[p] !== 1'b1 || head_ready[p] !== 1'b1)
-                    ready = 0;
-        end while (!ready && waited < timeout);
-        if (!ready) begin
+        `QM_TB_AWAIT(pipes_ready(), timeout)
+        if (!pipes_ready()) begin
             fail($sformatf("%s: pipes not ready %0d cycles after reset", what, timeout));
             finish_run();
         end
@@ -676,6 +728,24 @@ module qm_tb;
         end
     endtask
 
+    // Both words of each way of every step-th set read back
+    function automatic void check_locators(int p, int step);
+        for (int set = 0; set < SETS; set += step)
+            for (int way = 0; way < WAYS; way++) begin
+                ring_check(p + 1, 16'({way[1:0], set[7:0], 1'b0}), ERROR_CLEAR);
+                ring_check(p + 1, 16'({way[1:0], set[7:0], 1'b1}), ERROR_CLEAR);
+            end
+    endfunction
+
+    // Costs and class maps of the slice read back, where a reset may meet them
+    function automatic void check_slice_reads(int slice);
+        for (int index = 0; index < 8; index++) begin
+            ring_check(0, ADDR_COST + 16'(index * 32 + slice), ERROR_EITHER);
+            for (int p = 0; p < PIPES; p++)
+                ring_check(p + 1, ADDR_SLICE_MAP + 16'(slice * 8 + index), ERROR_EITHER);
+        end
+    endfunction
+
     task automatic ring_read(int target, logic [15:0] address, output logic [31:0] data, output logic error);
         ring_wait_idle(50000);
         ring.push(target, address, 1'b0, '0, ERROR_EITHER, 0, '0);
@@ -716,6 +786,20 @@ module qm_tb;
         return {16'($urandom()), $urandom()};
     endfunction
 
+    // A random key placed as a locator; fresh skips keys that the pipe already holds
+    function automatic logic [47:0] random_locator(int p, int slice, int flex, bit fresh = 0);
+        logic [47:0] key;
+        do key = random_key(); while ((fresh && key_known(p, key)) || !place_locator(p, key, slice, flex));
+        return key;
+    endfunction
+
+    function automatic void add_flows(int p, logic [47:0] key, int classes);
+        for (int tclass = 0; tclass < classes; tclass++) begin
+            flow_key[p].push_back(key);
+            flow_class[p].push_back(3'(tclass));
+        end
+    endfunction
+
     function automatic void write_slice_map(int p, int slice, int tclass, int select, int weight);
         ring_write(p + 1, ADDR_SLICE_MAP + 16'({slice[4:0], tclass[2:0]}), {21'b0, weight[7:0], select[2:0]});
     endfunction
@@ -743,17 +827,29 @@ module qm_tb;
         for (int slice = first; slice < first + count; slice++) begin
             for (int index = 0; index < locators; index++) begin
                 flex = $urandom_range(255, 0);
-                do key = random_key(); while (key_known(p, key) || !place_locator(p, key, slice, flex));
-                for (int tclass = 0; tclass < 8; tclass++) begin
-                    flow_key[p].push_back(key);
-                    flow_class[p].push_back(3'(tclass));
-                end
+                key  = random_locator(p, slice, flex, 1);
+                add_flows(p, key, 8);
             end
             for (int tclass = 0; tclass < 8; tclass++) begin
                 weight = weight_min + (slice * 3 + tclass) % (weight_max - weight_min + 1);
                 write_slice_map(p, slice, tclass, tclass, weight);
             end
         end
+    endtask
+
+    // One locator of the slice in every pipe, each class to the queue of its number
+    task automatic node_in_every_pipe(output logic [47:0] key [PIPES], input int slice, int classes, int weight,
+                                      int delay_max, int cost = -1);
+        for (int p = 0; p < PIPES; p++) begin
+            key[p] = random_locator(p, slice, 1);
+            for (int tclass = 0; tclass < classes; tclass++)
+                write_slice_map(p, slice, tclass, tclass, weight);
+            if (cost >= 0)
+                write_cost(p, slice, cost);
+            bm[p].delay_min = 8;
+            bm[p].delay_max = delay_max;
+        end
+        ring_wait_idle(20000);
     endtask
 
     function automatic logic [47:0] slice_key(int p, int slice);
@@ -782,24 +878,29 @@ module qm_tb;
         end
     endtask
 
+    // Traffic for a while, every backlogged slice served within 400 cycles
+    task automatic start_traffic(int percent, int cycles);
+        stall_limit = 400;
+        sources(1, percent);
+        wait_cycles(cycles);
+    endtask
+
     // ========================================================================
     // Traffic checks
     // ========================================================================
 
+    function automatic bit pipes_busy(bit backlog_left);
+        for (int p = 0; p < PIPES; p++)
+            if (desc_valid[p] || script[p].size() != 0 || bm[p].expected.size() != 0
+                || (!backlog_left && (bm[p].returns.size() != 0 || head_valid[p])))
+                return 1;
+        return 0;
+    endfunction
+
     // Every accepted descriptor has left as a command and every length has returned
     task automatic settle(int timeout, string what, bit backlog_left = 0);
-        int  waited = 0;
-        bit  busy;
         sources(0, 0);
-        do begin
-            @(posedge clk);
-            waited++;
-            busy = 0;
-            for (int p = 0; p < PIPES; p++)
-                if (desc_valid[p] || script[p].size() != 0 || bm[p].expected.size() != 0
-                    || (!backlog_left && (bm[p].returns.size() != 0 || head_valid[p])))
-                    busy = 1;
-        end while (busy && waited < timeout);
+        `QM_TB_AWAIT(!pipes_busy(backlog_left), timeout)
         for (int p = 0; p < PIPES; p++) begin
             if (bm[p].expected.size() != 0)
                 fail($sformatf("%s: pipe %0d has %0d accepted descriptors with no enqueue command",
@@ -811,19 +912,19 @@ module qm_tb;
         end
     endtask
 
+    function automatic int packets_left();
+        int left;
+        left = 0;
+        for (int p = 0; p < PIPES; p++)
+            left += bm[p].packets_due() + bm[p].returns.size() + bm[p].expected.size() + script[p].size();
+        return left;
+    endfunction
+
     // Every packet in a queue of non-zero weight is dequeued exactly once
     task automatic drain(int timeout, string what);
-        int waited = 0;
-        int left;
         sources(0, 0);
-        do begin
-            @(posedge clk);
-            waited++;
-            left = 0;
-            for (int p = 0; p < PIPES; p++)
-                left += bm[p].packets_due() + bm[p].returns.size() + bm[p].expected.size() + script[p].size();
-        end while (left != 0 && waited < timeout);
-        if (left != 0) begin
+        `QM_TB_AWAIT(packets_left() == 0, timeout)
+        if (packets_left() != 0) begin
             for (int p = 0; p < PIPES; p++)
                 for (int queue = 0; queue < QUEUES; queue++)
                     if (bm[p].weight[queue] != 0 && bm[p].packets[queue].size() != 0)
@@ -894,7 +995,7 @@ module qm_tb;
     end
 
     // ========================================================================
-    // Run lengths
+    // Run lengths and scenario slices
     // ========================================================================
 
     localparam int WORKLOAD_WARMUP     = 400;
@@ -905,6 +1006,12 @@ module qm_tb;
     localparam int BUCKET_WINDOW       = 3000;
     localparam int FILL_LOCATORS       = 900;
     localparam int FILL_OTHER_PIPES    = 200;
+    localparam int WDRR_SLICES         = 11;
+    localparam int WDRR_FILLER         = 28;
+    localparam int REFILL_TRIALS       = 7;
+    localparam int REFILL_FIRST        = 8;
+    localparam int REFILL_A            = 0;
+    localparam int REFILL_PACKETS      = 17;
 
     // ========================================================================
     // workload: every pipe busy every cycle, many slices and queues
@@ -1011,16 +1118,14 @@ module qm_tb;
 
         power_up();
         for (int p = 0; p < PIPES; p++) begin
-            do key[p] = random_key(); while (!place_locator(p, key[p], 9, 1));
+            key[p] = random_locator(p, 9, 1);
             write_slice_map(p, 9, 0, 0, 2);
             setup_slices(p, 5, 1, 4, 1, 8);
         end
         ring_wait_idle(20000);
 
         // All traffic in slice 5
-        stall_limit = 400;
-        sources(1, 100);
-        wait_cycles(150);
+        start_traffic(100, 150);
         sources(1, 30);
         wait_cycles(200);
         start_dequeues = dequeues_all;
@@ -1235,14 +1340,7 @@ module qm_tb;
         longint      start_queue;
 
         power_up();
-        for (int p = 0; p < PIPES; p++) begin
-            do key[p] = random_key(); while (!place_locator(p, key[p], 3, 1));
-            write_slice_map(p, 3, 0, 0, 2);
-            write_slice_map(p, 3, 1, 1, 2);
-            bm[p].delay_min = 8;
-            bm[p].delay_max = 8;
-        end
-        ring_wait_idle(20000);
+        node_in_every_pipe(key, 3, 2, 2, 8);
         stall_limit = 400;
 
         // One queue, pipe 0 alone
@@ -1292,75 +1390,62 @@ module qm_tb;
     // wakeup: a slice empties as another of its queues fills
     // ========================================================================
 
+    function automatic bit served(int queue, longint target [PIPES]);
+        for (int p = 0; p < PIPES; p++)
+            if (bm[p].dequeues[queue] < target[p] || bm[p].returns.size() != 0)
+                return 0;
+        return 1;
+    endfunction
+
     task automatic await_dequeues(int queue, longint target [PIPES], int timeout, string what);
-        int  waited = 0;
-        bit  done;
-        do begin
-            @(posedge clk);
-            waited++;
-            done = 1;
-            for (int p = 0; p < PIPES; p++)
-                if (bm[p].dequeues[queue] < target[p] || bm[p].returns.size() != 0)
-                    done = 0;
-        end while (!done && waited < timeout);
-        if (!done)
+        `QM_TB_AWAIT(served(queue, target), timeout)
+        if (!served(queue, target))
             for (int p = 0; p < PIPES; p++)
                 if (bm[p].dequeues[queue] < target[p])
                     fail($sformatf("%s: pipe %0d queue %0d not served within %0d cycles", what, p, queue, timeout));
     endtask
 
-    task automatic test_wakeup();
-        logic [47:0] key [PIPES];
-        longint      target [PIPES];
-        int          hits;
-
-        power_up();
-        for (int p = 0; p < PIPES; p++) begin
-            do key[p] = random_key(); while (!place_locator(p, key[p], 6, 1));
-            write_slice_map(p, 6, 0, 0, 1);
-            write_slice_map(p, 6, 1, 1, 1);
-            bm[p].delay_min = 8;
-            bm[p].delay_max = 12;
-        end
-        ring_wait_idle(20000);
-
-        // Queue 48 empties while queue 49 gets its first packet
-        watch_queue_a = 48;
-        watch_queue_b = 49;
+    // Pairs of packets to the slice of queues 48 and 49, the second sent 1 to
+    // 25 cycles after the first and each pair served before the next. Hits
+    // counts the cycles in which the watched queues met.
+    task automatic spaced_pairs(logic [47:0] key [PIPES], int second_class, int queue, int more, string what,
+                                output int hits);
+        longint target [PIPES];
+        for (int p = 0; p < PIPES; p++)
+            same_cycle_hits[p] = 0;
         for (int offset = 0; offset <= 24; offset++) begin
             for (int p = 0; p < PIPES; p++) begin
                 script[p].push_back(build_descriptor(p, key[p], 3'd0, 64));
-                target[p] = bm[p].dequeues[49] + 1;
+                target[p] = bm[p].dequeues[queue] + more;
             end
             wait_cycles(offset + 1);
             for (int p = 0; p < PIPES; p++)
-                script[p].push_back(build_descriptor(p, key[p], 3'd1, 64));
-            await_dequeues(49, target, 300, "wakeup");
+                script[p].push_back(build_descriptor(p, key[p], 3'(second_class), 64));
+            await_dequeues(queue, target, 300, what);
         end
         hits = 0;
         for (int p = 0; p < PIPES; p++)
             hits += same_cycle_hits[p];
+    endtask
+
+    task automatic test_wakeup();
+        int          hits;
+        logic [47:0] key [PIPES];
+
+        power_up();
+        node_in_every_pipe(key, 6, 2, 1, 12);
+
+        // Queue 48 empties while queue 49 gets its first packet
+        watch_queue_a = 48;
+        watch_queue_b = 49;
+        spaced_pairs(key, 1, 49, 1, "wakeup", hits);
         $display("dequeue of queue 48 in the cycle of the first enqueue to queue 49: %0d times", hits);
         if (hits == 0)
             fail("wakeup: the dequeue and the first enqueue never met in one cycle");
 
         // Dequeue to empty, then at once an enqueue to the same queue
         watch_queue_b = 48;
-        for (int p = 0; p < PIPES; p++)
-            same_cycle_hits[p] = 0;
-        for (int offset = 0; offset <= 24; offset++) begin
-            for (int p = 0; p < PIPES; p++) begin
-                script[p].push_back(build_descriptor(p, key[p], 3'd0, 64));
-                target[p] = bm[p].dequeues[48] + 2;
-            end
-            wait_cycles(offset + 1);
-            for (int p = 0; p < PIPES; p++)
-                script[p].push_back(build_descriptor(p, key[p], 3'd0, 64));
-            await_dequeues(48, target, 300, "refill");
-        end
-        hits = 0;
-        for (int p = 0; p < PIPES; p++)
-            hits += same_cycle_hits[p];
+        spaced_pairs(key, 0, 48, 2, "refill", hits);
         $display("dequeue to empty in the cycle of the next enqueue to that queue: %0d times", hits);
         if (hits == 0)
             fail("wakeup: dequeue to empty and the next enqueue never met in one cycle");
@@ -1447,12 +1532,9 @@ module qm_tb;
         longint charged;
         int     gap;
 
-        queue = slice * 8;
-        bm[p].delay_min = 2;
-        bm[p].delay_max = 2;
-        head_hold[p]    = 1;
-        head_allow[p]   = 0;
-        charged         = -1;
+        queue   = slice * 8;
+        charged = -1;
+        hold_lengths(p);
         for (int trial = 0; trial <= 5; trial++) begin
             sent = (trial < 5) ? 2 : 1;
             count_at_send = bm[p].dequeues[queue];
@@ -1482,8 +1564,7 @@ module qm_tb;
                     @(posedge clk);
             end
         end
-        head_hold[p]    = 0;
-        head_allow[p]   = 0;
+        release_lengths(p);
         bm[p].delay_min = 8;
         bm[p].delay_max = 8;
     endtask
@@ -1499,7 +1580,7 @@ module qm_tb;
 
         power_up();
         for (int p = 0; p < PIPES; p++) begin
-            do key[p] = random_key(); while (!place_locator(p, key[p], slice[p], 1));
+            key[p] = random_locator(p, slice[p], 1);
             write_slice_map(p, slice[p], 0, 0, 1);
             write_cost(p, slice[p], cost[p]);
             bm[p].delay_min = 8;
@@ -1508,7 +1589,7 @@ module qm_tb;
         // A second node of pipe 3, whose charges follow the first node's six and
         // so pass every entry of the pipe's charge queue up to the fourteenth:
         // lengths of 512 bytes, with only bit 9 set, must charge exactly
-        do late_key = random_key(); while (key_known(3, late_key) || !place_locator(3, late_key, 27, 1));
+        late_key = random_locator(3, 27, 1, 1);
         write_slice_map(3, 27, 0, 0, 1);
         write_cost(3, 27, 256);
         ring_wait_idle(20000);
@@ -1560,7 +1641,6 @@ module qm_tb;
     task automatic test_core_reset();
         logic [31:0] data;
         logic        error;
-        int          way;
 
         power_up();
         for (int p = 0; p < PIPES; p++) begin
@@ -1569,16 +1649,10 @@ module qm_tb;
             write_cost(p, 1, 8);
         end
         ring_wait_idle(20000);
-        stall_limit = 400;
-        sources(1, 40);
-        wait_cycles(600);
+        start_traffic(40, 600);
 
         // Ring reads to the pipes in flight across the reset
-        for (int index = 0; index < 8; index++) begin
-            ring_check(0, ADDR_COST + 16'(index * 32 + 1), ERROR_EITHER);
-            for (int p = 0; p < PIPES; p++)
-                ring_check(p + 1, ADDR_SLICE_MAP + 16'(8 + index), ERROR_EITHER);
-        end
+        check_slice_reads(1);
         wait_cycles(250);
 
         // Reset with lengths outstanding, every port kept busy
@@ -1613,11 +1687,7 @@ module qm_tb;
         wait_cycles(20);
         stall_limit = 400;
         for (int p = 0; p < PIPES; p++) begin
-            for (int set = 0; set < SETS; set += 37)
-                for (way = 0; way < WAYS; way++) begin
-                    ring_check(p + 1, 16'({way[1:0], set[7:0], 1'b0}), ERROR_CLEAR);
-                    ring_check(p + 1, 16'({way[1:0], set[7:0], 1'b1}), ERROR_CLEAR);
-                end
+            check_locators(p, 37);
             ring_check(p + 1, ADDR_SLICE_MAP + 16'd9, ERROR_CLEAR);
             ring_check(p + 1, ADDR_CONFIG, ERROR_CLEAR);
             ring_check(0, ADDR_COST + 16'(p * 32 + 1), ERROR_CLEAR);
@@ -1693,18 +1763,16 @@ module qm_tb;
     // ring_reset: ring_rst_n alone in mid-traffic
     // ========================================================================
 
+    function automatic bit swept(longint lows_at_start [PIPES]);
+        for (int p = 0; p < PIPES; p++)
+            if (ready_lows[p] - lows_at_start[p] < 16)
+                return 0;
+        return 1;
+    endfunction
+
     task automatic await_sweep(longint lows_at_start [PIPES], int timeout, string what);
-        int waited = 0;
-        bit seen;
-        do begin
-            @(posedge clk);
-            waited++;
-            seen = 1;
-            for (int p = 0; p < PIPES; p++)
-                if (ready_lows[p] - lows_at_start[p] < 16)
-                    seen = 0;
-        end while (!seen && waited < timeout);
-        if (!seen)
+        `QM_TB_AWAIT(swept(lows_at_start), timeout)
+        if (!swept(lows_at_start))
             for (int p = 0; p < PIPES; p++)
                 if (ready_lows[p] - lows_at_start[p] < 16)
                     fail($sformatf("%s: pipe %0d showed no sweep (desc_ready low %0d cycles)",
@@ -1733,11 +1801,7 @@ module qm_tb;
     task automatic check_cleared(string what);
         qm_tb_tables old [PIPES];
         for (int p = 0; p < PIPES; p++) begin
-            for (int set = 0; set < SETS; set += 29)
-                for (int way = 0; way < WAYS; way++) begin
-                    ring_check(p + 1, 16'({way[1:0], set[7:0], 1'b0}), ERROR_CLEAR);
-                    ring_check(p + 1, 16'({way[1:0], set[7:0], 1'b1}), ERROR_CLEAR);
-                end
+            check_locators(p, 29);
             for (int index = 0; index < 256; index += 17)
                 ring_check(p + 1, ADDR_SLICE_MAP + 16'(index), ERROR_CLEAR);
             for (int entry = 0; entry < 4; entry++)
@@ -1768,9 +1832,7 @@ module qm_tb;
         end
         write_bucket(3, 40000, 100);
         ring_wait_idle(20000);
-        stall_limit = 400;
-        sources(1, 40);
-        wait_cycles(500);
+        start_traffic(40, 500);
 
         // Reset with a request held at the ring input
         for (int p = 0; p < PIPES; p++)
@@ -1818,14 +1880,7 @@ module qm_tb;
         longint      start;
 
         power_up();
-        for (int p = 0; p < PIPES; p++) begin
-            do key[p] = random_key(); while (!place_locator(p, key[p], 14, 1));
-            write_slice_map(p, 14, 0, 0, 1);
-            write_cost(p, 14, 4096);
-            bm[p].delay_min = 8;
-            bm[p].delay_max = 8;
-        end
-        ring_wait_idle(20000);
+        node_in_every_pipe(key, 14, 1, 1, 8, 4096);
 
         // Every node charged a wait of 127 slots, twice back to back
         for (int p = 0; p < PIPES; p++) begin
@@ -1839,11 +1894,7 @@ module qm_tb;
         // Core reset pulse between clk edges, ring reads in flight
         for (int p = 0; p < PIPES; p++)
             lows_at_start[p] = ready_lows[p];
-        for (int index = 0; index < 8; index++) begin
-            ring_check(0, ADDR_COST + 16'(index * 32 + 14), ERROR_EITHER);
-            for (int p = 0; p < PIPES; p++)
-                ring_check(p + 1, ADDR_SLICE_MAP + 16'(112 + index), ERROR_EITHER);
-        end
+        check_slice_reads(14);
         wait_cycles(250);
         @(posedge clk);
         #(period_ns * 0.3);
@@ -1910,9 +1961,6 @@ module qm_tb;
     // zero_weight: WDRR pick order, and queues of weight zero are never served
     // ========================================================================
 
-    localparam int WDRR_SLICES = 11;
-    localparam int WDRR_FILLER = 28;
-
     // Weight of a queue in the order scenario. Slice 2 has its weight-4 queue at
     // select 3 and slice 19 a weight-0 queue at select 7; the rest vary by pipe.
     function automatic int wdrr_weight_of(int p, int slice, int select);
@@ -1942,28 +1990,17 @@ module qm_tb;
             foreach (slices[index]) begin
                 slice = slices[index];
                 if (setup) begin
-                    do wdrr_key[p][slice] = random_key();
-                    while (key_known(p, wdrr_key[p][slice]) || !place_locator(p, wdrr_key[p][slice], slice, 2));
+                    wdrr_key[p][slice] = random_locator(p, slice, 2, 1);
                     for (int tclass = 0; tclass < 8; tclass++)
                         write_slice_map(p, slice, tclass, tclass, wdrr_weight_of(p, slice, tclass));
                 end
-                wdrr_on[p][slice]      = 1;
-                wdrr_pointer[p][slice] = 0;
-                for (int queue = 0; queue < 8; queue++) begin
-                    wdrr_deficit[p][slice][queue] = 0;
-                    wdrr_count[p][slice][queue]   = 0;
-                    wdrr_weight[p][slice][queue]  = 0;
-                end
+                wdrr_start(p, slice);
             end
             if (setup) begin
-                do wdrr_fill_key[p] = random_key();
-                while (key_known(p, wdrr_fill_key[p]) || !place_locator(p, wdrr_fill_key[p], WDRR_FILLER, 3));
+                wdrr_fill_key[p] = random_locator(p, WDRR_FILLER, 3, 1);
                 write_slice_map(p, WDRR_FILLER, 4, 4, 1);
             end
-            bm[p].delay_min = 2;
-            bm[p].delay_max = 2;
-            head_hold[p]    = 1;
-            head_allow[p]   = 0;
+            hold_lengths(p);
         end
         ring_wait_idle(20000);
 
@@ -1986,17 +2023,7 @@ module qm_tb;
                         script[p].push_back(build_descriptor(p, wdrr_key[p][slice], 3'(first), 64));
                     end
                 end
-                waited = 0;
-                do begin
-                    wait_cycles(10);
-                    waited++;
-                    busy = 0;
-                    for (int p = 0; p < PIPES; p++)
-                        if (bm[p].returns.size() != count || script[p].size() != 0 || bm[p].expected.size() != 0)
-                            busy = 1;
-                end while (busy && waited < 100);
-                if (busy)
-                    fail($sformatf("%s: the pipes did not reach %0d uncharged dequeues", what, count));
+                await_held(count, what, "uncharged dequeues");
             end
 
             // The first packet of each slice: the queue that can send furthest from
@@ -2077,8 +2104,7 @@ module qm_tb;
             wdrr_refills[p] = 0;
             foreach (slices[index])
                 wdrr_on[p][slices[index]] = 0;
-            head_hold[p]  = 0;
-            head_allow[p] = 0;
+            release_lengths(p);
         end
     endtask
 
@@ -2110,27 +2136,19 @@ module qm_tb;
         drain(3000, "WDRR order after a core reset");
 
         for (int p = 0; p < PIPES; p++) begin
-            do key = random_key(); while (!place_locator(p, key, 7, 1));
+            key = random_locator(p, 7, 1);
             write_slice_map(p, 7, 0, 0, 0);
             write_slice_map(p, 7, 1, 1, 3);
-            for (int tclass = 0; tclass < 2; tclass++) begin
-                flow_key[p].push_back(key);
-                flow_class[p].push_back(3'(tclass));
-            end
-            do key = random_key(); while (!place_locator(p, key, 8, 1));
+            add_flows(p, key, 2);
+            key = random_locator(p, 8, 1);
             write_slice_map(p, 8, 0, 0, 0);
             write_slice_map(p, 8, 1, 0, 0);
-            for (int tclass = 0; tclass < 2; tclass++) begin
-                flow_key[p].push_back(key);
-                flow_class[p].push_back(3'(tclass));
-            end
+            add_flows(p, key, 2);
             setup_slices(p, 9, 4, 1, 1, 2);
         end
         ring_wait_idle(20000);
 
-        stall_limit = 400;
-        sources(1, 40);
-        wait_cycles(300);
+        start_traffic(40, 300);
         start_dequeues = dequeues_all;
         wait_cycles(1500);
         grants = real'(dequeues_all - start_dequeues) / 1500.0;
@@ -2154,27 +2172,22 @@ module qm_tb;
     // ========================================================================
 
     task automatic test_ring_traffic();
-        logic [47:0] key;
-        logic [47:0] moved;
-        logic [15:0] address;
-        logic [31:0] data;
         int          p;
         int          operation;
         int          set;
         int          way;
         int          slice;
-        int          tclass;
-        int          select;
         int          switches;
+        logic [47:0] key;
+        logic [15:0] address;
+        logic [31:0] data;
 
         power_up();
         for (int index = 0; index < PIPES; index++)
             setup_slices(index, 1, 8, 2, 1, 4);
         ring_wait_idle(20000);
         ring_backpressure = 1;
-        stall_limit = 400;
-        sources(1, 35);
-        wait_cycles(200);
+        start_traffic(35, 200);
 
         switches = 0;
         for (int write = 0; write < 18; write++) begin
@@ -2197,19 +2210,21 @@ module qm_tb;
                 address = 16'({way[1:0], set[7:0], 1'b1});
                 data    = {1'b1, 2'b00, slice[4:0], 8'($urandom()), key[47:32]};
             end else if (operation == 1) begin
+                logic [47:0] moved;
+
                 // Same entry, new prefix. Word 0 alone must not change a lookup.
                 do moved = random_key(); while (int'(locator_hash(way, moved)) != set || key_known(p, moved));
                 ring_write(p + 1, 16'({way[1:0], set[7:0], 1'b0}), moved[31:0]);
                 hot_key[p].push_back(moved);
-                for (int index = 0; index < 8; index++) begin
-                    flow_key[p].push_back(moved);
-                    flow_class[p].push_back(3'(index));
-                end
+                add_flows(p, moved, 8);
                 slice   = 1 + $urandom_range(7, 0);
                 address = 16'({way[1:0], set[7:0], 1'b1});
                 data    = {1'b1, 2'b00, slice[4:0], 8'($urandom()), moved[47:32]};
                 wait_cycles(60);
             end else begin
+                int tclass;
+                int select;
+
                 // New queue for a class; the weight follows the queue
                 slice   = int'(tables[p].locator_slice[way][set]);
                 tclass  = $urandom_range(7, 0);
@@ -2245,6 +2260,34 @@ module qm_tb;
     // late_charge: bursts of lengths from all pipes, WDRR shares and buckets
     // ========================================================================
 
+    // Bytes dequeued from the first four queues of the slice in all pipes
+    function automatic longint slice_bytes(int slice);
+        longint total;
+        total = 0;
+        for (int p = 0; p < PIPES; p++)
+            for (int index = 0; index < 4; index++)
+                total += bm[p].bytes[slice * 8 + index];
+        return total;
+    endfunction
+
+    // Traffic moved to a new locator of the slice, classes 0 to 3 at weights
+    // 1 to 4, under a bucket
+    task automatic bucket_slice(int slice, int fill, int burst);
+        logic [47:0] key;
+        sources(0, 0);
+        clear_flows();
+        for (int p = 0; p < PIPES; p++) begin
+            key = random_locator(p, slice, 1, 1);
+            add_flows(p, key, 4);
+            for (int tclass = 0; tclass < 4; tclass++)
+                write_slice_map(p, slice, tclass, tclass, tclass + 1);
+        end
+        write_bucket(slice, fill, burst);
+        ring_wait_idle(20000);
+        sources(1, 100);
+        wait_cycles(600);
+    endtask
+
     task automatic test_late_charge();
         logic [47:0] key;
         longint      start_bytes [PIPES][4];
@@ -2259,11 +2302,8 @@ module qm_tb;
         power_up();
         for (int p = 0; p < PIPES; p++) begin
             for (int index = 0; index < 2; index++) begin
-                do key = random_key(); while (!place_locator(p, key, 4, 1));
-                for (int tclass = 0; tclass < 4; tclass++) begin
-                    flow_key[p].push_back(key);
-                    flow_class[p].push_back(3'(tclass));
-                end
+                key = random_locator(p, 4, 1);
+                add_flows(p, key, 4);
             end
             for (int tclass = 0; tclass < 4; tclass++)
                 write_slice_map(p, 4, tclass, tclass, tclass + 1);
@@ -2306,46 +2346,18 @@ module qm_tb;
         write_bucket(4, 32768, 1024);
         ring_wait_idle(2000);
         wait_cycles(600);
-        start_total = 0;
-        for (int p = 0; p < PIPES; p++)
-            for (int index = 0; index < 4; index++)
-                start_total += bm[p].bytes[32 + index];
+        start_total = slice_bytes(4);
         wait_cycles(BUCKET_WINDOW);
-        total = 0;
-        for (int p = 0; p < PIPES; p++)
-            for (int index = 0; index < 4; index++)
-                total += bm[p].bytes[32 + index];
-        rate = real'(total - start_total) / BUCKET_WINDOW;
+        rate = real'(slice_bytes(4) - start_total) / BUCKET_WINDOW;
         $display("FIGURE bucket_rate_ratio %0.3f", rate / 512.0);
         if (rate > 512.0 * 1.10 || rate < 512.0 * 0.90)
             fail($sformatf("late charge: %0.1f bytes a cycle under a bucket of 512", rate));
 
         // A bucket of the third fill phase limits its slice in the same way
-        sources(0, 0);
-        for (int p = 0; p < PIPES; p++) begin
-            flow_key[p].delete();
-            flow_class[p].delete();
-            do key = random_key(); while (key_known(p, key) || !place_locator(p, key, 18, 1));
-            for (int tclass = 0; tclass < 4; tclass++) begin
-                flow_key[p].push_back(key);
-                flow_class[p].push_back(3'(tclass));
-                write_slice_map(p, 18, tclass, tclass, tclass + 1);
-            end
-        end
-        write_bucket(18, 32768, 1024);
-        ring_wait_idle(20000);
-        sources(1, 100);
-        wait_cycles(600);
-        start_total = 0;
-        for (int p = 0; p < PIPES; p++)
-            for (int index = 0; index < 4; index++)
-                start_total += bm[p].bytes[144 + index];
+        bucket_slice(18, 32768, 1024);
+        start_total = slice_bytes(18);
         wait_cycles(BUCKET_WINDOW);
-        total = 0;
-        for (int p = 0; p < PIPES; p++)
-            for (int index = 0; index < 4; index++)
-                total += bm[p].bytes[144 + index];
-        rate = real'(total - start_total) / BUCKET_WINDOW;
+        rate = real'(slice_bytes(18) - start_total) / BUCKET_WINDOW;
         $display("slice 18: %0.1f bytes a cycle under a bucket of 512", rate);
         if (rate > 512.0 * 1.10 || rate < 512.0 * 0.90)
             fail($sformatf("late charge: slice 18 sent %0.1f bytes a cycle under a bucket of 512", rate));
@@ -2356,37 +2368,18 @@ module qm_tb;
         // A bucket of the fourth fill phase limits slice 20 to its own fill of
         // 16 bytes a cycle, while the bucket of slice 4, filled by the same
         // lane, is written again and again
-        sources(0, 0);
         for (int p = 0; p < PIPES; p++) begin
-            flow_key[p].delete();
-            flow_class[p].delete();
-            do key = random_key(); while (key_known(p, key) || !place_locator(p, key, 20, 1));
-            for (int tclass = 0; tclass < 4; tclass++) begin
-                flow_key[p].push_back(key);
-                flow_class[p].push_back(3'(tclass));
-                write_slice_map(p, 20, tclass, tclass, tclass + 1);
-            end
             length_fixed[p]    = 64;
             bm[p].burst_period = 0;
         end
-        write_bucket(20, 1024, 1024);
-        ring_wait_idle(20000);
-        sources(1, 100);
-        wait_cycles(600);
-        start_total = 0;
-        for (int p = 0; p < PIPES; p++)
-            for (int index = 0; index < 4; index++)
-                start_total += bm[p].bytes[160 + index];
+        bucket_slice(20, 1024, 1024);
+        start_total = slice_bytes(20);
         start_cycle = cycle;
         for (int index = 0; index < BUCKET_WINDOW / 60; index++) begin
             write_bucket(4, 65535, 1024);
             wait_cycles(59 + index % 3);
         end
-        total = 0;
-        for (int p = 0; p < PIPES; p++)
-            for (int index = 0; index < 4; index++)
-                total += bm[p].bytes[160 + index];
-        rate = real'(total - start_total) / real'(cycle - start_cycle);
+        rate = real'(slice_bytes(20) - start_total) / real'(cycle - start_cycle);
         $display("slice 20: %0.1f bytes a cycle under a bucket of 16", rate);
         if (rate > 16.0 * 1.10 || rate < 16.0 * 0.90)
             fail($sformatf("late charge: slice 20 sent %0.1f bytes a cycle under a bucket of 16", rate));
@@ -2400,11 +2393,6 @@ module qm_tb;
     // ========================================================================
     // refill_grant: a grant that reaches a slice during its refill
     // ========================================================================
-
-    localparam int REFILL_TRIALS  = 7;
-    localparam int REFILL_FIRST   = 8;
-    localparam int REFILL_A       = 0;
-    localparam int REFILL_PACKETS = 17;
 
     // Whether releasing the oldest held length of pipe p leaves the slice
     // waiting, with the queue at its pointer and one more queue positive after
@@ -2461,23 +2449,6 @@ module qm_tb;
         wait_cycles(40);
     endtask
 
-    task automatic refill_wait(int count, string what);
-        int  waited;
-        bit  busy;
-
-        waited = 0;
-        do begin
-            wait_cycles(10);
-            waited++;
-            busy = 0;
-            for (int p = 0; p < PIPES; p++)
-                if (bm[p].returns.size() != count || script[p].size() != 0 || bm[p].expected.size() != 0)
-                    busy = 1;
-        end while (busy && waited < 100);
-        if (busy)
-            fail($sformatf("%s: the pipes did not reach %0d held lengths", what, count));
-    endtask
-
     // Each trial uses a fresh slice. Queue A is charged to a deficit of 1 and
     // then granted sixteen times, which fills the pipe's charge limit with its
     // lengths. Queue B, select 1 to 7 by trial, receives a packet while A can
@@ -2497,17 +2468,12 @@ module qm_tb;
         for (int p = 0; p < PIPES; p++) begin
             for (int trial = 0; trial < REFILL_TRIALS; trial++) begin
                 refill_slice = REFILL_FIRST + trial;
-                do wdrr_key[p][refill_slice] = random_key();
-                while (key_known(p, wdrr_key[p][refill_slice])
-                       || !place_locator(p, wdrr_key[p][refill_slice], refill_slice, 5));
+                wdrr_key[p][refill_slice] = random_locator(p, refill_slice, 5, 1);
                 write_slice_map(p, refill_slice, REFILL_A, REFILL_A, 1);
                 write_slice_map(p, refill_slice, trial + 1, trial + 1, 1);
             end
-            bm[p].delay_min    = 2;
-            bm[p].delay_max    = 2;
             bm[p].burst_period = 0;
-            head_hold[p]       = 1;
-            head_allow[p]      = 0;
+            hold_lengths(p);
         end
         ring_wait_idle(20000);
 
@@ -2516,34 +2482,28 @@ module qm_tb;
             refill_slice = REFILL_FIRST + trial;
             for (int p = 0; p < PIPES; p++) begin
                 key[p] = wdrr_key[p][refill_slice];
-                wdrr_on[p][refill_slice]      = 1;
-                wdrr_pointer[p][refill_slice] = 0;
-                for (int queue = 0; queue < 8; queue++) begin
-                    wdrr_deficit[p][refill_slice][queue] = 0;
-                    wdrr_count[p][refill_slice][queue]   = 0;
-                    wdrr_weight[p][refill_slice][queue]  = 0;
-                end
+                wdrr_start(p, refill_slice);
             end
 
             // A is refilled to 16,384 and charged 16,383
             for (int p = 0; p < PIPES; p++)
                 script[p].push_back(build_descriptor(p, key[p], 3'(REFILL_A), 16383));
-            refill_wait(1, "refill trial");
+            await_held(1, "refill trial", "held lengths");
             for (int p = 0; p < PIPES; p++)
                 head_allow[p] = 1;
-            refill_wait(0, "refill trial");
+            await_held(0, "refill trial", "held lengths");
             wait_cycles(20);
 
             // Sixteen grants to A fill the charge limit
             for (int p = 0; p < PIPES; p++)
                 for (int index = 0; index < REFILL_PACKETS; index++)
                     script[p].push_back(build_descriptor(p, key[p], 3'(REFILL_A), (index == 0) ? 8000 : 4000));
-            refill_wait(16, "refill trial");
+            await_held(16, "refill trial", "held lengths");
 
             // B waits at a deficit of 0 behind A
             for (int p = 0; p < PIPES; p++)
                 script[p].push_back(build_descriptor(p, key[p], 3'(trial + 1), 4000));
-            refill_wait(16, "refill trial");
+            await_held(16, "refill trial", "held lengths");
             wait_cycles(30);
 
             // One length at a time until the slice is empty
@@ -2566,10 +2526,8 @@ module qm_tb;
                  meetings, REFILL_TRIALS, wdrr_checked[0]);
         if (meetings < REFILL_TRIALS)
             fail($sformatf("refill grant: only %0d of %0d trials sent a grant into a refill", meetings, REFILL_TRIALS));
-        for (int p = 0; p < PIPES; p++) begin
-            head_hold[p]  = 0;
-            head_allow[p] = 0;
-        end
+        for (int p = 0; p < PIPES; p++)
+            release_lengths(p);
         drain(2000, "refill grant");
         check_dropped("refill grant");
     endtask
