@@ -232,7 +232,6 @@ package qm_tb_pkg;
         // Enqueue command bits 58:0 and the weight of the queue
         function logic [58:0] classify(logic [255:0] descriptor, output logic [7:0] weight);
             logic [47:0] key;
-            logic [47:0] mask;
             logic        hit;
             logic        short_hit;
             logic [4:0]  slice;
@@ -240,8 +239,6 @@ package qm_tb_pkg;
             logic [2:0]  tclass;
             logic [31:0] map_entry;
             int          best_length;
-            int          length;
-            int          set;
 
             key         = descriptor[127:80];
             tclass      = descriptor[162:160];
@@ -253,6 +250,8 @@ package qm_tb_pkg;
 
             // Ways
             for (int way = 0; way < WAYS; way++) begin
+                int set;
+
                 set = int'(locator_hash(way, key));
                 if (!hit && locator_valid[way][set] && locator_prefix[way][set] == key) begin
                     hit   = 1'b1;
@@ -264,6 +263,9 @@ package qm_tb_pkg;
             // Short table
             if (!hit) begin
                 for (int entry = 0; entry < SHORT_ENTRIES; entry++) begin
+                    logic [47:0] mask;
+                    int          length;
+
                     length = int'(short_length[entry]);
                     if (length > 48)
                         length = 48;
