@@ -67,7 +67,9 @@
       "tb/qm_tb_ring.sv",
       "tb/qm_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

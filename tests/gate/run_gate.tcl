@@ -87,10 +87,12 @@ if {$check eq "scan"} {
 # Compile and simulate
 # ==============================================================================
 
-set module [file rootname [file tail $bench]]
+# The benches share include files here and in the testbench folder
+set module   [file rootname [file tail $bench]]
+set includes [list $out $here [file join [file dirname [file dirname $here]] tb]]
 if {[llength $faults] == 0 || [file exists $out/chains.svh]} {
     set sources [concat $bench $::env(GATE_CELLS) $::env(GATE_MODELS) $::env(GATE_NETLISTS)]
-    set status [step compile "iverilog -g2012 -DGATE_DUT=$top -I$out -s $module -o $out/sim.vvp [join $sources]" \
+    set status [step compile "iverilog -g2012 -DGATE_DUT=$top -I[join $includes " -I"] -s $module -o $out/sim.vvp [join $sources]" \
                     $out/compile.log]
     if {$status != 0} {
         fault "compile failed (see $out/compile.log)"
