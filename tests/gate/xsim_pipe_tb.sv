@@ -6,24 +6,19 @@
 
 module xsim_pipe_tb;
 
-    localparam real CLK_PERIOD  = 1.1764;
-    localparam real RING_PERIOD = 10.0;
-    localparam int  LATENCY     = 4;
-    localparam int  IDLE        = 300;
-    localparam int  DESCRIPTORS = 24;
-    localparam int  GRANTS      = 16;
+    localparam int DESCRIPTORS    = 24;
+    localparam int GRANTS         = 16;
+    localparam int OUTPUTS        = 13;
+    localparam int RING_IN_READY  = 6;
+    localparam int RING_OUT_VALID = 7;
+    localparam int RING_OUT_DATA  = 12;
+
+    int seed = 20;
 
     // ========================================================================
     // Ports
     // ========================================================================
 
-    logic         clk            = 1'b0;
-    logic         ring_clk       = 1'b0;
-    logic         rst_n          = 1'b1;
-    logic         ring_rst_n     = 1'b1;
-    logic         scan_en        = 1'b0;
-    logic [7:0]   scan_in        = '0;
-    wire  [7:0]   scan_out;
     logic         desc_valid     = 1'b0;
     logic [255:0] desc_data      = '0;
     wire          desc_ready;
@@ -40,29 +35,14 @@ module xsim_pipe_tb;
     wire  [27:0]  result_data;
     wire          event_valid;
     wire  [5:0]   event_data;
-    logic         ring_in_valid  = 1'b0;
-    logic [53:0]  ring_in_data   = '0;
-    wire          ring_in_ready;
-    wire          ring_out_valid;
-    wire  [53:0]  ring_out_data;
-    logic         ring_out_ready = 1'b1;
+
+    `include "xsim_common.svh"
 
     qm_pipe dut (.*);
-
-    always #(CLK_PERIOD / 2.0) clk = !clk;
-    always #(RING_PERIOD / 2.0) ring_clk = !ring_clk;
 
     // ========================================================================
     // Unknown outputs
     // ========================================================================
-
-    localparam int OUTPUTS = 13;
-
-    bit judge_core = 0;
-    bit judge_ring = 0;
-    int checked [OUTPUTS];
-    int unknown [OUTPUTS];
-    int failures;
 
     function automatic string output_name(int index);
         case (index)
@@ -80,16 +60,6 @@ module xsim_pipe_tb;
             11:      return "event_data (with event_valid)";
             default: return "ring_out_data (with ring_out_valid)";
         endcase
-    endfunction
-
-    function automatic void judge(int index, logic [63:0] value);
-        checked[index]++;
-        if ((^value) !== 1'bx)
-            return;
-        unknown[index]++;
-        failures++;
-        if (failures <= 20)
-            $display("UNKNOWN at %0.3f ns: %s = %h", $realtime, output_name(index), value);
     endfunction
 
     // Result fields count only under their own flag
@@ -122,15 +92,6 @@ module xsim_pipe_tb;
         end
     end
 
-    always @(negedge ring_clk) begin
-        if (judge_ring) begin
-            judge(6, ring_in_ready);
-            judge(7, ring_out_valid);
-            if (ring_out_valid === 1'b1)
-                judge(12, ring_out_data);
-        end
-    end
-
     // ========================================================================
     // Traffic counts
     // ========================================================================
@@ -139,8 +100,6 @@ module xsim_pipe_tb;
     int         dequeues;
     int         results;
     int         heads;
-    int         responses;
-    int         response_errors;
     logic [7:0] tags [$];
 
     always @(posedge clk) begin
@@ -164,48 +123,15 @@ module xsim_pipe_tb;
         head_data  = {8'b0, tags.size() > 0 ? tags[0] : 8'b0, 16'd100};
     end
 
-    always @(posedge ring_clk) begin
-        if (ring_out_valid === 1'b1 && ring_out_ready) begin
-            responses++;
-            if (ring_out_data[53] !== 1'b0)
-                response_errors++;
-        end
-    end
-
     // ========================================================================
     // Steps
     // ========================================================================
-
-    task automatic ring_write(logic [15:0] address, logic [31:0] data);
-        int answered;
-        int waited;
-        answered = responses;
-        @(negedge ring_clk);
-        ring_in_valid = 1'b1;
-        ring_in_data  = {1'b0, 1'b0, 1'b1, 3'd0, address, data};
-        waited = 0;
-        do begin
-            @(posedge ring_clk);
-            waited++;
-        end while (ring_in_ready !== 1'b1 && waited < 200);
-        @(negedge ring_clk);
-        ring_in_valid = 1'b0;
-        waited = 0;
-        while (responses == answered && waited < 200) begin
-            @(posedge ring_clk);
-            waited++;
-        end
-        if (responses == answered)
-            $display("TRAFFIC no ring response to the write of %h", address);
-    endtask
-
-    int seed = 20;
 
     task automatic send_descriptor(int serial, output bit taken);
         int waited = 0;
         @(negedge clk);
         desc_valid = 1'b1;
-        desc_data  = {89'b0, 1'b0, 3'd0, 3'd0, 32'(serial), 48'($random(seed)), 80'($random(seed))};
+        desc_data  = random_descriptor(serial);
         do begin
             @(posedge clk);
             waited++;
@@ -229,7 +155,6 @@ module xsim_pipe_tb;
     // ========================================================================
 
     initial begin
-        int waited;
         bit taken;
         $display("CHECKED clk outputs: desc_ready head_ready enq_valid deq_valid result_valid event_valid");
         $display("CHECKED ring_clk outputs: ring_in_ready ring_out_valid");
@@ -242,35 +167,22 @@ module xsim_pipe_tb;
         fork
             begin
                 @(negedge ring_clk);
-                ring_rst_n = 1'b1;
-                repeat (LATENCY) @(posedge ring_clk);
-                judge_ring = 1;
+                release_ring();
             end
             begin
                 @(negedge clk);
-                rst_n = 1'b1;
-                repeat (LATENCY) @(posedge clk);
-                judge_core = 1;
+                release_core();
             end
         join
         $display("RESET released at %0.3f ns", $realtime);
 
         // Sweep, then idle
-        waited = 0;
-        while (desc_ready !== 1'b1 && waited < 600) begin
-            @(posedge clk);
-            waited++;
-        end
-        if (desc_ready === 1'b1)
-            $display("SWEEP desc_ready high %0d cycles after release", waited);
-        else
-            $display("SWEEP desc_ready %b after %0d cycles, traffic goes on", desc_ready, waited);
-        repeat (IDLE) @(posedge clk);
+        await_sweep("desc_ready");
 
         // Class 0 of slice 0 to queue 0, weight 1; every descriptor misses
         // to the default slice 0
-        ring_write(16'h0800, {21'b0, 8'd1, 3'd0});
-        ring_write(16'h0A00, 32'd0);
+        ring_write(0, 16'h0800, {21'b0, 8'd1, 3'd0});
+        ring_write(0, 16'h0A00, 32'd0);
         for (int serial = 0; serial < DESCRIPTORS; serial++) begin
             send_descriptor(serial, taken);
             if (!taken) begin
@@ -285,15 +197,7 @@ module xsim_pipe_tb;
 
         $display("TRAFFIC descriptors %0d, enqueues %0d, grants %0d, results %0d, dequeues %0d, lengths %0d, ring responses %0d (%0d with error)",
                  DESCRIPTORS, enqueues, GRANTS, results, dequeues, heads, responses, response_errors);
-        for (int index = 0; index < OUTPUTS; index++)
-            $display("OUTPUT %-36s checked %6d  unknown %6d", output_name(index), checked[index], unknown[index]);
-        if (failures > 0)
-            $display("XSIM FAIL: %0d unknown output samples", failures);
-        if (enqueues == 0 || dequeues == 0 || responses == 0)
-            $display("XSIM FAIL: no traffic reached the outputs");
-        if (failures == 0 && enqueues > 0 && dequeues > 0 && responses > 0)
-            $display("XSIM PASS");
-        $finish;
+        finish_run(enqueues, dequeues);
     end
 
 endmodule

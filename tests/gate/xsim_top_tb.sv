@@ -6,24 +6,21 @@
 
 module xsim_top_tb;
 
-    localparam real CLK_PERIOD  = 1.1764;
-    localparam real RING_PERIOD = 10.0;
-    localparam int  PIPES       = 4;
-    localparam int  LATENCY     = 4;
-    localparam int  IDLE        = 300;
-    localparam int  DESCRIPTORS = 8;
+    localparam int PIPES          = 4;
+    localparam int DESCRIPTORS    = 8;
+
+    // Six a pipe (readies, valids, commands), then the ring's three
+    localparam int OUTPUTS        = PIPES * 6 + 3;
+    localparam int RING_IN_READY  = PIPES * 6;
+    localparam int RING_OUT_VALID = PIPES * 6 + 1;
+    localparam int RING_OUT_DATA  = PIPES * 6 + 2;
+
+    int seed = 30;
 
     // ========================================================================
     // Ports
     // ========================================================================
 
-    logic               clk            = 1'b0;
-    logic               ring_clk       = 1'b0;
-    logic               rst_n          = 1'b1;
-    logic               ring_rst_n     = 1'b1;
-    logic               scan_en        = 1'b0;
-    logic [7:0]         scan_in        = '0;
-    wire  [7:0]         scan_out;
     logic [PIPES-1:0]   desc_valid     = '0;
     logic [255:0]       desc_data [PIPES];
     wire  [PIPES-1:0]   desc_ready;
@@ -34,30 +31,14 @@ module xsim_top_tb;
     logic [PIPES-1:0]   head_valid     = '0;
     logic [31:0]        head_data [PIPES];
     wire  [PIPES-1:0]   head_ready;
-    logic               ring_in_valid  = 1'b0;
-    logic [53:0]        ring_in_data   = '0;
-    wire                ring_in_ready;
-    wire                ring_out_valid;
-    wire  [53:0]        ring_out_data;
-    logic               ring_out_ready = 1'b1;
+
+    `include "xsim_common.svh"
 
     `include "qm_top_instance.svh"
-
-    always #(CLK_PERIOD / 2.0) clk = !clk;
-    always #(RING_PERIOD / 2.0) ring_clk = !ring_clk;
 
     // ========================================================================
     // Unknown outputs
     // ========================================================================
-
-    // Six a pipe (readies, valids, commands), then the ring's three
-    localparam int OUTPUTS = PIPES * 6 + 3;
-
-    bit judge_core = 0;
-    bit judge_ring = 0;
-    int checked [OUTPUTS];
-    int unknown [OUTPUTS];
-    int failures;
 
     function automatic string output_name(int index);
         if (index >= PIPES * 6) begin
@@ -77,16 +58,6 @@ module xsim_top_tb;
         endcase
     endfunction
 
-    function automatic void judge(int index, logic [63:0] value);
-        checked[index]++;
-        if ((^value) !== 1'bx)
-            return;
-        unknown[index]++;
-        failures++;
-        if (failures <= 20)
-            $display("UNKNOWN at %0.3f ns: %s = %h", $realtime, output_name(index), value);
-    endfunction
-
     always @(negedge clk) begin
         if (judge_core) begin
             for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -102,15 +73,6 @@ module xsim_top_tb;
         end
     end
 
-    always @(negedge ring_clk) begin
-        if (judge_ring) begin
-            judge(PIPES * 6 + 0, ring_in_ready);
-            judge(PIPES * 6 + 1, ring_out_valid);
-            if (ring_out_valid === 1'b1)
-                judge(PIPES * 6 + 2, ring_out_data);
-        end
-    end
-
     // ========================================================================
     // Traffic counts and length returns
     // ========================================================================
@@ -118,8 +80,6 @@ module xsim_top_tb;
     int         enqueues [PIPES];
     int         dequeues [PIPES];
     int         heads [PIPES];
-    int         responses;
-    int         response_errors;
     logic [7:0] tags0 [$];
     logic [7:0] tags1 [$];
     logic [7:0] tags2 [$];
@@ -157,49 +117,16 @@ module xsim_top_tb;
         offer(3, tags3.size(), tags3.size() > 0 ? tags3[0] : 8'b0);
     end
 
-    always @(posedge ring_clk) begin
-        if (ring_out_valid === 1'b1 && ring_out_ready) begin
-            responses++;
-            if (ring_out_data[53] !== 1'b0)
-                response_errors++;
-        end
-    end
-
     // ========================================================================
     // Steps
     // ========================================================================
-
-    int seed = 30;
-
-    task automatic ring_write(int target, logic [15:0] address, logic [31:0] data);
-        int answered;
-        int waited;
-        answered = responses;
-        @(negedge ring_clk);
-        ring_in_valid = 1'b1;
-        ring_in_data  = {1'b0, 1'b0, 1'b1, 3'(target), address, data};
-        waited = 0;
-        do begin
-            @(posedge ring_clk);
-            waited++;
-        end while (ring_in_ready !== 1'b1 && waited < 200);
-        @(negedge ring_clk);
-        ring_in_valid = 1'b0;
-        waited = 0;
-        while (responses == answered && waited < 200) begin
-            @(posedge ring_clk);
-            waited++;
-        end
-        if (responses == answered)
-            $display("TRAFFIC no ring response to the write of %h at target %0d", address, target);
-    endtask
 
     task automatic send_descriptors(int pipe);
         int waited;
         for (int serial = 0; serial < DESCRIPTORS; serial++) begin
             @(negedge clk);
             desc_valid[pipe] = 1'b1;
-            desc_data[pipe]  = {89'b0, 1'b0, 3'd0, 3'd0, 32'(serial), 48'($random(seed)), 80'($random(seed))};
+            desc_data[pipe]  = random_descriptor(serial);
             waited = 0;
             do begin
                 @(posedge clk);
@@ -219,7 +146,6 @@ module xsim_top_tb;
     // ========================================================================
 
     initial begin
-        int waited;
         int total_enqueues;
         int total_dequeues;
 
@@ -237,37 +163,22 @@ module xsim_top_tb;
         ring_rst_n = 1'b0;
         #(20 * RING_PERIOD + 1.7);
         fork
-            begin
-                ring_rst_n = 1'b1;
-                repeat (LATENCY) @(posedge ring_clk);
-                judge_ring = 1;
-            end
+            release_ring();
             begin
                 #0.41;
-                rst_n = 1'b1;
-                repeat (LATENCY) @(posedge clk);
-                judge_core = 1;
+                release_core();
             end
         join
         $display("RESET released at %0.3f ns", $realtime);
 
         // Sweeps, then idle
-        waited = 0;
-        while (desc_ready !== '1 && waited < 600) begin
-            @(posedge clk);
-            waited++;
-        end
-        if (desc_ready === '1)
-            $display("SWEEP every desc_ready high %0d cycles after release", waited);
-        else
-            $display("SWEEP desc_ready %b after %0d cycles, traffic goes on", desc_ready, waited);
-        repeat (IDLE) @(posedge clk);
+        await_sweep("every desc_ready");
 
         // Class 0 of slice 0 to queue 0, weight 1, in every pipe; every
         // descriptor misses to the default slice 0. Costs and buckets stay
         // cleared, so the shaper does not hold grants back.
         for (int pipe = 0; pipe < PIPES; pipe++)
-            ring_write(pipe + 1, 16'h0800, {21'b0, 8'd1, 3'd0});
+            ring_write(pipe + 1, 16'h0800, {21'b0, 8'd1, 3'd0}, $sformatf(" at target %0d", pipe + 1));
         fork
             send_descriptors(0);
             send_descriptors(1);
@@ -285,15 +196,7 @@ module xsim_top_tb;
             total_dequeues += dequeues[pipe];
         end
         $display("TRAFFIC ring responses %0d (%0d with error)", responses, response_errors);
-        for (int index = 0; index < OUTPUTS; index++)
-            $display("OUTPUT %-36s checked %6d  unknown %6d", output_name(index), checked[index], unknown[index]);
-        if (failures > 0)
-            $display("XSIM FAIL: %0d unknown output samples", failures);
-        if (total_enqueues == 0 || total_dequeues == 0 || responses == 0)
-            $display("XSIM FAIL: no traffic reached the outputs");
-        if (failures == 0 && total_enqueues > 0 && total_dequeues > 0 && responses > 0)
-            $display("XSIM PASS");
-        $finish;
+        finish_run(total_enqueues, total_dequeues);
     end
 
 endmodule
