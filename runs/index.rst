@@ -29,6 +29,7 @@ T1G    qm_top      Lanes pipelined, placement converging  +7.1      0           
 P7     qm_pipe     Grid, tree, routing, routed repair     +3.7      0           +0.2 (FF)  0       drc rule   not read     pipe_07_full_pass
 P8     qm_pipe     Mesh at 10.8 um; SIGNOFF PASS          +0.6      0           +1.1       0       pass       4,179        pipe_08_mesh
 T2     qm_top      Clock tree, global route               -342      not kept    +14.9      0       not run    not read     top_02_route
+P9     qm_pipe     Rebuilt from an empty build; PASS      +3.5      0           +1.1       0       pass       4,179        pipe_09_rebuild
 =====  ==========  =====================================  ========  ==========  =========  ======  =========  ===========  ======================
 
 The commits of each run are given in its record.
