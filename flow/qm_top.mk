@@ -167,16 +167,17 @@ $(eval $(call top_stage,4_1_cts,$(TOP)/3_4_placed.odb,top_clock_tree,$(TOP_SCRIP
 $(eval $(call top_stage,4_2_repair,$(TOP)/4_1_cts.odb,top_cts_repair,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))
 $(eval $(call top_stage,4_3_hold,$(TOP)/4_2_repair.odb,top_cts_hold,constraints/qm_top.sdc))
 $(eval $(call top_stage,5_1_grt,$(TOP)/4_3_hold.odb,top_global_route,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))
-$(eval $(call top_stage,5_2_hold,$(TOP)/5_1_grt.odb,top_global_route_hold,constraints/qm_top.sdc))
-$(eval $(call top_stage,5_3_drt,$(TOP)/5_2_hold.odb,top_detail_route))
-$(eval $(call top_stage,5_4_swap,$(TOP)/5_3_drt.odb,top_routed_repair,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP)/5_3_drt.spef))
-$(eval $(call top_stage,6_1_fill,$(TOP)/5_4_swap.odb,top_fill))
+$(eval $(call top_stage,5_2_setup,$(TOP)/5_1_grt.odb,top_global_route_setup,constraints/qm_top.sdc))
+$(eval $(call top_stage,5_3_hold,$(TOP)/5_2_setup.odb,top_global_route_hold,constraints/qm_top.sdc))
+$(eval $(call top_stage,5_4_drt,$(TOP)/5_3_hold.odb,top_detail_route))
+$(eval $(call top_stage,5_5_swap,$(TOP)/5_4_drt.odb,top_routed_repair,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP)/5_4_drt.spef))
+$(eval $(call top_stage,6_1_fill,$(TOP)/5_5_swap.odb,top_fill))
 
 $(TOP)/stamps/extract: FORCE
 	@$(STAMP) $@ $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_common.tcl
 
-$(TOP)/5_3_drt.spef: $(TOP)/5_3_drt.odb $(TOP)/stamps/extract
-	TOP_STAGE=5_3_drt_spef TOP_INPUT=$< TOP_SPEF=$@ $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_extract.tcl 2>&1 | tee $(TOP)/logs/5_3_drt_spef.log
+$(TOP)/5_4_drt.spef: $(TOP)/5_4_drt.odb $(TOP)/stamps/extract
+	TOP_STAGE=5_4_drt_spef TOP_INPUT=$< TOP_SPEF=$@ $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_extract.tcl 2>&1 | tee $(TOP)/logs/5_4_drt_spef.log
 $(eval $(call top_stage,6_final,$(TOP)/6_1_fill.odb,top_final))
 
 .PHONY: floorplan-top place-top report-top
@@ -199,14 +200,14 @@ report-top:
 cts-top: $(TOP)/4_3_hold.odb
 	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 report-top TOP_REPORT=4_3_hold
 
-route-top: $(TOP)/5_3_drt.odb
-	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 report-top TOP_REPORT=5_3_drt TOP_PARASITICS=extracted
+route-top: $(TOP)/5_4_drt.odb
+	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 report-top TOP_REPORT=5_4_drt TOP_PARASITICS=extracted
 
 # Detailed route starts only from a global route without overflow, read
 # from the last global route before it
-$(TOP)/5_3_drt.odb: | $(TOP)/5_2_hold.ok
-$(TOP)/5_2_hold.ok: $(TOP)/5_2_hold.odb
-	overflow=$$(grep -E "^Total +[0-9]+ +[0-9]+ " $(TOP)/logs/5_2_hold.log | tail -1 | awk '{print $$NF}'); \
+$(TOP)/5_4_drt.odb: | $(TOP)/5_3_hold.ok
+$(TOP)/5_3_hold.ok: $(TOP)/5_3_hold.odb
+	overflow=$$(grep -E "^Total +[0-9]+ +[0-9]+ " $(TOP)/logs/5_3_hold.log | tail -1 | awk '{print $$NF}'); \
 	    echo "global route overflow: $$overflow"; test -n "$$overflow" && test "$$overflow" = 0
 	touch $@
 

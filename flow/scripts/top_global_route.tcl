@@ -38,11 +38,7 @@ report_clock_figures SS
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 
-# Setup is not repaired at this stage. repair_timing inside the incremental
-# route stopped at its first pass with GRT-0228 (an edge usage of 65535 at
-# one gcell, against a limit of 3300), and the misses at SS in ``func``
-# at global route (-342 ps, worst at u_shaper/reinsert[0]) stand as
-# measured.
+# Setup is repaired in a stage of its own, ahead of an incremental route
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/$stage.congestion_final.rpt
 check_placement -verbose
