@@ -69,10 +69,11 @@ $(PIPE)/1_synth.v: $(PIPE)/stamps/synth
 # Own stages, each from the database of the one before
 # ------------------------------------------------------------------------------
 
-# stage name, input, script
+# stage name, input, script, further scripts it sources
 define pipe_stage
 $(PIPE)/stamps/$(1): FORCE
-	@$(STAMP) $$@ $(PIPE_SCRIPTS)/$(3).tcl $(PIPE_SCRIPTS)/common.tcl constraints/qm_pipe.sdc $(PIPE_CONFIG)
+	@$(STAMP) $$@ $(PIPE_SCRIPTS)/$(3).tcl $(PIPE_SCRIPTS)/common.tcl $(PIPE_SCRIPTS)/libraries.tcl $(PIPE_SCRIPTS)/netlist.tcl \
+	    $(4) constraints/qm_pipe.sdc $(PIPE_CONFIG)
 
 $(PIPE)/$(1).odb: $(2) $(PIPE)/stamps/$(1)
 	mkdir -p $(PIPE)/logs $(PIPE)/reports

@@ -136,7 +136,7 @@ $(TOP)/1_synth.v: $(TOP_RTL_FILES) constraints/qm_top.sdc flow/qm_top/config.mk
 
 # stage name, input, script, extra dependencies
 define top_stage
-$(TOP)/$(1).odb: $(2) $(TOP_SCRIPTS)/$(3).tcl $(TOP_SCRIPTS)/top_common.tcl $(4)
+$(TOP)/$(1).odb: $(2) $(TOP_SCRIPTS)/$(3).tcl $(TOP_SCRIPTS)/top_common.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_SCRIPTS)/netlist.tcl $(4)
 	mkdir -p $(TOP)/logs $(TOP)/reports
 	TOP_STAGE=$(1) TOP_INPUT=$(2) $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/$(3).tcl 2>&1 | tee $(TOP)/logs/$(1).log
 endef

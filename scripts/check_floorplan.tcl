@@ -4,6 +4,7 @@
 
 set root [file normalize [file dirname [info script]]/..]
 set config_file $root/flow/qm_pipe/config.mk
+source $root/flow/scripts/netlist.tcl
 
 set failed 0
 set passed 0
@@ -289,115 +290,6 @@ foreach supply {VDD VSS} {
 # Scan chains
 # ==============================================================================
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return $bterm
-        }
-    }
-    return NULL
-}
-
-proc is_buffer {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-proc is_register {inst} {
-    return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
-}
-
-proc clock_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        if {[string match *dbBTerm* $driver]} {
-            return [$driver getName]
-        }
-        set gate [$driver getInst]
-        if {[string match ICG* [[$gate getMaster] getName]]} {
-            set net [[$gate findITerm CLK] getNet]
-        } elseif {[is_buffer $gate]} {
-            set net [[$gate findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
-# Registers and ports that a net reaches through buffers and inverters
-proc loads_of {net} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[is_buffer $inst]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend queue [$out getNet]
-                    }
-                }
-            } else {
-                lappend found $iterm
-            }
-        }
-        foreach bterm [$current getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend found $bterm
-            }
-        }
-    }
-    return $found
-}
-
-# A register whose D comes straight from a register of the other clock
-proc is_first_stage {inst} {
-    set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
-            return 0
-        }
-        set gate [$driver getInst]
-        if {[is_register $gate]} {
-            if {[clock_of $gate] eq [clock_of $inst]} {
-                return 0
-            }
-            break
-        }
-        if {![is_buffer $gate]} {
-            return 0
-        }
-        set net [[$gate findITerm A] getNet]
-    }
-    if {$depth >= 16 || $net eq "NULL"} {
-        return 0
-    }
-
-    # Its output feeds the D of one register and nothing else
-    set loads [loads_of [[$inst findITerm QN] getNet]]
-    set data {}
-    foreach load $loads {
-        if {![string match *dbBTerm* $load] && [[$load getMTerm] getName] ne "SI"} {
-            lappend data $load
-        }
-    }
-    return [expr {[llength $data] == 1 && [[[lindex $data 0] getMTerm] getName] eq "D" && [is_register [[lindex $data 0] getInst]]}]
-}
-
 set plan {}
 foreach entry $setting(QM_SCAN_CHAINS) {
     lassign [split $entry :] domain range
@@ -425,7 +317,7 @@ dict for {port domain} $plan {
     while {$problem eq ""} {
         set next {}
         set ended 0
-        foreach load [loads_of $net] {
+        foreach load [loads_through_buffers $net] {
             if {[string match *dbBTerm* $load]} {
                 if {[$load getName] eq "scan_out\[$port\]"} {
                     set ended 1
@@ -450,7 +342,7 @@ dict for {port domain} $plan {
         }
         dict set chained [$flop getName] $port
         incr length
-        dict set domains [clock_of $flop] 1
+        dict set domains [clock_root $flop] 1
         if {[string match *ASYNC* [[$flop getMaster] getName]] || [$flop findITerm RESETN] ne "NULL"} {
             set problem "[$flop getName] is a reset synchronizer flop"
         } elseif {[is_first_stage $flop]} {

@@ -13,6 +13,8 @@ set started  [clock seconds]
 # Libraries
 # ==============================================================================
 
+source [file dirname [info script]]/libraries.tcl
+
 proc read_libraries {} {
     global platform
     read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -26,22 +28,12 @@ proc read_libraries {} {
 # RVT is the synthesis flavour; LVT serves timing repair alone. With more
 # than one corner (SS, FF) each gets its own libraries; the SRAMs have one view.
 proc read_timing_libraries {{corners SS}} {
-    global platform
     if {[llength $corners] > 1} {
         define_corners {*}$corners
     }
     foreach corner $corners {
         set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-        foreach vt {RVT LVT} {
-            foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                               OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
-                               SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
-                read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_$group
-            }
-        }
-        foreach macro $::env(QM_MACROS) {
-            read_liberty {*}$option $platform/lib/NLDM/$macro.lib
-        }
+        read_corner_libraries $corner $option {RVT LVT} $::env(QM_MACROS)
     }
 }
 
@@ -98,118 +90,4 @@ proc current_block {} {
 # Netlist queries
 # ==============================================================================
 
-proc is_flop {inst} {
-    set name [[$inst getMaster] getName]
-    return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $name]}]
-}
-
-proc is_buffer {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-# The output pin or port that drives a net, or NULL
-proc net_driver {net} {
-    if {$net eq "NULL"} {
-        return NULL
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return $bterm
-        }
-    }
-    return NULL
-}
-
-# The clock port behind a register's clock pin, through buffers, inverters
-# and clock gates
-proc clock_root {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        if {[string match *dbBTerm* $driver]} {
-            return [$driver getName]
-        }
-        set gate [$driver getInst]
-        if {[string match ICG* [[$gate getMaster] getName]]} {
-            set net [[$gate findITerm CLK] getNet]
-        } elseif {[is_buffer $gate]} {
-            set net [[$gate findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
-# The register or port that a register's D input comes from, through
-# buffers and inverters only, or NULL
-proc data_source {inst} {
-    set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
-            return $driver
-        }
-        set gate [$driver getInst]
-        if {[is_flop $gate]} {
-            return $gate
-        }
-        if {![is_buffer $gate]} {
-            return NULL
-        }
-        set net [[$gate findITerm A] getNet]
-    }
-    return NULL
-}
-
-# Input pins that a net reaches through buffers and inverters
-proc loads_through_buffers {net} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[is_buffer $inst]} {
-                lappend queue [[$inst findITerm Y] getNet]
-            } else {
-                lappend found $iterm
-            }
-        }
-    }
-    return $found
-}
-
-# A first synchronizer stage takes its D straight from a register of the
-# other clock and feeds only the D of one register of its own
-proc is_first_stage {inst} {
-    set source [data_source $inst]
-    if {$source eq "NULL" || [string match *dbBTerm* $source]} {
-        return 0
-    }
-    if {[clock_root $source] eq [clock_root $inst]} {
-        return 0
-    }
-    set loads {}
-    foreach iterm [loads_through_buffers [[$inst findITerm QN] getNet]] {
-        if {[[$iterm getMTerm] getName] ne "SI"} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] != 1} {
-        return 0
-    }
-    set load [lindex $loads 0]
-    return [expr {[is_flop [$load getInst]] && [[$load getMTerm] getName] eq "D"}]
-}
+source [file dirname [info script]]/netlist.tcl

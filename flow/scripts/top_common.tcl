@@ -13,6 +13,8 @@ set started  [clock seconds]
 # Libraries
 # ==============================================================================
 
+source [file join [file dirname [info script]] libraries.tcl]
+
 # RVT is the synthesis flavour; LVT and SLVT are there for repair to swap to
 set flavours {R L SL}
 set lib_tags {R RVT L LVT SL SLVT}
@@ -39,17 +41,7 @@ proc read_timing_libraries {{corners SS}} {
     }
     foreach corner $corners {
         set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-        foreach flavour $flavours {
-            set tag [dict get $lib_tags $flavour]
-            foreach group [list AO_${tag}_${corner}_nldm_211120.lib.gz INVBUF_${tag}_${corner}_nldm_220122.lib.gz \
-                                OA_${tag}_${corner}_nldm_211120.lib.gz SEQ_${tag}_${corner}_nldm_220123.lib \
-                                SIMPLE_${tag}_${corner}_nldm_211120.lib.gz] {
-                read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_$group
-            }
-        }
-        foreach macro $::env(TOP_MACROS) {
-            read_liberty {*}$option $platform/lib/NLDM/$macro.lib
-        }
+        read_corner_libraries $corner $option [lmap flavour $flavours {dict get $lib_tags $flavour}] $::env(TOP_MACROS)
         read_liberty {*}$option [string map [list _ss.lib _[string tolower $corner].lib] $::env(TOP_PIPE_LIB)]
     }
 }
@@ -185,84 +177,4 @@ proc strap_pattern {master layer_name} {
 # Netlist queries
 # ==============================================================================
 
-proc is_flop {inst} {
-    set name [[$inst getMaster] getName]
-    return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $name]}]
-}
-
-proc is_buffer {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-# The output pin or port that drives a net, or NULL
-proc net_driver {net} {
-    if {$net eq "NULL"} {
-        return NULL
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return $bterm
-        }
-    }
-    return NULL
-}
-
-# The clock port behind a clock pin, through buffers, inverters and clock
-# gates
-proc clock_root {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        if {[string match *dbBTerm* $driver]} {
-            return [$driver getName]
-        }
-        set gate [$driver getInst]
-        if {[string match ICG* [[$gate getMaster] getName]]} {
-            set net [[$gate findITerm CLK] getNet]
-        } elseif {[is_buffer $gate]} {
-            set net [[$gate findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
-# The register or port that a register's D input comes from, through
-# buffers and inverters only, or NULL
-proc data_source {inst} {
-    set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
-            return $driver
-        }
-        set gate [$driver getInst]
-        if {[is_flop $gate]} {
-            return $gate
-        }
-        if {![is_buffer $gate]} {
-            return NULL
-        }
-        set net [[$gate findITerm A] getNet]
-    }
-    return NULL
-}
-
-# A first synchronizer stage takes its D straight from a register of the
-# other clock
-proc is_first_stage {inst} {
-    set source [data_source $inst]
-    if {$source eq "NULL" || [string match *dbBTerm* $source]} {
-        return 0
-    }
-    return [expr {[clock_root [$source findITerm CLK]] ne [clock_root [$inst findITerm CLK]]}]
-}
+source [file join [file dirname [info script]] netlist.tcl]

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set clock [clock_root [$inst findITerm CLK]]
+    set clock [clock_root $inst]
     if {![dict exists $chains $clock]} {
         error "qm_top: scan flop [$inst getName] on clock '$clock', which has no chain"
     }
@@ -75,7 +75,7 @@ dict for {clock range} $chains {
         # output would then leave for the partition, so the last flop that
         # is not one moves to the end.
         for {set index [expr {[llength $walk] - 1}]} {$index >= 0} {incr index -1} {
-            if {![is_first_stage [lindex $walk $index]]} {
+            if {![is_first_stage [lindex $walk $index] 0]} {
                 break
             }
         }
