@@ -166,17 +166,7 @@ report_clock_latency -clocks clk
 # Timing repair
 # ==============================================================================
 
-repair_design -slew_margin 20 -cap_margin 20
-
-# Setup in the functional mode, hold with scan_en free (as at global route)
-set ::QM_MODE func
-read_constraints
-repair_timing -setup -setup_margin 10 -repair_tns 100
-
-unset_case_analysis [get_ports scan_en]
-unset ::QM_MODE
-read_constraints
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_by_mode
 detailed_placement
 optimize_mirroring
 check_placement -verbose

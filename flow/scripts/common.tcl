@@ -63,6 +63,23 @@ proc open_stage {{corners SS}} {
     set_layers
 }
 
+# Setup is repaired in the functional mode. In the flow's mode scan_en reaches
+# the clock gates and scan pins at the functional period, which no mode does,
+# and those paths hold up the repair of real ones. Hold is repaired with
+# scan_en free.
+proc repair_by_mode {} {
+    repair_design -slew_margin 20 -cap_margin 20
+
+    set ::QM_MODE func
+    read_constraints
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+
+    unset_case_analysis [get_ports scan_en]
+    unset ::QM_MODE
+    read_constraints
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+}
+
 proc save_stage {} {
     global build stage started
     write_db $build/$stage.odb

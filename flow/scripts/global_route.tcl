@@ -32,19 +32,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-
-# Setup is repaired in the functional mode. In the flow's mode scan_en reaches
-# the clock gates and scan pins at the functional period, which no mode does,
-# and those paths hold up the repair of real ones.
-set ::QM_MODE func
-read_constraints
-repair_timing -setup -setup_margin 10 -repair_tns 100
-
-unset_case_analysis [get_ports scan_en]
-unset ::QM_MODE
-read_constraints
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_by_mode
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion_final.rpt
 check_placement -verbose
