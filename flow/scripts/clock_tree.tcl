@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/sram_clocks.tcl
 open_stage {SS FF}
 
 set block [current_block]
@@ -11,102 +12,34 @@ set block [current_block]
 # Clock tree
 # ==============================================================================
 
-# The tree builder gives macros a tree of their own, which clocks the SRAMs
-# well ahead of the flops. Their clock pins are taken off for the build and
-# joined to the register tree afterwards.
-set sram_clock_pins {}
+set macros {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isClocked]} {
-            lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
-            $iterm disconnect
-        }
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
     }
 }
+set sram_clock_pins [take_off_clock_pins $macros]
 
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
     -repair_clock_nets -dont_use_dummy_load {*}$::env(QM_CTS_ARGS)
 
 # SRAM clock pins on the register tree, at leaves that no clock gate drives
-proc ungated_root {inst} {
-    set net [[$inst findITerm A] getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        if {[string match *dbBTerm* $driver]} {
-            return [$driver getName]
-        }
-        set gate [$driver getInst]
-        if {![is_buffer $gate]} {
-            return ""
-        }
-        set net [[$gate findITerm A] getNet]
-    }
-    return ""
-}
-
-proc leaf_buffers {root} {
-    set leaves {}
-    foreach inst [[current_block] getInsts] {
-        if {![string match clkbuf* [$inst getName]] || [ungated_root $inst] ne $root} {
-            continue
-        }
-        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            if {[[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} {
-                lappend leaves $inst
-                break
-            }
-        }
-    }
-    return $leaves
-}
-
-# Each SRAM gets a buffer of its own beside the leaf buffer nearest to its
-# clock pin, fed from the same net, so that it sits at the register depth
-# without loading that leaf (an SRAM clock pin takes as much as 40 flops).
-# Placed at the pin instead, the buffer hung up to 60 um of wire on the
-# leaves' feed and clocked the SRAM 100 ps after the flops.
 set leaves [leaf_buffers clk]
 puts "qm: [llength $leaves] ungated leaf buffers on clk"
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set sram_nets [dict create]
 foreach entry $sram_clock_pins {
     lassign $entry iterm root
     if {$root ne "clk"} {
         error "qm: [[$iterm getInst] getName] is clocked by $root"
     }
-    set macro [$iterm getInst]
-    if {![dict exists $sram_nets [$macro getName]]} {
-        lassign [$iterm getAvgXY] found x y
-        set best ""
-        set best_distance 1e30
-        foreach leaf $leaves {
-            set leaf_box [$leaf getBBox]
-            set distance [expr {abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x) + abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y)}]
-            if {$distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        set name clkbuf_sram_[llength [dict keys $sram_nets]]
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block clknet_sram_[llength [dict keys $sram_nets]]]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [[$best findITerm A] getNet]
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}[$best getLocation]
-        $buffer setPlacementStatus PLACED
-        dict set sram_nets [$macro getName] $net
-        puts [format "qm: %s on %s, beside %s" [$macro getName] $name [$best getName]]
-    }
-    $iterm connect [dict get $sram_nets [$macro getName]]
 }
+
+# Each SRAM's buffer goes beside the leaf. Placed at the pin instead, it
+# hung up to 60 um of wire on the leaves' feed and clocked the SRAM 100 ps
+# after the flops.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+join_clock_pins $sram_clock_pins $leaves $buffer_master 0
+
 # A leaf whose flops lie far from it, as a gated stage spread along the
 # match path, broke the clock-pin slew limit once routed (72 ps at TT on
 # 66 um). Its far flops get a buffer of their own at their centre.

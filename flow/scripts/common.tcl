@@ -41,6 +41,9 @@ proc read_timing_libraries {{corners SS}} {
 # Stage input and output
 # ==============================================================================
 
+# Messages of the shared scan and clock procs begin with this
+set log_prefix qm
+
 proc read_constraints {} {
     global platform
     read_sdc $::env(QM_ROOT)/constraints/qm_pipe.sdc

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] top_clocks.tcl]
+source [file join [file dirname [info script]] sram_clocks.tcl]
 
 open_stage {SS FF}
 set block  [current_block]
@@ -15,18 +16,7 @@ set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 # SRAM clock pins off
 # ==============================================================================
 
-# The tree builder gives macros a tree of their own, which clocks the SRAMs
-# well ahead of the flops. Their clock pins are taken off for the build and
-# joined to the register tree afterwards.
-set sram_clock_pins {}
-foreach macro [instances_of fakeregfile_128x64] {
-    foreach iterm [$macro getITerms] {
-        if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-            lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
-            $iterm disconnect
-        }
-    }
-}
+set sram_clock_pins [take_off_clock_pins [instances_of fakeregfile_128x64]]
 puts "qm_top: [llength $sram_clock_pins] SRAM clock pins taken off for the tree"
 
 # ==============================================================================
@@ -163,71 +153,9 @@ clock_tree_synthesis \
 # SRAM clock pins on the register tree
 # ==============================================================================
 
-# The ungated clock port behind a clock buffer
-proc ungated_root {inst} {
-    set net [[$inst findITerm A] getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        if {[string match *dbBTerm* $driver]} {
-            return [$driver getName]
-        }
-        set gate [$driver getInst]
-        if {![is_buffer $gate]} {
-            return ""
-        }
-        set net [[$gate findITerm A] getNet]
-    }
-    return ""
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] || [ungated_root $inst] ne "clk"} {
-        continue
-    }
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} {
-            lappend leaves $inst
-            break
-        }
-    }
-}
+set leaves [leaf_buffers clk]
 puts "qm_top: [llength $leaves] ungated leaf buffers on clk"
-
-# Each SRAM gets a buffer of its own, fed where the nearest leaf buffer is
-# fed, so that it sits at the register depth without loading that leaf
-set sram_nets [dict create]
-foreach entry $sram_clock_pins {
-    lassign $entry iterm root_name
-    set macro [$iterm getInst]
-    if {![dict exists $sram_nets [$macro getName]]} {
-        lassign [$iterm getAvgXY] found x y
-        set best ""
-        set best_distance 1e30
-        foreach leaf $leaves {
-            set box [$leaf getBBox]
-            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-            if {$distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        set index  [dict size $sram_nets]
-        set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
-        set net    [odb::dbNet_create $block clknet_sram_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [[$best findITerm A] getNet]
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        dict set sram_nets [$macro getName] $net
-        puts [format "qm_top: %s on clkbuf_sram_%d, beside %s" [$macro getName] $index [$best getName]]
-    }
-    $iterm connect [dict get $sram_nets [$macro getName]]
-}
+join_clock_pins $sram_clock_pins $leaves $buffer_master 1
 detailed_placement
 
 # ==============================================================================

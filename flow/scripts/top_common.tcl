@@ -50,6 +50,9 @@ proc read_timing_libraries {{corners SS}} {
 # Stage input and output
 # ==============================================================================
 
+# Messages of the shared scan and clock procs begin with this
+set log_prefix qm_top
+
 proc read_constraints {} {
     global platform
     read_sdc [file normalize constraints/qm_top.sdc]
