@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan_chains.tcl
 open_stage
 
 set block [current_block]
@@ -20,53 +21,17 @@ foreach entry $::env(QM_SCAN_CHAINS) {
     }
     dict set chains $clock [list $first $last]
 }
-
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock [clock_root $inst]
-    if {![dict exists $chains $clock]} {
-        error "qm: scan flop [$inst getName] on clock '$clock', which has no chain"
-    }
-    lassign [$inst getLocation] x y
-    lappend flops($clock) [list $x $y $inst]
-}
+set flops [scan_flops $chains]
 
 # ==============================================================================
 # Order and stitch
 # ==============================================================================
 
-# Each clock's flops are cut into stripes of equal count from west to east,
-# one stripe a chain, and each stripe is walked in 10 um bands from the north,
-# where the scan pins are, alternating direction
-set band [dbu 10.0]
-
-proc connect_input {iterm net} {
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $net
-}
-
+# The scan pins are on the north edge, where each walk starts
 dict for {clock range} $chains {
     lassign $range first last
-    set count [expr {$last - $first + 1}]
-    set sorted [lsort -integer -index 0 $flops($clock)]
-    set total  [llength $sorted]
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set low  [expr {$chain * $total / $count}]
-        set high [expr {($chain + 1) * $total / $count - 1}]
-        set walk {}
-        foreach flop [lrange $sorted $low $high] {
-            lassign $flop x y inst
-            set row [expr {-($y / $band)}]
-            set key [expr {($row % 2) ? -$x : $x}]
-            lappend walk [list $row $key $inst]
-        }
-        set walk [lsort -integer -index 0 [lsort -integer -index 1 $walk]]
-
-        set port [expr {$first + $chain}]
+    set port $first
+    foreach walk [scan_walks [dict get $flops $clock] [expr {$last - $first + 1}]] {
         set scan_in  [$block findBTerm "scan_in\[$port\]"]
         set scan_out [$block findBTerm "scan_out\[$port\]"]
         set net [$scan_in getNet]
@@ -74,8 +39,7 @@ dict for {clock range} $chains {
             set net [odb::dbNet_create $block "scan_in\[$port\]"]
             $scan_in connect $net
         }
-        foreach step $walk {
-            set inst [lindex $step 2]
+        foreach inst $walk {
             connect_input [$inst findITerm SI] $net
             set net [[$inst findITerm QN] getNet]
         }
@@ -96,6 +60,7 @@ dict for {clock range} $chains {
             }
         }
         puts [format "qm: chain %d on %s, %d flops" $port $clock [llength $walk]]
+        incr port
     }
 }
 

@@ -3,40 +3,25 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan_chains.tcl
 open_stage
 
-set block [current_block]
-set db    [ord::get_db]
+set block       [current_block]
+set scan_enable [scan_enable_net]
 
-# The stock scan_replace crashes on this kit, and swapMaster refuses masters
-# with other pins, so each flop is rebuilt under its own name
-set scan_enable [[$block findBTerm scan_en] getNet]
-if {$scan_enable eq "NULL"} {
-    error "qm: scan_en drives nothing"
-}
-
+# The stock scan_replace crashes on this kit, so each flop is rebuilt
 set swapped 0
 set kept    {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set master [scan_master $inst]
+    if {$master eq ""} {
         continue
     }
     if {[is_first_stage $inst]} {
         lappend kept [$inst getName]
         continue
     }
-    set name  [$inst getName]
-    set twin  [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] ${name}_scan]
-    foreach pin {CLK D QN} {
-        set net [[$inst findITerm $pin] getNet]
-        if {$net ne "NULL"} {
-            [$twin findITerm $pin] connect $net
-        }
-    }
-    [$twin findITerm SE] connect $scan_enable
-    odb::dbInst_destroy $inst
-    $twin rename $name
+    scan_twin $inst $master $scan_enable
     incr swapped
 }
 

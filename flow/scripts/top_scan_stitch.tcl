@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] top_common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 open_stage
 set block [current_block]
@@ -25,52 +26,20 @@ foreach iterm [$scan_enable getITerms] {
 set first_pipe [lindex [instances_of qm_pipe] 0]
 
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm SE] connect $scan_enable
     }
-    set clock [clock_root $inst]
-    if {![dict exists $chains $clock]} {
-        error "qm_top: scan flop [$inst getName] on clock '$clock', which has no chain"
-    }
-    [$inst findITerm SE] connect $scan_enable
-    lassign [$inst getLocation] x y
-    lappend flops($clock) [list $x $y $inst]
 }
+set flops [scan_flops $chains]
 
 # ==============================================================================
 # Order and stitch
 # ==============================================================================
 
-# Each clock's flops are cut into stripes of equal count from west to east,
-# one stripe a chain, and each stripe is walked in 10 um bands from the north
-# edge, alternating direction.
-set band [dbu 10.0]
-
-proc connect_input {iterm net} {
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $net
-}
-
 dict for {clock range} $chains {
     lassign $range first last
-    set count  [expr {$last - $first + 1}]
-    set sorted [lsort -integer -index 0 $flops($clock)]
-    set total  [llength $sorted]
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set low  [expr {$chain * $total / $count}]
-        set high [expr {($chain + 1) * $total / $count - 1}]
-        set walk {}
-        foreach flop [lrange $sorted $low $high] {
-            lassign $flop x y inst
-            set row [expr {-($y / $band)}]
-            set key [expr {($row % 2) ? -$x : $x}]
-            lappend walk [list $row $key $inst]
-        }
-        set walk [lsort -integer -index 0 [lsort -integer -index 1 $walk]]
-        set walk [lmap step $walk {lindex $step 2}]
-
+    set port $first
+    foreach walk [scan_walks [dict get $flops $clock] [expr {$last - $first + 1}]] {
         # A segment must not end on a synchronizer's first stage, whose
         # output would then leave for the partition, so the last flop that
         # is not one moves to the end.
@@ -80,11 +49,10 @@ dict for {clock range} $chains {
             }
         }
         if {$index < 0} {
-            error "qm_top: chain [expr {$first + $chain}] holds only synchronizer first stages"
+            error "qm_top: chain $port holds only synchronizer first stages"
         }
         set walk [concat [lreplace $walk $index $index] [list [lindex $walk $index]]]
 
-        set port     [expr {$first + $chain}]
         set pipe_pin [$first_pipe findITerm "scan_in\[$port\]"]
         set net      [$pipe_pin getNet]
         if {$net eq "NULL" || [llength [$net getBTerms]] == 0 && [net_driver $net] eq "NULL"} {
@@ -101,6 +69,7 @@ dict for {clock range} $chains {
         connect_input $pipe_pin $net
         puts [format "qm_top: chain %d on %s, %d top flops into %s/scan_in\[%d\]" \
             $port $clock [llength $walk] [$first_pipe getName] $port]
+        incr port
     }
 }
 

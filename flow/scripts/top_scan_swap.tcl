@@ -3,15 +3,11 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] top_common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 open_stage
-set block [current_block]
-set db    [ord::get_db]
-
-set scan_enable [[$block findBTerm scan_en] getNet]
-if {$scan_enable eq "NULL"} {
-    error "qm_top: scan_en drives nothing"
-}
+set block       [current_block]
+set scan_enable [scan_enable_net]
 
 # ==============================================================================
 # Clock gates
@@ -38,30 +34,20 @@ puts "qm_top: $gates clock gates with SE on scan_en"
 # Swap
 # ==============================================================================
 
-# swapMaster refuses masters with other pins, so each flop is rebuilt under
-# its own name at the same place. Synchronizer first stages are swapped too;
-# the stitch keeps them off the ends of the chains. The reset synchronizers
-# use DFFASRHQN, which has no scan twin, and stay as they are. The scan
-# enable is joined by the stitch after global placement, because a net of
-# 5,500 pins across the spine swamps the placer's congestion and timing
-# estimates.
+# Each flop is rebuilt at the same place. Synchronizer first stages are
+# swapped too; the stitch keeps them off the ends of the chains. The reset
+# synchronizers use DFFASRHQN, which has no scan twin, and stay as they are.
+# The scan enable is joined by the stitch after global placement, because a
+# net of 5,500 pins across the spine swamps the placer's congestion and
+# timing estimates.
 set swapped 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    set master [scan_master $inst]
+    if {$master eq ""} {
         continue
     }
-    set name  [$inst getName]
     set group [$inst getGroup]
-    set twin  [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] ${name}_scan]
-    foreach pin {CLK D QN} {
-        set net [[$inst findITerm $pin] getNet]
-        if {$net ne "NULL"} {
-            [$twin findITerm $pin] connect $net
-        }
-    }
-    odb::dbInst_destroy $inst
-    $twin rename $name
+    set twin  [scan_twin $inst $master]
 
     # The centre cluster's flops keep their place in its group
     if {$group ne "NULL"} {
