@@ -2,63 +2,20 @@
 # check_floorplan.tcl : placed partition against its floorplan and scan plan
 # ==============================================================================
 
-set root [file normalize [file dirname [info script]]/..]
-set config_file $root/flow/qm_pipe/config.mk
+set root  [file normalize [file dirname [info script]]/..]
+set check check_floorplan
+source $root/scripts/check_layout.tcl
 source $root/flow/scripts/netlist.tcl
-
-set failed 0
-set passed 0
-
-proc verdict {name ok {detail ""}} {
-    global failed passed
-    if {$ok} {
-        puts "PASS $name"
-        incr passed
-    } else {
-        puts "FAIL $name: $detail"
-        incr failed
-    }
-}
-
-proc finish {} {
-    global failed passed
-    puts "check_floorplan: $passed passed, $failed failed"
-    exit [expr {$failed > 0 || $passed == 0}]
-}
 
 # ==============================================================================
 # Settings and database
 # ==============================================================================
 
-set handle [open $config_file]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> key value] && ![string match {*$(*} $value]} {
-        set setting($key) $value
-    }
-}
-close $handle
-foreach key {QM_UTILIZATION QM_MACRO_HALO_X QM_MACRO_HALO_Y QM_SCAN_CHAINS MAX_ROUTING_LAYER QM_PIN_LAYER_NS QM_PIN_LAYER_EW} {
-    if {![info exists setting($key)]} {
-        verdict "settings" 0 "$key missing from $config_file"
-        finish
-    }
-}
-
-if {![info exists ::env(QM_INPUT)] || ![file exists $::env(QM_INPUT)]} {
-    verdict "database" 0 "no database given in QM_INPUT"
-    finish
-}
-read_db $::env(QM_INPUT)
-set db    [ord::get_db]
-set tech  [$db getTech]
-set block [[$db getChip] getBlock]
+read_settings $root/flow/qm_pipe/config.mk \
+    {QM_UTILIZATION QM_MACRO_HALO_X QM_MACRO_HALO_Y QM_SCAN_CHAINS MAX_ROUTING_LAYER QM_PIN_LAYER_NS QM_PIN_LAYER_EW}
+set block [read_input]
+set tech  [[ord::get_db] getTech]
 set unit  [$block getDefUnits]
-
-proc um {value} {
-    global unit
-    return [expr {double($value) / $unit}]
-}
-
 set core [$block getCoreArea]
 set die  [$block getDieArea]
 

@@ -2,61 +2,19 @@
 # check_top_channels.tcl : channels and south strip of qm_top
 # ==============================================================================
 
-set root [file normalize [file dirname [info script]]/..]
-set config_file $root/flow/qm_top/config.mk
-
-set failed 0
-set passed 0
-
-proc verdict {name ok {detail ""}} {
-    global failed passed
-    if {$ok} {
-        puts "PASS $name"
-        incr passed
-    } else {
-        puts "FAIL $name: $detail"
-        incr failed
-    }
-}
-
-proc finish {} {
-    global failed passed
-    puts "check_top_channels: $passed passed, $failed failed"
-    exit [expr {$failed > 0 || $passed == 0}]
-}
+set root  [file normalize [file dirname [info script]]/..]
+set check check_top_channels
+source $root/scripts/check_layout.tcl
 
 # ==============================================================================
 # Settings and database
 # ==============================================================================
 
-set handle [open $config_file]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> key value] && ![string match {*$(*} $value]} {
-        set setting($key) $value
-    }
-}
-close $handle
-foreach key {TOP_PIPE_COUNT TOP_CORE_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_STRIP TOP_ROW_HALO} {
-    if {![info exists setting($key)]} {
-        verdict "settings" 0 "$key missing from $config_file"
-        finish
-    }
-}
-
-if {![info exists ::env(QM_INPUT)] || ![file exists $::env(QM_INPUT)]} {
-    verdict "database" 0 "no database given in QM_INPUT"
-    finish
-}
-read_db $::env(QM_INPUT)
-set block [ord::get_db_block]
+read_settings $root/flow/qm_top/config.mk {TOP_PIPE_COUNT TOP_CORE_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_STRIP TOP_ROW_HALO}
+set block [read_input]
 set unit  [$block getDefUnits]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
-
-proc um {value} {
-    global unit
-    return [expr {double($value) / $unit}]
-}
 
 # ==============================================================================
 # Partitions
