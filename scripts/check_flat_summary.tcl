@@ -2,6 +2,8 @@
 # check_flat_summary.tcl : flat timing sessions gathered into one verdict
 # ==============================================================================
 
+source [file join [file dirname [info script]] check_report.tcl]
+
 set folder  [lindex $argv 0]
 set output  [lindex $argv 1]
 set lines   {}
@@ -43,10 +45,4 @@ foreach corner {SS FF} {
 lappend lines ""
 lappend lines "figures in ps; limit: setup and hold slack at least 0 in every session"
 lappend lines "worst paths: ${folder}/CORNER_MODE.rpt, full paths in CORNER_MODE.paths"
-lappend lines [expr {$failed ? "FAIL" : "PASS"}]
-
-set handle [open $output w]
-puts $handle [join $lines \n]
-close $handle
-puts [join $lines \n]
-exit $failed
+finish $failed $output

@@ -3,24 +3,11 @@
 # ==============================================================================
 
 package require json
+source [file join [file dirname [info script]] check_report.tcl]
 
 set lines  {}
 set failed 0
 set limit  $::env(IR_TOTAL_LIMIT)
-
-proc finish {} {
-    global lines failed
-    lappend lines [expr {$failed ? "FAIL" : "PASS"}]
-    set text [join $lines \n]
-    puts $text
-    if {[info exists ::env(CHECK_REPORT)]} {
-        file mkdir [file dirname $::env(CHECK_REPORT)]
-        set handle [open $::env(CHECK_REPORT) w]
-        puts $handle $text
-        close $handle
-    }
-    exit $failed
-}
 
 proc problem {text} {
     global lines failed
@@ -89,7 +76,7 @@ lappend lines "static IR drop, partition and top added per rail"
 set pipe_drops [rail_drops partition qm_pipe CHECK_PIPE_REPORT]
 set top_drops  [rail_drops top qm_top CHECK_TOP_REPORT]
 if {$failed} {
-    finish
+    finish $failed
 }
 
 # ==============================================================================
@@ -112,4 +99,4 @@ foreach rail [lsort -unique [concat [dict keys $pipe_drops] [dict keys $top_drop
     }
 }
 lappend lines "each level's own limit (2.0% partition, 1.0% top) is judged by its sign-off run"
-finish
+finish $failed

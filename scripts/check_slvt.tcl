@@ -2,23 +2,11 @@
 # check_slvt.tcl : SLVT share of cells and area by level
 # ==============================================================================
 
+source [file join [file dirname [info script]] check_report.tcl]
+
 set platform $::env(PLATFORM_DIR)
 set started  [clock seconds]
 set lines    {}
-
-proc finish {failed} {
-    global lines
-    lappend lines [expr {$failed ? "FAIL" : "PASS"}]
-    set text [join $lines \n]
-    puts $text
-    if {[info exists ::env(CHECK_REPORT)]} {
-        file mkdir [file dirname $::env(CHECK_REPORT)]
-        set handle [open $::env(CHECK_REPORT) w]
-        puts $handle $text
-        close $handle
-    }
-    exit $failed
-}
 
 proc fail_early {reason} {
     global lines

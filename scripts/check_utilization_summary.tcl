@@ -2,6 +2,8 @@
 # check_utilization_summary.tcl : floorplan figures of both final levels
 # ==============================================================================
 
+source [file join [file dirname [info script]] check_report.tcl]
+
 lassign $argv pipe_db top_db pipe_log top_log output
 set lines  {}
 set failed 0
@@ -42,10 +44,4 @@ foreach {level log tool} [list partition $pipe_log check_floorplan top $top_log 
 lappend lines ""
 lappend lines "limits: partition utilization 46% within 2 points (fill and decap left out), channels at most 12 um"
 lappend lines "and free of cells, partitions 6.48 um above the south edge, every pN_* port through a strip buffer"
-lappend lines [expr {$failed ? "FAIL" : "PASS"}]
-
-set handle [open $output w]
-puts $handle [join $lines \n]
-close $handle
-puts [join $lines \n]
-exit $failed
+finish $failed $output
