@@ -16,8 +16,8 @@ read_settings $root/flow/qm_pipe/config.mk \
 set block [read_input]
 set tech  [[ord::get_db] getTech]
 set unit  [$block getDefUnits]
-set core [$block getCoreArea]
-set die  [$block getDieArea]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
 
 # ==============================================================================
 # Utilization

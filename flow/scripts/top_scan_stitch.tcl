@@ -23,19 +23,19 @@ foreach iterm [$scan_enable getITerms] {
         set scan_enable [[[$iterm getInst] findITerm Y] getNet]
     }
 }
-set first_pipe [lindex [instances_of qm_pipe] 0]
-
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         [$inst findITerm SE] connect $scan_enable
     }
 }
+
 set flops [scan_flops $chains]
 
 # ==============================================================================
 # Order and stitch
 # ==============================================================================
 
+set first_pipe [lindex [instances_of qm_pipe] 0]
 dict for {clock range} $chains {
     lassign $range first last
     set port $first
