@@ -90,11 +90,6 @@ Open:
   highest slices wait about 400 cycles for their first dequeue; the bench
   allows 800 cycles during its warm-up.
 
-- Repeated code: the top's scripts repeat the partition's clock-report,
-  scan-stitch and scan-swap helpers (`duplicates` finds 10 pairs between
-  `flow/scripts/top_*.tcl` and their partition counterparts); they are to
-  share one file.
-
 Nothing but `qm_pipe` is signed off; only SIGNOFF PASS signs a level off.
 
 ## Documents
