@@ -92,7 +92,7 @@ $(eval $(call pipe_stage,3_4_placed,$(PIPE)/3_3_repair.odb,detail_place))
 $(eval $(call pipe_stage,4_1_cts,$(PIPE)/3_4_placed.odb,clock_tree,$(PIPE_SCRIPTS)/sram_clocks.tcl))
 $(eval $(call pipe_stage,5_1_grt,$(PIPE)/4_1_cts.odb,global_route))
 $(eval $(call pipe_stage,5_2_drt,$(PIPE)/5_1_grt.odb,detail_route))
-$(eval $(call pipe_stage,5_3_repair,$(PIPE)/5_2_drt.odb,routed_repair))
+$(eval $(call pipe_stage,5_3_repair,$(PIPE)/5_2_drt.odb,routed_repair,$(PIPE_SCRIPTS)/vt_swap.tcl))
 $(PIPE)/5_3_repair.odb: $(PIPE)/5_2_drt.spef
 $(eval $(call pipe_stage,6_1_fill,$(PIPE)/5_3_repair.odb,fill))
 $(eval $(call pipe_stage,6_final,$(PIPE)/6_1_fill.odb,final))
@@ -190,7 +190,7 @@ check-floorplan-fails: $(CHECK_DB)
 
 ci-flow:
 	$(TIME) $(MAKE) --no-print-directory $(PIPE)/3_4_placed.odb
-	$(MAKE) --no-print-directory check-constraints check-floorplan check-floorplan-fails
+	$(MAKE) --no-print-directory -j 1 check-constraints check-floorplan check-floorplan-fails
 
 .PHONY: early-pipe
 early-pipe: $(PIPE)/3_4_placed.odb
@@ -215,7 +215,12 @@ SIGNOFF_JOBS := 8
 CI_CHECKS    := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow ci-early
+# The sign-off checks run beside the partition's placement, which uses
+# NUM_CORES threads to their SIGNOFF_JOBS
+ci:
+	$(MAKE) --no-print-directory ci-model
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-early
 
 ci-model:
 	python3 model/test_model.py

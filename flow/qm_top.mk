@@ -5,7 +5,7 @@
 # The shared Makefile holds the partition's settings, so each target runs in a
 # make of its own that reads only the top's configuration.
 TOP_TARGETS := synth-top floorplan-top place-top report-top views-pipe \
-               cts-top route-top gds-top abstract-top early-top clean-top
+               cts-top route-top gds-top abstract-top early-top clean-top picture-top
 
 ifndef TOP_INNER
 
@@ -26,6 +26,11 @@ LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
 export FLOW_HOME PLATFORM_DIR
 
 TOP          := build/qm_top
+
+# Stamps follow content, not dates
+STAMP        := flow/scripts/stamp.sh
+.PHONY: FORCE
+FORCE:
 PIPE_BUILD   := build/qm_pipe
 TOP_SCRIPTS  := flow/scripts
 TOP_ORFS      = $(TOP)/orfs
@@ -96,7 +101,10 @@ views-pipe: $(PIPE_VIEW_FILES)
 $(PIPE_VIEWS)/qm_pipe.lef $(PIPE_VIEWS)/qm_pipe.v $(PIPE_VIEWS)/qm_pipe.sdc: $(PIPE_VIEWS)/qm_pipe_ss.lib ;
 $(PIPE_VIEWS)/qm_pipe_%.spef: $(PIPE_VIEWS)/qm_pipe_%.lib ;
 
-$(PIPE_VIEWS)/qm_pipe_%.lib: $(PIPE_DB) $(TOP_SCRIPTS)/top_pipe_views.tcl constraints/qm_pipe.sdc
+$(TOP)/stamps/views: FORCE
+	@$(STAMP) $@ $(TOP_SCRIPTS)/top_pipe_views.tcl constraints/qm_pipe.sdc
+
+$(PIPE_VIEWS)/qm_pipe_%.lib: $(PIPE_DB) $(TOP)/stamps/views
 	mkdir -p $(PIPE_VIEWS) $(TOP)/logs
 	TOP_CORNER=$(VIEW_CORNER_$*) TOP_INPUT=$(PIPE_DB) TOP_VIEWS=$(PIPE_VIEWS) \
 	    $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_pipe_views.tcl 2>&1 | tee $(TOP)/logs/views_$*.log
@@ -122,7 +130,10 @@ synth-top: $(TOP)/1_synth.v
 # The black box keeps the partition's parameters, which the timer's netlist
 # reader refuses. The partition is built with its defaults, so they are
 # dropped.
-$(TOP)/1_synth.v: $(TOP_RTL_FILES) constraints/qm_top.sdc flow/qm_top/config.mk
+$(TOP)/stamps/synth: FORCE
+	@$(STAMP) $@ $(TOP_RTL_FILES) constraints/qm_top.sdc flow/qm_top/config.mk
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
 	mkdir -p $(TOP)/logs
 	rm -rf $(TOP_ORFS)
 	$(TIME) $(ORFS_TOP) $(abspath $(TOP_SYNTH)) 2>&1 | tee $(TOP)/logs/1_synth.log
@@ -136,7 +147,10 @@ $(TOP)/1_synth.v: $(TOP_RTL_FILES) constraints/qm_top.sdc flow/qm_top/config.mk
 
 # stage name, input, script, extra dependencies
 define top_stage
-$(TOP)/$(1).odb: $(2) $(TOP_SCRIPTS)/$(3).tcl $(TOP_SCRIPTS)/top_common.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_SCRIPTS)/netlist.tcl $(4)
+$(TOP)/stamps/$(1): FORCE $(filter $(TOP)/% $(PIPE_BUILD)/%,$(4))
+	@$(STAMP) $$@ $(TOP_SCRIPTS)/$(3).tcl $(TOP_SCRIPTS)/top_common.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_SCRIPTS)/netlist.tcl $(4)
+
+$(TOP)/$(1).odb: $(2) $(TOP)/stamps/$(1)
 	mkdir -p $(TOP)/logs $(TOP)/reports
 	TOP_STAGE=$(1) TOP_INPUT=$(2) $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/$(3).tcl 2>&1 | tee $(TOP)/logs/$(1).log
 endef
@@ -155,7 +169,14 @@ $(eval $(call top_stage,4_3_hold,$(TOP)/4_2_repair.odb,top_cts_hold,constraints/
 $(eval $(call top_stage,5_1_grt,$(TOP)/4_3_hold.odb,top_global_route,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))
 $(eval $(call top_stage,5_2_hold,$(TOP)/5_1_grt.odb,top_global_route_hold,constraints/qm_top.sdc))
 $(eval $(call top_stage,5_3_drt,$(TOP)/5_2_hold.odb,top_detail_route))
-$(eval $(call top_stage,6_1_fill,$(TOP)/5_3_drt.odb,top_fill))
+$(eval $(call top_stage,5_4_swap,$(TOP)/5_3_drt.odb,top_routed_repair,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP)/5_3_drt.spef))
+$(eval $(call top_stage,6_1_fill,$(TOP)/5_4_swap.odb,top_fill))
+
+$(TOP)/stamps/extract: FORCE
+	@$(STAMP) $@ $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_common.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_SCRIPTS)/netlist.tcl
+
+$(TOP)/5_3_drt.spef: $(TOP)/5_3_drt.odb $(TOP)/stamps/extract
+	TOP_STAGE=5_3_drt_spef TOP_INPUT=$< TOP_SPEF=$@ $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_extract.tcl 2>&1 | tee $(TOP)/logs/5_3_drt_spef.log
 $(eval $(call top_stage,6_final,$(TOP)/6_1_fill.odb,top_final))
 
 .PHONY: floorplan-top place-top report-top
@@ -194,29 +215,41 @@ $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
 # The partition's stream keeps its own via cells, whose names the top's
 # may share, so a copy with those cells renamed is merged instead
 TOP_PIPE_GDS  := $(TOP)/qm_pipe_merge.gds
-$(TOP_PIPE_GDS): $(PIPE_BUILD)/6_final.gds $(TOP_SCRIPTS)/top_pipe_gds.py
+$(TOP)/stamps/pipe_gds: FORCE
+	@$(STAMP) $@ $(TOP_SCRIPTS)/top_pipe_gds.py
+
+$(TOP_PIPE_GDS): $(PIPE_BUILD)/6_final.gds $(TOP)/stamps/pipe_gds
 	$(PYTHON_EXE) $(TOP_SCRIPTS)/top_pipe_gds.py $< $@ qm_pipe \
 	    2>&1 | tee $(TOP)/logs/qm_pipe_merge.log
 
 # The layer map's LEF paths count from the DEF's folder
 TOP_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
             $(TOP_PIPE_LEF)
-TOP_GDS   = $(foreach f,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds) \
+TOP_GDS   = $(foreach f,R L SL SRAM,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds) \
             $(TOP_PIPE_GDS)
 
 $(TOP)/klayout.lyt: flow/qm_top/config.mk $(TOP_PIPE_LEF)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_PIPE_GDS)
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_PIPE_GDS) flow/scripts/def_short_ends.py
+	python3 flow/scripts/def_short_ends.py $(TOP)/6_final.def $(TOP)/6_final.stream.def
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
-	    klayout -zz -rd design_name=qm_top -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS)" \
+	    klayout -zz -rd design_name=qm_top -rd in_def=$(TOP)/6_final.stream.def -rd in_files="$(TOP_GDS)" \
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_final_gds.log
 
 gds-top: $(TOP)/6_final.gds
+
+# Layout picture, cells coloured by unit
+TOP_PICTURE ?= 6_final
+.PHONY: picture-top
+picture-top: $(TOP)/$(TOP_PICTURE).odb
+	QM_INPUT=$< QM_BOXES=$(TOP)/reports/$(TOP_PICTURE).boxes $(OPENROAD) $(TOP_SCRIPTS)/picture.tcl
+	$(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py $(TOP)/reports/$(TOP_PICTURE).boxes $(TOP)/reports/$(TOP_PICTURE).png
 
 .PHONY: early-top
 early-top: $(TOP)/3_4_placed.odb
