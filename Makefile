@@ -69,10 +69,11 @@ $(PIPE)/1_synth.v: $(PIPE)/stamps/synth
 # Own stages, each from the database of the one before
 # ------------------------------------------------------------------------------
 
-# stage name, input, script
+# stage name, input, script, further scripts it sources
 define pipe_stage
 $(PIPE)/stamps/$(1): FORCE
-	@$(STAMP) $$@ $(PIPE_SCRIPTS)/$(3).tcl $(PIPE_SCRIPTS)/common.tcl constraints/qm_pipe.sdc $(PIPE_CONFIG)
+	@$(STAMP) $$@ $(PIPE_SCRIPTS)/$(3).tcl $(PIPE_SCRIPTS)/common.tcl $(PIPE_SCRIPTS)/libraries.tcl $(PIPE_SCRIPTS)/netlist.tcl \
+	    $(4) constraints/qm_pipe.sdc $(PIPE_CONFIG)
 
 $(PIPE)/$(1).odb: $(2) $(PIPE)/stamps/$(1)
 	mkdir -p $(PIPE)/logs $(PIPE)/reports
@@ -83,15 +84,15 @@ $(eval $(call pipe_stage,2_1_floorplan,$(PIPE)/1_synth.v,floorplan))
 $(eval $(call pipe_stage,2_2_macros,$(PIPE)/2_1_floorplan.odb,macros))
 $(eval $(call pipe_stage,2_3_pins,$(PIPE)/2_2_macros.odb,pins))
 $(eval $(call pipe_stage,2_4_grid,$(PIPE)/2_3_pins.odb,power_grid))
-$(eval $(call pipe_stage,2_5_scan,$(PIPE)/2_4_grid.odb,scan_swap))
+$(eval $(call pipe_stage,2_5_scan,$(PIPE)/2_4_grid.odb,scan_swap,$(PIPE_SCRIPTS)/scan_chains.tcl))
 $(eval $(call pipe_stage,3_1_global,$(PIPE)/2_5_scan.odb,global_place))
-$(eval $(call pipe_stage,3_2_stitch,$(PIPE)/3_1_global.odb,scan_stitch))
+$(eval $(call pipe_stage,3_2_stitch,$(PIPE)/3_1_global.odb,scan_stitch,$(PIPE_SCRIPTS)/scan_chains.tcl))
 $(eval $(call pipe_stage,3_3_repair,$(PIPE)/3_2_stitch.odb,repair))
 $(eval $(call pipe_stage,3_4_placed,$(PIPE)/3_3_repair.odb,detail_place))
-$(eval $(call pipe_stage,4_1_cts,$(PIPE)/3_4_placed.odb,clock_tree))
+$(eval $(call pipe_stage,4_1_cts,$(PIPE)/3_4_placed.odb,clock_tree,$(PIPE_SCRIPTS)/sram_clocks.tcl))
 $(eval $(call pipe_stage,5_1_grt,$(PIPE)/4_1_cts.odb,global_route))
 $(eval $(call pipe_stage,5_2_drt,$(PIPE)/5_1_grt.odb,detail_route))
-$(eval $(call pipe_stage,5_3_repair,$(PIPE)/5_2_drt.odb,routed_repair))
+$(eval $(call pipe_stage,5_3_repair,$(PIPE)/5_2_drt.odb,routed_repair,$(PIPE_SCRIPTS)/vt_swap.tcl))
 $(PIPE)/5_3_repair.odb: $(PIPE)/5_2_drt.spef
 $(eval $(call pipe_stage,6_1_fill,$(PIPE)/5_3_repair.odb,fill))
 $(eval $(call pipe_stage,6_final,$(PIPE)/6_1_fill.odb,final))

@@ -148,7 +148,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth
 # stage name, input, script, extra dependencies
 define top_stage
 $(TOP)/stamps/$(1): FORCE $(filter $(TOP)/% $(PIPE_BUILD)/%,$(4))
-	@$(STAMP) $$@ $(TOP_SCRIPTS)/$(3).tcl $(TOP_SCRIPTS)/top_common.tcl $(4)
+	@$(STAMP) $$@ $(TOP_SCRIPTS)/$(3).tcl $(TOP_SCRIPTS)/top_common.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_SCRIPTS)/netlist.tcl $(4)
 
 $(TOP)/$(1).odb: $(2) $(TOP)/stamps/$(1)
 	mkdir -p $(TOP)/logs $(TOP)/reports
@@ -158,12 +158,12 @@ endef
 $(eval $(call top_stage,2_1_floorplan,$(TOP)/1_synth.v,top_floorplan,$(TOP_PIPE_LEF)))
 $(eval $(call top_stage,2_2_pins,$(TOP)/2_1_floorplan.odb,top_pins))
 $(eval $(call top_stage,2_3_grid,$(TOP)/2_2_pins.odb,top_power_grid))
-$(eval $(call top_stage,2_4_scan,$(TOP)/2_3_grid.odb,top_scan_swap,$(TOP_PIPE_LIBS) constraints/qm_top.sdc))
+$(eval $(call top_stage,2_4_scan,$(TOP)/2_3_grid.odb,top_scan_swap,$(TOP_SCRIPTS)/scan_chains.tcl $(TOP_PIPE_LIBS) constraints/qm_top.sdc))
 $(eval $(call top_stage,3_1_global,$(TOP)/2_4_scan.odb,top_global_place))
-$(eval $(call top_stage,3_2_stitch,$(TOP)/3_1_global.odb,top_scan_stitch))
+$(eval $(call top_stage,3_2_stitch,$(TOP)/3_1_global.odb,top_scan_stitch,$(TOP_SCRIPTS)/scan_chains.tcl))
 $(eval $(call top_stage,3_3_legal,$(TOP)/3_2_stitch.odb,top_detail_place))
 $(eval $(call top_stage,3_4_placed,$(TOP)/3_3_legal.odb,top_repair))
-$(eval $(call top_stage,4_1_cts,$(TOP)/3_4_placed.odb,top_clock_tree,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))
+$(eval $(call top_stage,4_1_cts,$(TOP)/3_4_placed.odb,top_clock_tree,$(TOP_SCRIPTS)/top_clocks.tcl $(TOP_SCRIPTS)/sram_clocks.tcl constraints/qm_top.sdc))
 $(eval $(call top_stage,4_2_repair,$(TOP)/4_1_cts.odb,top_cts_repair,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))
 $(eval $(call top_stage,4_3_hold,$(TOP)/4_2_repair.odb,top_cts_hold,constraints/qm_top.sdc))
 $(eval $(call top_stage,5_1_grt,$(TOP)/4_3_hold.odb,top_global_route,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))
@@ -174,7 +174,7 @@ $(eval $(call top_stage,5_5_swap,$(TOP)/5_4_drt.odb,top_routed_repair,$(TOP_SCRI
 $(eval $(call top_stage,6_1_fill,$(TOP)/5_5_swap.odb,top_fill))
 
 $(TOP)/stamps/extract: FORCE
-	@$(STAMP) $@ $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_common.tcl
+	@$(STAMP) $@ $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_common.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_SCRIPTS)/netlist.tcl
 
 $(TOP)/5_4_drt.spef: $(TOP)/5_4_drt.odb $(TOP)/stamps/extract
 	TOP_STAGE=5_4_drt_spef TOP_INPUT=$< TOP_SPEF=$@ $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_extract.tcl 2>&1 | tee $(TOP)/logs/5_4_drt_spef.log

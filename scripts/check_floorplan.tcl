@@ -2,64 +2,22 @@
 # check_floorplan.tcl : placed partition against its floorplan and scan plan
 # ==============================================================================
 
-set root [file normalize [file dirname [info script]]/..]
-set config_file $root/flow/qm_pipe/config.mk
-
-set failed 0
-set passed 0
-
-proc verdict {name ok {detail ""}} {
-    global failed passed
-    if {$ok} {
-        puts "PASS $name"
-        incr passed
-    } else {
-        puts "FAIL $name: $detail"
-        incr failed
-    }
-}
-
-proc finish {} {
-    global failed passed
-    puts "check_floorplan: $passed passed, $failed failed"
-    exit [expr {$failed > 0 || $passed == 0}]
-}
+set root  [file normalize [file dirname [info script]]/..]
+set check check_floorplan
+source $root/scripts/check_layout.tcl
+source $root/flow/scripts/netlist.tcl
 
 # ==============================================================================
 # Settings and database
 # ==============================================================================
 
-set handle [open $config_file]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> key value] && ![string match {*$(*} $value]} {
-        set setting($key) $value
-    }
-}
-close $handle
-foreach key {QM_UTILIZATION QM_MACRO_HALO_X QM_MACRO_HALO_Y QM_SCAN_CHAINS MAX_ROUTING_LAYER QM_PIN_LAYER_NS QM_PIN_LAYER_EW} {
-    if {![info exists setting($key)]} {
-        verdict "settings" 0 "$key missing from $config_file"
-        finish
-    }
-}
-
-if {![info exists ::env(QM_INPUT)] || ![file exists $::env(QM_INPUT)]} {
-    verdict "database" 0 "no database given in QM_INPUT"
-    finish
-}
-read_db $::env(QM_INPUT)
-set db    [ord::get_db]
-set tech  [$db getTech]
-set block [[$db getChip] getBlock]
+read_settings $root/flow/qm_pipe/config.mk \
+    {QM_UTILIZATION QM_MACRO_HALO_X QM_MACRO_HALO_Y QM_SCAN_CHAINS MAX_ROUTING_LAYER QM_PIN_LAYER_NS QM_PIN_LAYER_EW}
+set block [read_input]
+set tech  [[ord::get_db] getTech]
 set unit  [$block getDefUnits]
-
-proc um {value} {
-    global unit
-    return [expr {double($value) / $unit}]
-}
-
-set core [$block getCoreArea]
-set die  [$block getDieArea]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
 
 # ==============================================================================
 # Utilization
@@ -289,115 +247,6 @@ foreach supply {VDD VSS} {
 # Scan chains
 # ==============================================================================
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return $bterm
-        }
-    }
-    return NULL
-}
-
-proc is_buffer {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-proc is_register {inst} {
-    return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
-}
-
-proc clock_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        if {[string match *dbBTerm* $driver]} {
-            return [$driver getName]
-        }
-        set gate [$driver getInst]
-        if {[string match ICG* [[$gate getMaster] getName]]} {
-            set net [[$gate findITerm CLK] getNet]
-        } elseif {[is_buffer $gate]} {
-            set net [[$gate findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
-# Registers and ports that a net reaches through buffers and inverters
-proc loads_of {net} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[is_buffer $inst]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend queue [$out getNet]
-                    }
-                }
-            } else {
-                lappend found $iterm
-            }
-        }
-        foreach bterm [$current getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend found $bterm
-            }
-        }
-    }
-    return $found
-}
-
-# A register whose D comes straight from a register of the other clock
-proc is_first_stage {inst} {
-    set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
-            return 0
-        }
-        set gate [$driver getInst]
-        if {[is_register $gate]} {
-            if {[clock_of $gate] eq [clock_of $inst]} {
-                return 0
-            }
-            break
-        }
-        if {![is_buffer $gate]} {
-            return 0
-        }
-        set net [[$gate findITerm A] getNet]
-    }
-    if {$depth >= 16 || $net eq "NULL"} {
-        return 0
-    }
-
-    # Its output feeds the D of one register and nothing else
-    set loads [loads_of [[$inst findITerm QN] getNet]]
-    set data {}
-    foreach load $loads {
-        if {![string match *dbBTerm* $load] && [[$load getMTerm] getName] ne "SI"} {
-            lappend data $load
-        }
-    }
-    return [expr {[llength $data] == 1 && [[[lindex $data 0] getMTerm] getName] eq "D" && [is_register [[lindex $data 0] getInst]]}]
-}
-
 set plan {}
 foreach entry $setting(QM_SCAN_CHAINS) {
     lassign [split $entry :] domain range
@@ -425,7 +274,7 @@ dict for {port domain} $plan {
     while {$problem eq ""} {
         set next {}
         set ended 0
-        foreach load [loads_of $net] {
+        foreach load [loads_through_buffers $net] {
             if {[string match *dbBTerm* $load]} {
                 if {[$load getName] eq "scan_out\[$port\]"} {
                     set ended 1
@@ -450,7 +299,7 @@ dict for {port domain} $plan {
         }
         dict set chained [$flop getName] $port
         incr length
-        dict set domains [clock_of $flop] 1
+        dict set domains [clock_root $flop] 1
         if {[string match *ASYNC* [[$flop getMaster] getName]] || [$flop findITerm RESETN] ne "NULL"} {
             set problem "[$flop getName] is a reset synchronizer flop"
         } elseif {[is_first_stage $flop]} {

@@ -5,20 +5,9 @@
 source [file dirname [info script]]/common.tcl
 open_stage
 
+source [file dirname [info script]]/../../scripts/check_layout.tcl
+set check check_design
 set block [current_block]
-set failed 0
-set passed 0
-
-proc verdict {name ok {detail ""}} {
-    global failed passed
-    if {$ok} {
-        puts "PASS $name"
-        incr passed
-    } else {
-        puts "FAIL $name $detail"
-        incr failed
-    }
-}
 
 # ==============================================================================
 # Constraints
@@ -69,7 +58,4 @@ foreach net {VDD VSS} {
     }
 }
 
-puts "check_design: $passed passed, $failed failed"
-if {$failed} {
-    exit 1
-}
+finish
