@@ -88,3 +88,13 @@ export TOP_PLACE_DENSITY   = 0.50
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export TOP_THREADS         = 8
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+
+# In run top 03 the router was down to about 50 violations (M5 spacing,
+# two shorts) by its eleventh pass and stayed there; each later pass took
+# minutes and removed none. The route stops after 20 passes, and what is
+# left stands in the sign-off's drc report.
+export TOP_DRT_END_ITER    = 20

@@ -30,6 +30,7 @@ check_placement -verbose
 # Detailed route
 # ==============================================================================
 
-detailed_route -output_drc $reports/$stage.drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/$stage.drc.rpt -save_guide_updates -verbose 1 \
+    -droute_end_iter $::env(TOP_DRT_END_ITER)
 
 save_stage
