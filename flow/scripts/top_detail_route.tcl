@@ -30,7 +30,8 @@ check_placement -verbose
 # Detailed route
 # ==============================================================================
 
+# A report every fifth pass shows where the router is stuck while it runs
 detailed_route -output_drc $reports/$stage.drc.rpt -save_guide_updates -verbose 1 \
-    -droute_end_iter $::env(TOP_DRT_END_ITER)
+    -droute_end_iter $::env(TOP_DRT_END_ITER) -drc_report_iter_step 5
 
 save_stage
