@@ -1227,7 +1227,8 @@ core_reset         ``rst_n`` alone in mid-traffic, configuration kept, stale len
                    cycle after the sweep
 ring_reset         ``ring_rst_n`` alone in mid-traffic, tables cleared, traffic state kept,
                    an access in the first cycle after release
-short_reset        Reset pulses shorter than one period on each reset pin
+short_reset        Reset pulses shorter than one period on each reset pin, and such
+                   ``rst_n`` pulses in mid-traffic, after which no length is dropped
 zero_weight        A backlogged weight-0 queue, alone and beside others, not dequeued
                    and its slice not reported able
 ring_traffic       Reads and writes to each node during traffic, undecoded addresses,

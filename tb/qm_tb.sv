@@ -263,11 +263,12 @@ module qm_tb;
         cycle++;
         heads = 0;
 
-        // Edges since rst_n was asserted; the ready outputs are seen low from the fourth
-        if (rst_n !== 1'b1)
+        // Edges since rst_n was last asserted, counted up to the fourth after its
+        // release. The ready outputs are seen low from the fourth, and a transfer
+        // on the first three is lost even when a pulse shorter than a period has
+        // already ended.
+        if (rst_n !== 1'b1 || reset_edges < 4)
             reset_edges++;
-        else
-            reset_edges = 0;
 
         for (int p = 0; p < PIPES; p++) begin
 
@@ -287,15 +288,14 @@ module qm_tb;
             // Descriptor transfer
             loaded = 0;
             if (desc_valid[p] && desc_ready[p] === 1'b1) begin
-                if (rst_n === 1'b1) begin
-                    if (judging)
-                        accept_descriptor(p);
-                end else if (reset_edges >= 4) begin
-                    fail($sformatf("pipe %0d descriptor accepted on clk edge %0d after rst_n was asserted",
-                                   p, reset_edges));
-                end else begin
+                if (reset_edges < 4) begin
                     // Lost with the traffic state
                     lost_in_reset[p]++;
+                end else if (rst_n !== 1'b1) begin
+                    fail($sformatf("pipe %0d descriptor accepted on clk edge %0d after rst_n was asserted",
+                                   p, reset_edges));
+                end else if (judging) begin
+                    accept_descriptor(p);
                 end
             end else if (desc_valid[p]) begin
                 loaded = 1;
@@ -400,6 +400,7 @@ module qm_tb;
 
     // Rule of the interface: the buffer manager discards its lengths and packets at a core reset
     always @(negedge rst_n) begin
+        reset_edges = 0;
         for (int p = 0; p < PIPES; p++) begin
             bm[p].core_reset();
             pipe_live[p]     = 0;
@@ -1900,6 +1901,29 @@ module qm_tb;
             if (bm[p].tag_zero_due)
                 fail($sformatf("short ring_rst_n pulse: pipe %0d sent no dequeue after the sweep", p));
         check_dropped("short reset");
+
+        // Core reset pulses in mid-traffic. The top grants every cycle, so each
+        // pulse meets a grant on its way through some pipe. Nothing may be
+        // outstanding after the sweep, so every later length is taken.
+        for (int p = 0; p < PIPES; p++)
+            setup_slices(p, 1, 8, 1, 1, 3);
+        ring_wait_idle(20000);
+        start_traffic(50, 300);
+        for (int pulse = 0; pulse < 3; pulse++) begin
+            for (int p = 0; p < PIPES; p++)
+                lows_at_start[p] = ready_lows[p];
+            @(posedge clk);
+            #(period_ns * (0.2 + 0.2 * pulse));
+            rst_n = 1'b0;
+            #(period_ns * 0.3);
+            rst_n = 1'b1;
+            await_sweep(lows_at_start, 2000, "short rst_n pulse in traffic");
+            check_reset_ports("short rst_n pulse in traffic");
+            wait_cycles(300);
+        end
+        stall_limit = 0;
+        drain(4000, "short rst_n pulse in traffic");
+        check_dropped("short rst_n pulse in traffic");
         print_latency();
     endtask
 
