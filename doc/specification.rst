@@ -1224,7 +1224,9 @@ shaper             A wheel insert every cycle, waits of one and two slots that m
                    bucket fill and burst
 core_reset         ``rst_n`` alone in mid-traffic, configuration kept, stale lengths with
                    old tags dropped and counted, an access on every port in the first
-                   cycle after the sweep
+                   cycle after the sweep. Then two packets in every queue of every
+                   slice, a reset, and in every slice the first packet of a queue
+                   met by a grant that must not take it
 ring_reset         ``ring_rst_n`` alone in mid-traffic, tables cleared, traffic state kept,
                    an access in the first cycle after release
 short_reset        Reset pulses shorter than one period on each reset pin, and such

@@ -1585,6 +1585,149 @@ module qm_tb;
     // core_reset: rst_n alone in mid-traffic
     // ========================================================================
 
+    // Two packets in every queue of every slice, each of which must be
+    // dequeued. Every deficit starts cleared and is refilled before its queue
+    // is served, so every queue is left with a positive deficit.
+    task automatic serve_every_queue(string what);
+        for (int p = 0; p < PIPES; p++) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+                wdrr_key[p][slice] = random_locator(p, slice, 6, 1);
+                for (int tclass = 0; tclass < 8; tclass++)
+                    write_slice_map(p, slice, tclass, tclass, 1 + (slice + tclass) % 3);
+                if (ring.waiting.size() > 64)
+                    ring_wait_idle(100000);
+            end
+        end
+        ring_wait_idle(20000);
+
+        for (int round = 0; round < 2; round++)
+            for (int p = 0; p < PIPES; p++)
+                for (int queue = 0; queue < QUEUES; queue++)
+                    script[p].push_back(build_descriptor(p, wdrr_key[p][queue >> 3], 3'(queue & 7), 64));
+        drain(8000, what);
+    endtask
+
+    // Select B has not been written since serve_every_queue, so after the
+    // reset it cannot send. Its first enqueue sets its positive flag only
+    // through the weight update, in W four cycles after D5, so the grant is
+    // timed to reach G2 in those cycles: its dequeue command leaves 1 to 4
+    // cycles after B's enqueue command. B - 1 is dequeued first, which leaves
+    // the pointer ahead of B, and B - 2 is refilled, so the grant must take
+    // B - 2. Both delays are measured on B - 1.
+    task automatic first_enqueue_trial(int p, int slice, int target, output bit met);
+        int     previous;
+        int     able;
+        int     enqueue_delay;
+        int     grant_delay;
+        int     lead;
+        int     gap;
+        longint start;
+
+        previous = slice * 8 + (target + 7) % 8;
+        able     = slice * 8 + (target + 6) % 8;
+
+        @(negedge clk);
+        start = cycle;
+        script[p].push_back(build_descriptor(p, wdrr_key[p][slice], 3'(previous), 64));
+        wait_cycles(40);
+        enqueue_delay = int'(bm[p].last_enqueue[previous] - start);
+
+        @(negedge clk);
+        start = cycle;
+        head_allow[p] = 1;
+        wait_cycles(40);
+        grant_delay = int'(bm[p].last_dequeue[previous] - start);
+
+        script[p].push_back(build_descriptor(p, wdrr_key[p][slice], 3'(able), 64));
+        wait_cycles(40);
+
+        // B's enqueue command two cycles ahead of the grant's dequeue command
+        lead = grant_delay - enqueue_delay - 2;
+        @(negedge clk);
+        start = cycle;
+        if (lead >= 0) begin
+            head_allow[p] = 1;
+            repeat (lead) @(negedge clk);
+            script[p].push_back(build_descriptor(p, wdrr_key[p][slice], 3'(target), 64));
+        end else begin
+            script[p].push_back(build_descriptor(p, wdrr_key[p][slice], 3'(target), 64));
+            repeat (-lead) @(negedge clk);
+            head_allow[p] = 1;
+        end
+        wait_cycles(40);
+        gap = int'(bm[p].last_dequeue[able] - bm[p].last_enqueue[slice * 8 + target]);
+        met = bm[p].last_dequeue[able] > start && gap >= 1 && gap <= 4;
+
+        // B refilled and dequeued
+        @(negedge clk);
+        head_allow[p] = 1;
+        wait_cycles(40);
+    endtask
+
+    // Sixteen held lengths of a queue that no trial uses, then two rounds of
+    // trials in every slice, with another select in each pipe and round. The
+    // pipes start 8 cycles apart, so that their charges and grants do not
+    // meet at the top.
+    task automatic first_enqueue(string what);
+        bit met [PIPES];
+        int meetings [PIPES];
+
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        wait_cycles(6);
+        rst_n = 1'b1;
+        wait_pipes_ready(2000, what);
+        check_reset_ports(what);
+        wait_cycles(20);
+
+        for (int p = 0; p < PIPES; p++) begin
+            for (int slice = 0; slice < SLICES; slice++)
+                wdrr_start(p, slice);
+            hold_lengths(p);
+            meetings[p] = 0;
+            for (int index = 0; index < CHARGE_LIMIT; index++)
+                script[p].push_back(build_descriptor(p, wdrr_key[p][31], 3'((2 * p + 2) % 8), 64));
+        end
+        await_held(CHARGE_LIMIT, what, "held lengths");
+
+        for (int round = 0; round < 2; round++)
+            for (int slice = 0; slice < SLICES; slice++) begin
+                fork
+                    first_enqueue_trial(0, slice, (slice + round) % 8, met[0]);
+                    begin
+                        wait_cycles(8);
+                        first_enqueue_trial(1, slice, (slice + 2 + round) % 8, met[1]);
+                    end
+                    begin
+                        wait_cycles(16);
+                        first_enqueue_trial(2, slice, (slice + 4 + round) % 8, met[2]);
+                    end
+                    begin
+                        wait_cycles(24);
+                        first_enqueue_trial(3, slice, (slice + 6 + round) % 8, met[3]);
+                    end
+                join
+                for (int p = 0; p < PIPES; p++)
+                    meetings[p] += met[p];
+            end
+
+        for (int p = 0; p < PIPES; p++) begin
+            $display("%s: pipe %0d, %0d of %0d first enqueues met by a grant, %0d dequeues checked",
+                     what, p, meetings[p], 2 * SLICES, wdrr_checked[p]);
+            if (meetings[p] < 2 * SLICES)
+                fail($sformatf("%s: pipe %0d, only %0d of %0d trials had the grant's dequeue 1 to 4 cycles after the enqueue",
+                               what, p, meetings[p], 2 * SLICES));
+            wdrr_checked[p] = 0;
+            wdrr_refills[p] = 0;
+            for (int slice = 0; slice < SLICES; slice++)
+                wdrr_on[p][slice] = 0;
+            release_lengths(p);
+        end
+        drain(2000, what);
+        check_dropped(what);
+    endtask
+
     task automatic test_core_reset();
         logic [31:0] data;
         logic        error;
@@ -1703,6 +1846,10 @@ module qm_tb;
             ring_check(0, ADDR_BUCKET + 16'(index), ERROR_CLEAR);
         end
         ring_wait_idle(2000);
+
+        // Traffic state cleared: no positive flag outlasts a reset
+        serve_every_queue("every queue");
+        first_enqueue("first enqueue after a core reset");
         print_latency();
     endtask
 

@@ -50,6 +50,7 @@ package qm_tb_bm_pkg;
         int          number [QUEUES];
         longint      dequeues [QUEUES];
         longint      bytes [QUEUES];
+        longint      last_enqueue [QUEUES];
         longint      last_dequeue [QUEUES];
         longint      last_head [QUEUES];
         longint      last_service [SLICES];
@@ -191,6 +192,7 @@ package qm_tb_bm_pkg;
                 last_service[slice] = cycle;
             packets[queue].push_back(enq[31:0]);
             weight[queue] = queue_weight;
+            last_enqueue[queue] = cycle;
         endfunction
 
         function void compare_fields(logic [58:0] got, logic [58:0] want, string source);

@@ -16,6 +16,7 @@ package qm_tb_pkg;
     localparam int SHORT_ENTRIES   = 17;
     localparam int NODES           = 128;
     localparam int WEIGHT_UNIT     = 16384;
+    localparam int CHARGE_LIMIT    = 16;
     localparam int DESC_TO_ENQ_MAX = 10;
 
     // Pipe registers
