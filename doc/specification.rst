@@ -1263,6 +1263,12 @@ Floorplan and scan check in CI                Utilization, halos, pin sides, mac
 Reference model                               Locator fill (section 9.3), node and slice rates
 ============================================  ========================================================
 
+The mutants check of ``qm_pipe`` leaves one survivor that changes no output,
+the read enable of ``u_qs_deficit`` held high. A word read in a cycle
+without a request is never used, because the M stage takes the read word
+into ``write_word`` only in the cycle after a request, and that request
+enables the read in either case (run func 02).
+
 The runs recorded so far are the partition's placements at the slow corner
 with ideal clocks (runs pipe 01 to 03). The last of them, at commit 1a9e63e,
 met setup with a WNS of 4.0 ps and passed the early sign-off of its
