@@ -1224,10 +1224,13 @@ shaper             A wheel insert every cycle, waits of one and two slots that m
                    bucket fill and burst
 core_reset         ``rst_n`` alone in mid-traffic, configuration kept, stale lengths with
                    old tags dropped and counted, an access on every port in the first
-                   cycle after the sweep
+                   cycle after the sweep. Then two packets in every queue of every
+                   slice, a reset, and in every slice the first packet of a queue
+                   met by a grant that must not take it
 ring_reset         ``ring_rst_n`` alone in mid-traffic, tables cleared, traffic state kept,
                    an access in the first cycle after release
-short_reset        Reset pulses shorter than one period on each reset pin
+short_reset        Reset pulses shorter than one period on each reset pin, and such
+                   ``rst_n`` pulses in mid-traffic, after which no length is dropped
 zero_weight        A backlogged weight-0 queue, alone and beside others, not dequeued
                    and its slice not reported able
 ring_traffic       Reads and writes to each node during traffic, undecoded addresses,
@@ -1259,6 +1262,12 @@ Floorplan and scan check in CI                Utilization, halos, pin sides, mac
                                               chains, routing layers
 Reference model                               Locator fill (section 9.3), node and slice rates
 ============================================  ========================================================
+
+The mutants check of ``qm_pipe`` leaves one survivor that changes no output,
+the read enable of ``u_qs_deficit`` held high. A word read in a cycle
+without a request is never used, because the M stage takes the read word
+into ``write_word`` only in the cycle after a request, and that request
+enables the read in either case (run func 02).
 
 The runs recorded so far are the partition's placements at the slow corner
 with ideal clocks (runs pipe 01 to 03). The last of them, at commit 1a9e63e,
