@@ -55,6 +55,38 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 reason = "asynchronous resets into the reset synchronizers of the top"
 
+[[crossing]]
+scheme = "reset"
+from   = ["ring_reset_n"]
+modes  = ["func"]
+reason = "the pin-registered ring reset reaches the core clock only through the configuration reset synchronizer"
+
+# ============================================================================
+# Register ring node
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.acknowledge_toggle", "u_ring.request_toggle"]
+reason = "toggle handshake of a ring access, each toggle through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_shaper.config_pending", "u_shaper.traffic_pending"]
+to     = ["u_ring.u_busy_sync.stage1"]
+reason = "the core's busy level into the ring clock; it is the OR of two core registers, not one register"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.core_error", "u_ring.core_read_data"]
+to     = ["u_ring.out_data"]
+reason = "the response is held in the core from the acknowledge toggle until the ring node has seen it through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.out_data"]
+reason = "the request flit is held in the ring node from the request toggle until the core's acknowledge returns"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
