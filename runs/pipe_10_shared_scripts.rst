@@ -43,5 +43,11 @@ named in its notes: bit 5 of the refill mask in ``qm_sched``, the reset of
 ``qm_deficit`` and one term of the deficit macro's read enable. Coverage was
 99.3% of lines and 99.3% of branches.
 
-``pipe_10_signoff.txt`` holds the verdict lines; ``signoff.csv`` holds the
-recorded figures, which this run wrote unchanged.
+The same layout was judged again at commit cd814b9, whose bench adds the
+phases of run func 02. That run also gave SIGNOFF PASS with the same
+recorded figures, and its mutants check leaves only the read-enable
+survivor, which changes no output (run func 02). ``pipe_10_signoff.txt``
+holds this second run's lines.
+
+``signoff.csv`` holds the recorded figures, which both runs wrote
+unchanged.
