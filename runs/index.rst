@@ -31,6 +31,7 @@ P8     qm_pipe     Mesh at 10.8 um; SIGNOFF PASS          +0.6      0           
 T2     qm_top      Clock tree, global route               -342      not kept    +14.9      0       not run    not read     top_02_route
 P9     qm_pipe     Rebuilt from an empty build; PASS      +3.5      0           +1.1       0       pass       4,179        pipe_09_rebuild
 P10    qm_pipe     Shared flow scripts; PASS              +3.5      0           +1.1       0       pass       4,179        pipe_10_shared_scripts
+T5     qm_top      To GDS, first full sign-off (FAIL)     -130.2    -30,950     -3.7       0       52 router  6,117        top_05_first_signoff
 =====  ==========  =====================================  ========  ==========  =========  ======  =========  ===========  ======================
 
 The commits of each run are given in its record.

@@ -21,3 +21,25 @@ qm_pipe,setup_slack_ns,0.003478
 qm_pipe,synth_cells,28853
 qm_pipe,timed_endpoints,17722
 qm_pipe,wire_length_um,251642
+qm_top,bench_bucket_rate_ratio,1.001
+qm_top,bench_collide_dequeues_per_cycle,0.6133
+qm_top,bench_desc_to_enq_max_cycles,7
+qm_top,bench_descriptors_per_cycle,1
+qm_top,bench_grants_per_cycle,1
+qm_top,bench_one_queue_dequeues_per_cycle,0.246
+qm_top,bench_one_slice_grants_per_cycle,0.999
+qm_top,bench_wdrr_share_error_max,0.144
+qm_top,bench_zero_weight_grants_per_cycle,1
+qm_top,cell_area_um2,6117.2
+qm_top,core_area_um2,110428
+qm_top,die_area_um2,111240
+qm_top,excepted_endpoints,5292
+qm_top,exceptions,10
+qm_top,hold_slack_ns,-0.003673
+qm_top,max_delays_ns,1.1764
+qm_top,period_ns,1.1764
+qm_top,power_mw,43.6417
+qm_top,setup_slack_ns,-0.130219
+qm_top,synth_cells,41450
+qm_top,timed_endpoints,25084
+qm_top,wire_length_um,431610

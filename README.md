@@ -11,10 +11,16 @@ arbiter, the register-ring master and the reset synchronizers.
 ![qm_pipe routed, cells coloured by unit](runs/qm_pipe_routed.png)
 
 The picture shows the routed partition of run pipe 07, whose placement and
-routing run pipe 08 repeated with a denser supply mesh: the locator match
-and configuration logic between the four locator ways in the west, the
-queue state, deficit unit and WDRR pick around the queue-state memories in
-the east.
+routing runs pipe 08 to 10 repeated with a denser supply mesh: the locator
+match and configuration logic between the four locator ways in the west,
+the queue state, deficit unit and WDRR pick around the queue-state memories
+in the east.
+
+![qm_top routed, cells coloured by unit](runs/qm_top_routed.png)
+
+The routed top of run top 05: the four partitions (grey) on the south
+strip, the shaper's buckets, charge pipe, wheel and queues in the centre
+cluster above them, the register files of the charge pipe beside it.
 
 ## RTL freeze
 
@@ -31,24 +37,28 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | pipe 08 | 483ad22 |
-| Routed setup slack, `qm_pipe` | not negative | +0.557 ps (signoff) | pipe 08 | 483ad22 |
-| Routed hold slack, `qm_pipe` | not negative | +1.081 ps (signoff) | pipe 08 | 483ad22 |
-| Static IR drop, `qm_pipe` | at most 2.0% | 1.00% VDD, 0.65% VSS (signoff) | pipe 08 | 483ad22 |
-| Partition utilization | 46% (own check: within 2 points) | 47.69% (signoff) | pipe 08 | 483ad22 |
-| Partition clock skew / insertion (partition alone) | budget about 250 ps inside | skew 81.0 ps (signoff); insertion 234.8 to 326.2 ps (flow report) | pipe 08 | 483ad22 |
-| SLVT share, `qm_pipe` | own check | 0% (32,133 cells, 3.4% LVT) | pipe 08 | 483ad22 |
-| Partition power (workload) | stated | 71.06 mW (estimate: SRAM power is the specification's) | pipe 08 | 483ad22 |
-| Partition die / core | | 125.712 x 149.04 um = 18,736 um2 die outline; core 121.824 x 146.88 um = 17,893.5 um2 (signoff reads die 19,073 um2 with the pin extension) | pipe 08 | 483ad22 |
-| Top die | plan about 526 x 189 um | 549.072 x 199.8 um | top 01 G, top 02 | 70e5740 |
-| Global-route overflow, `qm_top` | 0 | 0 | top 02 | 3557643 |
-| Setup at global route, `qm_top` (flow report) | not negative | -342 ps, 2,124 endpoints, worst in `u_shaper` | top 02 | 3557643 |
-| Flat clock insertion / skew over all `clk` flops (flow estimate at the top) | at most 595 ps / 100 ps | 522.7 to 640.0 ps, skew 117.3 ps at global route | top 02 | 3557643 |
-| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | not run on a routed top yet | | |
-| Descriptor to enqueue command | at most 10 cycles | 7 | signoff bench | 483ad22 |
-| `bench_grants_per_cycle` / `bench_descriptors_per_cycle` | at least 1.0 | 1 / 1 | signoff bench | 483ad22 |
-| All traffic in one slice | one grant a cycle | 0.999 | signoff bench | 483ad22 |
-| One queue per pipe | at least 149 M dequeues/s | 0.246 a cycle, 209 M/s | signoff bench | 483ad22 |
+| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | pipe 10 | cd814b9 |
+| Routed setup slack, `qm_pipe` | not negative | +3.478 ps (signoff) | pipe 10 | cd814b9 |
+| Routed hold slack, `qm_pipe` | not negative | +1.128 ps (signoff) | pipe 10 | cd814b9 |
+| Static IR drop, `qm_pipe` | at most 2.0% | 1.00% VDD, 0.65% VSS (signoff) | pipe 10 | cd814b9 |
+| Partition utilization | 46% (own check: within 2 points) | 47.69% (signoff) | pipe 10 | cd814b9 |
+| Partition clock skew (partition alone) | budget about 250 ps inside | skew 76.0 ps, port skew 34.4 ps (signoff) | pipe 10 | cd814b9 |
+| Partition power (workload) | stated | 71.05 mW (estimate: SRAM power is the specification's) | pipe 10 | cd814b9 |
+| Partition die / core | | die 126.144 x 151.200 um = 19,073 um2; core 121.824 x 146.880 um = 17,893.5 um2 | pipe 10 | cd814b9 |
+| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF FAIL**, 19 passed; failed: equiv, rtl, crossings, routing, drc, lvs, slack, clocks, electrical, levels (every miss in `signoff/pending`) | top 05 | 216edf8 (flow), cd814b9 (sign-off) |
+| Top die / core | plan about 526 x 189 um | die 550.800 x 201.960 um = 111,240 um2; core 549.720 x 200.880 um = 110,428 um2 | top 05 | 216edf8 |
+| Routed setup slack, `qm_top` | not negative | -130.2 ps, 386 endpoints (signoff) | top 05 | 216edf8 |
+| Routed hold slack, `qm_top` | not negative | -3.7 ps, 7 endpoints (signoff) | top 05 | 216edf8 |
+| Static IR drop, `qm_top` | at most 1.0% | 0.98% VDD, 0.91% VSS (signoff) | top 05 | 216edf8 |
+| Top clock (its own registers) | slew at most 60 ps | skew 73.7 ps, insertion 455 ps, slew 78.7 ps at 13 pins (signoff) | top 05 | 216edf8 |
+| Flat clock insertion / skew over all `clk` flops (flow estimate at the top) | at most 595 ps / 100 ps | 515.6 to 640.2 ps, skew 124.6 ps at global route | top 05 | 216edf8 |
+| Top routing | clean | 52 router violations, 3 shorts, 28 deck markers on M5 at the partitions' edges | top 05 | 216edf8 |
+| Descriptor to enqueue command | at most 10 cycles | 7 | signoff bench | cd814b9 |
+| `bench_grants_per_cycle` / `bench_descriptors_per_cycle` | at least 1.0 | 1 / 1 | signoff bench | cd814b9 |
+| All traffic in one slice | one grant a cycle | 0.999 | signoff bench | cd814b9 |
+| One queue per pipe | at least 149 M dequeues/s | 0.246 a cycle, 209 M/s | signoff bench | cd814b9 |
+| Coverage | at least 90% | 99.3% / 99.3% lines / branches (`qm_pipe`), 99.6% / 99.6% (`qm_top`) | pipe 10, top 05 | cd814b9 |
+| Mutants | | `qm_pipe` 29 of 30 (one survivor argued equivalent); `qm_top` 90% of all, 80% of control | pipe 10, top 05 | cd814b9 |
 | Locator table fill | stated | 991 of 1,024 (minimum over 20 seeds) | model | 276f8b9 |
 | Late changes | at most 3% of instances | eco1 +165 cells (0.58%), eco2 about 20 cells (estimates) | eco estimate | 200235d |
 
@@ -56,13 +66,16 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 
 Closed:
 - `qm_pipe` is signed off: `signoff run signoff/qm_pipe.toml` gives
-  SIGNOFF PASS on the final database and GDS of run pipe 08 (commit
-  483ad22), with an empty pending list and its figures in
-  `runs/signoff.csv`. The scan chains of the partition shift through in
-  the gate-level simulation of its final netlist, and no control output is
-  unknown after reset in the four-state run (`make scan-shift-pipe
+  SIGNOFF PASS on the final database and GDS of run pipe 10, rebuilt from
+  an empty build folder on the shared flow scripts, at commit cd814b9, with
+  its figures in `runs/signoff.csv`. The scan chains of the partition shift
+  through in the gate-level simulation of its final netlist, and no control
+  output is unknown after reset in the four-state run (`make scan-shift-pipe
   xsim-pipe`; the damaged inputs fail).
-- The RTL of both levels, the reference model, the bench (16 items, 99% of
+- `qm_top` is routed to GDS on the views of run pipe 10 and judged by
+  `signoff run` in full (run top 05). Every miss stands in `signoff/pending`
+  with its figure and cause.
+- The RTL of both levels, the reference model, the bench (16 items; 99% of
   lines and branches at both levels; coverage runs in CI), constraints by
   level and mode with every exception's reason, and the late changes as
   RTL patches (`eco/`).
@@ -71,21 +84,33 @@ Closed:
   `set_driving_cell`, netlist, SPEF and SDC (`make views-pipe`).
 
 Open:
-- `qm_top` has been placed, given its clock tree and routed globally without
-  overflow on the views of run pipe 08 (run top 02). Detailed routing was
-  running when this README was written; fill, GDS and the top's
-  `signoff run` have not run, so the top is not signed off and its misses
-  are not yet in `signoff/pending`.
-- Top timing: setup misses by 342 ps at global route in the top's own
-  shaper logic (2,124 endpoints). The setup repair inside the incremental
-  global route stopped with GRT-0228, and was taken out of that stage.
-- Flat clock insertion 522.7 to 640.0 ps and skew 117.3 ps (flow estimate
+- `qm_top` is not signed off (SIGNOFF FAIL in run top 05):
+  - Setup misses by 130.2 ps at 386 endpoints, from the shaper's
+    `decide_node` through the 128-way `timely` select to the node flags. The
+    fix is a change of the shaper's RTL, which is frozen, so it waits for a
+    reason to lift the freeze. Hold misses by 3.7 ps at 7 scan inputs.
+  - Routing, drc and lvs fail on M5 at the partitions' north and south
+    edges, where the top's VSS straps end 96 nm from the partitions' M5 pins.
+    The scripted stage `5_6_edge` cuts those strap ends back and routes the
+    nets at them again (run top 06); its result is not yet judged.
+  - The scan inputs of `u_pipe0` differ from the RTL in equiv and rtl, since
+    the top's stitch puts the top's own flops ahead of the partitions. The
+    stitch must put them after `u_pipe3`.
+  - The core's busy level reaches its synchronizer in the ring node as the
+    OR of two shaper registers (crossings); the RTL must register it.
+  - Clock slew 78.7 ps at 13 pins against 60 ps, and 18 data pins over the
+    0.32 ns slew limit at SS.
+  - levels failed only because the partition's own sign-off was running
+    when the top's run began.
+- Flat clock insertion 515.6 to 640.2 ps and skew 124.6 ps (flow estimate
   at global route) break the 595 ps and 100 ps limits; the partition pins
-  are reached at about 353 ps.
+  are reached at about 351 ps.
 - The project's own checks (flat timing, flat skew and insertion, SLVT,
   utilization with channels, IR sum) have run only on earlier databases
-  (run checks 01); they are to run on the routed top. The partition's
-  utilization, 47.69%, is within the 2-point tolerance.
+  (run checks 01); they are to run on the routed top.
+- `qm_top` mutants: seven survivors named in the run's notes (WDRR pointer,
+  configuration access step, ring serving, short-entry load) have no test
+  yet. The `qm_pipe` read-enable survivor changes no output (run func 02).
 - Review case C7: after a cold start with every slice backlogged, the
   highest slices wait about 400 cycles for their first dequeue; the bench
   allows 800 cycles during its warm-up.
