@@ -127,6 +127,7 @@ module qm_tb;
     int          wdrr_refills [PIPES];
     logic [47:0] wdrr_key [PIPES][SLICES];
     logic [47:0] wdrr_fill_key [PIPES];
+    int          expect_select [PIPES][SLICES][$];
 
     // Ring
     bit          ring_backpressure;
@@ -321,6 +322,8 @@ module qm_tb;
                 if (deq_valid[p] === 1'b1) begin
                     if (wdrr_on[p][deq_data[p][7:3]])
                         wdrr_dequeue(p, int'(deq_data[p][7:3]), int'(deq_data[p][2:0]));
+                    else if (expect_select[p][deq_data[p][7:3]].size() != 0)
+                        expect_dequeue(p, int'(deq_data[p][7:3]), int'(deq_data[p][2:0]));
                     bm[p].dequeue(deq_data[p]);
                     dequeues_all++;
                     if (int'(deq_data[p][7:0]) == watch_queue_a && enq_valid[p] === 1'b1
@@ -531,6 +534,15 @@ module qm_tb;
     function automatic void wdrr_charge(int p, int slice, int select, int length);
         wdrr_deficit[p][slice][select] -= longint'(length);
         wdrr_refill(p, slice);
+    endfunction
+
+    // Selects listed in order, for a slice whose state the WDRR model cannot follow
+    function automatic void expect_dequeue(int p, int slice, int select);
+        int expected;
+        expected = expect_select[p][slice].pop_front();
+        if (select != expected)
+            fail($sformatf("pipe %0d slice %0d dequeue of queue select %0d, expected %0d", p, slice, select, expected));
+        wdrr_checked[p]++;
     endfunction
 
     // ========================================================================
@@ -1728,6 +1740,137 @@ module qm_tb;
         check_dropped(what);
     endtask
 
+    // Lets count dequeues through pipe p. Lengths are held, so once sixteen
+    // are held the pipe is granted nothing, and each length released lets one
+    // grant through.
+    task automatic pointer_grants(int p, int count, string what);
+        longint target;
+        int     waited;
+
+        target = bm[p].total_dequeues + count;
+        waited = 0;
+        while (bm[p].total_dequeues < target && waited < 200 * count) begin
+            if (bm[p].returns.size() >= CHARGE_LIMIT && head_allow[p] == 0)
+                head_allow[p] = 1;
+            @(posedge clk);
+            waited++;
+        end
+        if (bm[p].total_dequeues < target)
+            fail($sformatf("%s: pipe %0d made %0d of %0d dequeues", what, p,
+                           count - int'(target - bm[p].total_dequeues), count));
+    endtask
+
+    task automatic pointer_grants_all(int count, string what);
+        fork
+            pointer_grants(0, count, what);
+            pointer_grants(1, count, what);
+            pointer_grants(2, count, what);
+            pointer_grants(3, count, what);
+        join
+    endtask
+
+    // One packet to the select in every slice of the pipe
+    task automatic pointer_packets(int p, int select);
+        for (int slice = 0; slice < SLICES; slice++)
+            script[p].push_back(build_descriptor(p, wdrr_key[p][slice], 3'(select), 64));
+    endtask
+
+    task automatic pointer_packets_all(int select, int settle_cycles);
+        for (int p = 0; p < PIPES; p++)
+            pointer_packets(p, select);
+        `QM_TB_AWAIT(!pipes_busy(1), 2000)
+        wait_cycles(settle_cycles);
+    endtask
+
+    // Every slice of every pipe at once, from a core reset. A pick from
+    // pointer X between queues X - 1 and X takes X only when the pointer is
+    // exactly X, so each such pick checks the pointer that the step before
+    // left: the reset value and the first refill, the value each grant
+    // sets, and the step of each refill.
+    task automatic wdrr_pointers(string what);
+        int     pointer;
+        longint checked [PIPES];
+
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        wait_cycles(6);
+        rst_n = 1'b1;
+        wait_pipes_ready(2000, what);
+        check_reset_ports(what);
+        wait_cycles(20);
+        for (int p = 0; p < PIPES; p++) begin
+            hold_lengths(p);
+            checked[p] = wdrr_checked[p];
+        end
+
+        // Queues 0 and 1 of a slice arrive together, so that the slice's first
+        // refill covers both and moves the pointer from 0 to 1. The model
+        // refills at the first enqueue, so the two picks are listed instead.
+        for (int p = 0; p < PIPES; p++)
+            for (int slice = 0; slice < SLICES; slice++) begin
+                script[p].push_back(build_descriptor(p, wdrr_key[p][slice], 3'd0, 64));
+                script[p].push_back(build_descriptor(p, wdrr_key[p][slice], 3'd1, 64));
+                expect_select[p][slice].push_back(1);
+                expect_select[p][slice].push_back(0);
+            end
+        pointer_grants_all(2 * SLICES, what);
+
+        // Model from here on: both queues refilled, pointer 0
+        for (int p = 0; p < PIPES; p++)
+            for (int slice = 0; slice < SLICES; slice++) begin
+                if (expect_select[p][slice].size() != 0)
+                    fail($sformatf("%s: pipe %0d slice %0d missed %0d listed dequeues", what, p, slice,
+                                   expect_select[p][slice].size()));
+                expect_select[p][slice].delete();
+                wdrr_start(p, slice);
+                for (int select = 0; select < 2; select++) begin
+                    wdrr_weight[p][slice][select]  = 1 + (slice + select) % 3;
+                    wdrr_deficit[p][slice][select] = longint'(wdrr_weight[p][slice][select]) * WEIGHT_UNIT;
+                end
+            end
+        pointer_packets_all(1, 20);
+        pointer_grants_all(SLICES, what);
+
+        // From pointer X, queue X + 1 is refilled alone, which moves the
+        // pointer to X + 1, and X and X + 1 are then picked in that order
+        for (pointer = 1; pointer < 7; pointer++) begin
+            pointer_packets_all(pointer + 1, 400);
+            pointer_packets_all(pointer, 20);
+            pointer_grants_all(2 * SLICES, what);
+            pointer_packets_all(pointer + 1, 20);
+            pointer_grants_all(SLICES, what);
+        end
+
+        // Pointer 7 and queue 3 backlogged. Grants to the same slice of the
+        // other pipes must leave the pointer where it is, so queue 7, given
+        // a packet just before its own pipe is granted, is picked first.
+        // Pipe 0 goes first in one round and last in the other.
+        for (int round = 0; round < 2; round++) begin
+            pointer_packets_all((round == 0) ? 3 : 6, 20);
+            for (int index = 0; index < PIPES; index++) begin
+                int p;
+                p = (round == 0) ? index : PIPES - 1 - index;
+                pointer_packets(p, (round == 0) ? 7 : 3);
+                `QM_TB_AWAIT(!pipes_busy(1), 2000)
+                wait_cycles(20);
+                pointer_grants(p, 2 * SLICES, what);
+            end
+        end
+
+        for (int p = 0; p < PIPES; p++) begin
+            $display("%s: pipe %0d, %0d dequeues checked", what, p, wdrr_checked[p] - checked[p]);
+            if (wdrr_checked[p] - checked[p] != 25 * SLICES)
+                fail($sformatf("%s: pipe %0d, %0d dequeues checked, expected %0d", what, p,
+                               wdrr_checked[p] - checked[p], 25 * SLICES));
+            for (int slice = 0; slice < SLICES; slice++)
+                wdrr_on[p][slice] = 0;
+            release_lengths(p);
+        end
+        drain(2000, what);
+        check_dropped(what);
+    endtask
+
     task automatic test_core_reset();
         logic [31:0] data;
         logic        error;
@@ -1850,6 +1993,7 @@ module qm_tb;
         // Traffic state cleared: no positive flag outlasts a reset
         serve_every_queue("every queue");
         first_enqueue("first enqueue after a core reset");
+        wdrr_pointers("pointers after a core reset");
         print_latency();
     endtask
 
