@@ -1226,7 +1226,10 @@ core_reset         ``rst_n`` alone in mid-traffic, configuration kept, stale len
                    old tags dropped and counted, an access on every port in the first
                    cycle after the sweep. Then two packets in every queue of every
                    slice, a reset, and in every slice the first packet of a queue
-                   met by a grant that must not take it
+                   met by a grant that must not take it. Then a reset, and in every
+                   slice of every pipe the WDRR pointer checked after the first
+                   refill, after grants to each select, after refills from six
+                   pointers, and after grants to the same slice of other pipes
 ring_reset         ``ring_rst_n`` alone in mid-traffic, tables cleared, traffic state kept,
                    an access in the first cycle after release
 short_reset        Reset pulses shorter than one period on each reset pin, and such
@@ -1268,6 +1271,30 @@ the read enable of ``u_qs_deficit`` held high. A word read in a cycle
 without a request is never used, because the M stage takes the read word
 into ``write_word`` only in the cycle after a request, and that request
 enables the read in either case (run func 02).
+
+The mutants check of ``qm_top`` leaves three survivors that no check
+written from the documents can see.
+
+- With the step compare of ``STEP_FINISH`` in ``qm_pipe_config`` never
+  true, the access sequence passes through the unused step 7 and returns to
+  idle one cycle late, while the acknowledge and the error still toggle in
+  ``STEP_FINISH``. The next request needs the ring node to see that
+  acknowledge through its synchronizer and take a new flit, at least three
+  ``ring_clk`` cycles, so it always finds the sequence idle.
+- With the sweep-row compare of short entry 14 always true, the sweep
+  clears that entry at every row instead of at row 14 alone. ``desc_ready``
+  falls in the cycle after ``config_reset_n`` falls, and the sweep writes
+  only once ``config_reset_n`` has risen again, at least one ``ring_clk``
+  cycle later. Every descriptor accepted before has then passed D3, no
+  lookup takes place until the sweep ends, and a ring access during the
+  sweep fails.
+- With the ``!serving`` term of ``qm_top_ring`` inverted, each access to a
+  top register starts one ``clk`` cycle later, and a write is repeated in
+  the next cycle with the same word. The response reaches ``ring_out`` at
+  most one ``ring_clk`` cycle later, and the interface sets no bound on the
+  time of an access. A core reset that meets the access finds the same
+  steps one cycle later, so its outcome is the one that the RTL gives for a
+  reset one cycle earlier (run func 03).
 
 The runs recorded so far are the partition's placements at the slow corner
 with ideal clocks (runs pipe 01 to 03). The last of them, at commit 1a9e63e,
