@@ -131,8 +131,9 @@ The after columns come from the commands below, on commit 129801b::
             note: survivor 24 (all): rtl/qm_deficit.sv:293: u_sched.u_deficit.request[2] stuck at 1 in '|request', ...
     SIGNOFF PARTIAL qm_pipe (not signed off): 5 passed; not run: gatesim, ...
 
-The partition's draw has no mutant in ``qm_wdrr``'s pointers, so its scores
-do not change.
+The partition's draw has three mutants in ``qm_wdrr``'s pointers (93, 94
+and 106), which ``zero_weight`` caught before and still catches, so its
+scores do not change.
 
 Not checked
 ===========
