@@ -35,11 +35,11 @@ qm_top,core_area_um2,110428
 qm_top,die_area_um2,111240
 qm_top,excepted_endpoints,5292
 qm_top,exceptions,10
-qm_top,hold_slack_ns,-0.003673
+qm_top,hold_slack_ns,-0.003379
 qm_top,max_delays_ns,1.1764
 qm_top,period_ns,1.1764
-qm_top,power_mw,43.6417
-qm_top,setup_slack_ns,-0.130219
+qm_top,power_mw,327.825
+qm_top,setup_slack_ns,-0.130389
 qm_top,synth_cells,41450
 qm_top,timed_endpoints,25084
-qm_top,wire_length_um,431610
+qm_top,wire_length_um,431637

@@ -41,7 +41,9 @@ and GDS, with the configuration and bench of commit cd814b9, gave::
 The die is 550.800 x 201.960 um (111,240 um2) and the core 549.720 x
 200.880 um (110,428 um2). The top holds 47,918 placed cells and 6,117 um2
 of cell area, at 75.8% utilization of its rows outside the partitions. Its
-static IR drop is 0.98% on VDD and 0.91% on VSS, within its 1% share.
+static IR drop read 0.98% on VDD and 0.91% on VSS, but without the
+partitions' current: the levels check found no verdict of the partition,
+so the partitions drew none (run top 06 gives the drop with them).
 
 Misses
 ======

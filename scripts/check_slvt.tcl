@@ -33,7 +33,7 @@ if {[info exists ::env(SLVT_LIMIT)]} {
 # The cell LEFs alone define the masters, so a cell that no flavour or SRAM
 # provides stops the link.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
+foreach flavour {R L SL SRAM} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
@@ -57,7 +57,7 @@ set unit  [$block getDefUnits]
 
 set levels {top u_pipe0 u_pipe1 u_pipe2 u_pipe3}
 foreach level $levels {
-    foreach key {cells slvt lvt rvt area slvt_area macros physical} {
+    foreach key {cells slvt lvt rvt sram area slvt_area macros physical} {
         set count($level,$key) 0
     }
 }
@@ -89,6 +89,7 @@ foreach inst [$block getInsts] {
         }
         {_ASAP7_75t_L$} { incr count($level,lvt) }
         {_ASAP7_75t_R$} { incr count($level,rvt) }
+        {_ASAP7_75t_SRAM$} { incr count($level,sram) }
         default         { lappend unknown "$name ([$master getName])" }
     }
 }
@@ -133,6 +134,7 @@ foreach level [concat $levels block] {
 
 lappend lines ""
 lappend lines [format "%-22s %s" "macros by level" [join [lmap level $levels {format "%s %d" $level $count($level,macros)}] ", "]]
+lappend lines [format "%-22s %s" "SRAM-Vt cells" [join [lmap level $levels {format "%s %d" $level $count($level,sram)}] ", "]]
 lappend lines [format "%-22s %s" "physical-only cells" [join [lmap level $levels {format "%s %d" $level $count($level,physical)}] ", "]]
 lappend lines [format "%-22s %d %s" "unknown masters" [llength $unknown] [lrange $unknown 0 4]]
 

@@ -46,7 +46,8 @@ set pipe_spef    [require_file CHECK_PIPE_SPEF]
 
 # Output-pin timing groups in the kit's libraries, harmless and thousands of them
 suppress_msg 1212
-foreach vt {RVT LVT SLVT} {
+# The routed repair slows hold paths with SRAM-flavour cells
+foreach vt {RVT LVT SLVT SRAM} {
     foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                        OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
                        SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {

@@ -18,7 +18,7 @@ in the east.
 
 ![qm_top routed, cells coloured by unit](runs/qm_top_routed.png)
 
-The routed top of run top 05: the four partitions (grey) on the south
+The routed top of run top 05, before the edge ECO: the four partitions (grey) on the south
 strip, the shaper's buckets, charge pipe, wheel and queues in the centre
 cluster above them, the register files of the charge pipe beside it.
 
@@ -37,7 +37,7 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | pipe 10 | cd814b9 |
+| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (layout of run pipe 10, judged again on the bench of 0312dac) | pipe 10 | cd814b9, 0312dac |
 | Routed setup slack, `qm_pipe` | not negative | +3.478 ps (signoff) | pipe 10 | cd814b9 |
 | Routed hold slack, `qm_pipe` | not negative | +1.128 ps (signoff) | pipe 10 | cd814b9 |
 | Static IR drop, `qm_pipe` | at most 2.0% | 1.00% VDD, 0.65% VSS (signoff) | pipe 10 | cd814b9 |
@@ -45,20 +45,25 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Partition clock skew (partition alone) | budget about 250 ps inside | skew 76.0 ps, port skew 34.4 ps (signoff) | pipe 10 | cd814b9 |
 | Partition power (workload) | stated | 71.05 mW (estimate: SRAM power is the specification's) | pipe 10 | cd814b9 |
 | Partition die / core | | die 126.144 x 151.200 um = 19,073 um2; core 121.824 x 146.880 um = 17,893.5 um2 | pipe 10 | cd814b9 |
-| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF FAIL**, 19 passed; failed: equiv, rtl, crossings, routing, drc, lvs, slack, clocks, electrical, levels (every miss in `signoff/pending`) | top 05 | 216edf8 (flow), cd814b9 (sign-off) |
+| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF FAIL**, 19 passed; failed: routing, ir, lvs (routing and lvs only for pending rows since removed); open: equiv, rtl, crossings, drc, slack, clocks, electrical | top 06 | 67a8a2c (flow), 0312dac (sign-off) |
 | Top die / core | plan about 526 x 189 um | die 550.800 x 201.960 um = 111,240 um2; core 549.720 x 200.880 um = 110,428 um2 | top 05 | 216edf8 |
-| Routed setup slack, `qm_top` | not negative | -130.2 ps, 386 endpoints (signoff) | top 05 | 216edf8 |
-| Routed hold slack, `qm_top` | not negative | -3.7 ps, 7 endpoints (signoff) | top 05 | 216edf8 |
-| Static IR drop, `qm_top` | at most 1.0% | 0.98% VDD, 0.91% VSS (signoff) | top 05 | 216edf8 |
-| Top clock (its own registers) | slew at most 60 ps | skew 73.7 ps, insertion 455 ps, slew 78.7 ps at 13 pins (signoff) | top 05 | 216edf8 |
-| Flat clock insertion / skew over all `clk` flops (flow estimate at the top) | at most 595 ps / 100 ps | 515.6 to 640.2 ps, skew 124.6 ps at global route | top 05 | 216edf8 |
-| Top routing | clean | 52 router violations, 3 shorts, 28 deck markers on M5 at the partitions' edges | top 05 | 216edf8 |
+| Routed setup slack, `qm_top` | not negative | -130.4 ps, 386 endpoints (signoff) | top 06 | 67a8a2c |
+| Routed hold slack, `qm_top` | not negative | -3.4 ps, 4 endpoints (signoff) | top 06 | 67a8a2c |
+| Static IR drop, `qm_top` | at most 1.0% | 6.51% VDD, 4.97% VSS with the partitions' current (signoff) | top 06 | 67a8a2c |
+| IR drop of both levels added (own check) | at most 3.0% | 7.51% VDD, 5.62% VSS | checks 02 | 67a8a2c |
+| Top clock (its own registers) | slew at most 60 ps | skew 74.1 ps, insertion 456 ps, slew 78.7 ps at 13 pins (signoff) | top 06 | 67a8a2c |
+| Flat clock insertion / skew over all 20,365 `clk` flops (own check, SS) | at most 595 ps / 100 ps | 450.1 to 568.6 ps, skew 118.5 ps | checks 02 | 67a8a2c |
+| Flat timing, both levels in sta (own check) | not negative | setup -130.4 ps (SS func); hold -1.4 ps (FF func), -0.3 ps (FF shift) | checks 02 | 67a8a2c |
+| SLVT share (own check) | at most 35% | top 11.55%, partitions 0%, block 3.14% | checks 02 | 67a8a2c |
+| Utilization, channels, strip (own check) | 46% within 2 points; channels at most 12 um | 47.7%; channels 9.936 um, empty; 17 items pass | checks 02 | 67a8a2c |
+| Cells of all levels | plan about 131,000 | 142,029 (signoff) | top 06 | 67a8a2c |
+| Top routing | clean | router and lvs clean; 4 deck markers of rule M5.W.3 at the partitions' south edges (52 violations and 3 shorts in run top 05, before the edge ECO) | top 06 | 67a8a2c |
 | Descriptor to enqueue command | at most 10 cycles | 7 | signoff bench | cd814b9 |
 | `bench_grants_per_cycle` / `bench_descriptors_per_cycle` | at least 1.0 | 1 / 1 | signoff bench | cd814b9 |
 | All traffic in one slice | one grant a cycle | 0.999 | signoff bench | cd814b9 |
 | One queue per pipe | at least 149 M dequeues/s | 0.246 a cycle, 209 M/s | signoff bench | cd814b9 |
-| Coverage | at least 90% | 99.3% / 99.3% lines / branches (`qm_pipe`), 99.6% / 99.6% (`qm_top`) | pipe 10, top 05 | cd814b9 |
-| Mutants | | `qm_pipe` 29 of 30 (one survivor argued equivalent); `qm_top` 90% of all, 80% of control | pipe 10, top 05 | cd814b9 |
+| Coverage | at least 90% | 99.3% / 99.3% lines / branches (`qm_pipe`), 99.6% / 99.6% (`qm_top`) | pipe 11, top 06 | 0312dac |
+| Mutants | | `qm_pipe` 29 of 30 (one survivor argued equivalent); `qm_top` 93.3% of all, 95% of control (three survivors argued to change no checked output) | pipe 11, top 06 | 0312dac |
 | Locator table fill | stated | 991 of 1,024 (minimum over 20 seeds) | model | 276f8b9 |
 | Late changes | at most 3% of instances | eco1 +165 cells (0.58%), eco2 about 20 cells (estimates) | eco estimate | 200235d |
 
@@ -67,32 +72,41 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 Closed:
 - `qm_pipe` is signed off: `signoff run signoff/qm_pipe.toml` gives
   SIGNOFF PASS on the final database and GDS of run pipe 10, rebuilt from
-  an empty build folder on the shared flow scripts, at commit cd814b9, with
-  its figures in `runs/signoff.csv`. The scan chains of the partition shift
-  through in the gate-level simulation of its final netlist, and no control
-  output is unknown after reset in the four-state run (`make scan-shift-pipe
+  an empty build folder on the shared flow scripts, at commit cd814b9 and
+  again at 0312dac with the bench of runs func 02 and 03, with its figures
+  in `runs/signoff.csv`. The scan chains of the partition shift through in
+  the gate-level simulation of its final netlist, and no control output is
+  unknown after reset in the four-state run (`make scan-shift-pipe
   xsim-pipe`; the damaged inputs fail).
 - `qm_top` is routed to GDS on the views of run pipe 10 and judged by
-  `signoff run` in full (run top 05). Every miss stands in `signoff/pending`
-  with its figure and cause.
-- The RTL of both levels, the reference model, the bench (16 items; 99% of
-  lines and branches at both levels; coverage runs in CI), constraints by
-  level and mode with every exception's reason, and the late changes as
-  RTL patches (`eco/`).
+  `signoff run` in full (runs top 05 and top 06). Every miss of run top 06
+  stands in `signoff/pending` with its figure and cause. The router, lvs
+  and shorts are clean after the scripted stage `5_6_edge`, which cuts the
+  top's VSS strap ends on M5 back from the partitions' M5 pins.
+- The project's own checks ran on both routed levels (run checks 02): SLVT
+  share and utilization pass; flat timing, flat skew and the IR sum fail
+  with the figures above.
+- The RTL of both levels, the reference model, the bench (99% of lines and
+  branches at both levels; coverage runs in CI), constraints by level and
+  mode with every exception's reason, and the late changes as RTL patches
+  (`eco/`).
 - The partition's hand-off views: LEF abstract, Liberty at SS, TT and FF
   each written in a session of its own from an SDC without
   `set_driving_cell`, netlist, SPEF and SDC (`make views-pipe`).
 
 Open:
-- `qm_top` is not signed off (SIGNOFF FAIL in run top 05):
-  - Setup misses by 130.2 ps at 386 endpoints, from the shaper's
+- `qm_top` is not signed off (run top 06):
+  - Setup misses by 130.4 ps at 386 endpoints, from the shaper's
     `decide_node` through the 128-way `timely` select to the node flags. The
     fix is a change of the shaper's RTL, which is frozen, so it waits for a
-    reason to lift the freeze. Hold misses by 3.7 ps at 7 scan inputs.
-  - Routing, drc and lvs fail on M5 at the partitions' north and south
-    edges, where the top's VSS straps end 96 nm from the partitions' M5 pins.
-    The scripted stage `5_6_edge` cuts those strap ends back and routes the
-    nets at them again (run top 06); its result is not yet judged.
+    reason to lift the freeze. Hold misses by 3.4 ps at 4 scan inputs.
+  - Static IR drop 6.51% VDD and 4.97% VSS in the middle of `u_pipe2`: the
+    top's supply pins lie on its own M9 straps outside the partitions, so
+    each partition is fed from its north and south ends only. Supply pins or
+    bumps over the partitions' M9 are needed. Run top 05's 0.98% left the
+    partitions' current out.
+  - Four deck markers of rule M5.W.3 at two places of the partitions' south
+    edges; their cause has not been read.
   - The scan inputs of `u_pipe0` differ from the RTL in equiv and rtl, since
     the top's stitch puts the top's own flops ahead of the partitions. The
     stitch must put them after `u_pipe3`.
@@ -100,20 +114,23 @@ Open:
     OR of two shaper registers (crossings); the RTL must register it.
   - Clock slew 78.7 ps at 13 pins against 60 ps, and 18 data pins over the
     0.32 ns slew limit at SS.
-  - levels failed only because the partition's own sign-off was running
-    when the top's run began.
-- Flat clock insertion 515.6 to 640.2 ps and skew 124.6 ps (flow estimate
-  at global route) break the 595 ps and 100 ps limits; the partition pins
-  are reached at about 351 ps.
-- The project's own checks (flat timing, flat skew and insertion, SLVT,
-  utilization with channels, IR sum) have run only on earlier databases
-  (run checks 01); they are to run on the routed top.
-- `qm_top` mutants: seven survivors named in the run's notes (WDRR pointer,
-  configuration access step, ring serving, short-entry load) have no test
-  yet. The `qm_pipe` read-enable survivor changes no output (run func 02).
+- Flat clock skew 118.5 ps against 100 ps (own check): 84.8 ps inside each
+  partition, and the clock reaches `u_pipe0` and `u_pipe1` 33 ps later than
+  `u_pipe2` and `u_pipe3`. Flat hold misses by 1.4 ps at FF.
+- The own checks' damaged-input targets (`make own-checks-fails`) were not
+  run again after the checks learned the SRAM-flavour cells.
+- A top register write whose acknowledge meets the first cycle of a core
+  reset is kept and answered with an error, which the QM Block
+  Specification (section 2.2) does not allow. Found by reading the ring
+  node's RTL; no run makes the case (run func 03).
+- `qm_top` mutants: survivors 2, 23 and 97 change no checked output, with
+  the reasons in the specification's verification section (run func 03).
+  The `qm_pipe` read-enable survivor changes no output (run func 02).
 - Review case C7: after a cold start with every slice backlogged, the
   highest slices wait about 400 cycles for their first dequeue; the bench
   allows 800 cycles during its warm-up.
+- Top detailed routing took 109 minutes and the edge ECO 56 at eight
+  threads, so a full `make signoff` takes about five hours.
 
 Nothing but `qm_pipe` is signed off; only SIGNOFF PASS signs a level off.
 
