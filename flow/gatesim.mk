@@ -14,7 +14,7 @@ GATE_SCAN_CLOCKS   := clk:0-6 ring_clk:7
 GATE_PARTS         := u_pipe0 u_pipe1 u_pipe2 u_pipe3
 GATE_MACROS        := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 GATE_LEFS          := $(GATE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-                      $(foreach vt,R L SL,$(GATE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                      $(foreach vt,R L SL SRAM,$(GATE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                       $(foreach macro,$(GATE_MACROS),$(GATE_PLATFORM)/lef/$(macro).lef)
 GATE_CELLS         := $(GATE_BUILD)/cells.v
 GATE_MODELS         = $(sort $(wildcard rtl/models/*.sv))

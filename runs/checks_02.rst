@@ -13,8 +13,13 @@ top's). Its first attempt failed in three checks, correctly: the flat
 timing, clock tree and SLVT checks could not link the top, since the
 routed repair of the top puts two SRAM-flavour buffers on hold paths and
 the checks read only the RVT, LVT and SLVT views. They now read the SRAM
-flavour too, and the SLVT report counts those cells. The damaged-input
-targets (``own-checks-fails``) were not run again after that change.
+flavour too, and the SLVT report counts those cells. After that change
+``make own-checks-fails`` passed, so every check failed on its damaged
+input. The gate-level simulations read the SRAM flavour too; on the top's
+final netlist all eight scan chains shift through (2,906 to 2,911 flops,
+544 on ``ring_clk``), the four-state run finds no unknown control output,
+and the damaged netlists fail both (two chains swapped; 6,425 unknown
+output samples).
 
 Flat timing
 ===========

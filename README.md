@@ -85,7 +85,12 @@ Closed:
   top's VSS strap ends on M5 back from the partitions' M5 pins.
 - The project's own checks ran on both routed levels (run checks 02): SLVT
   share and utilization pass; flat timing, flat skew and the IR sum fail
-  with the figures above.
+  with the figures above. Each fails on its damaged input
+  (`make own-checks-fails`).
+- Gate-level checks of the routed top (`make scan-shift-top xsim-top` and
+  their `-fails` targets): all eight chains of the top's final netlist
+  shift through, no control output is unknown after reset in the
+  four-state run, and the damaged netlists fail both.
 - The RTL of both levels, the reference model, the bench (99% of lines and
   branches at both levels; coverage runs in CI), constraints by level and
   mode with every exception's reason, and the late changes as RTL patches
@@ -117,8 +122,6 @@ Open:
 - Flat clock skew 118.5 ps against 100 ps (own check): 84.8 ps inside each
   partition, and the clock reaches `u_pipe0` and `u_pipe1` 33 ps later than
   `u_pipe2` and `u_pipe3`. Flat hold misses by 1.4 ps at FF.
-- The own checks' damaged-input targets (`make own-checks-fails`) were not
-  run again after the checks learned the SRAM-flavour cells.
 - A top register write whose acknowledge meets the first cycle of a core
   reset is kept and answered with an error, which the QM Block
   Specification (section 2.2) does not allow. Found by reading the ring
