@@ -78,6 +78,10 @@ export TOP_PDN_PITCH_M5    = 5.4
 export TOP_PDN_PITCH_M6    = 5.4
 export TOP_PDN_PITCH_M7    = 10.8
 
+# M5 straps end this far from a partition's north and south edges, inside
+# the row halo, so that the first row's outer rail gets its vias
+export TOP_M5_EDGE_GAP     = 0.36
+
 # Supply bumps on a square array, VDD and VSS alternating; the pitch counts
 # M9 strap pairs of the partition's pattern
 export TOP_BUMP_PAIRS      = 2
@@ -99,8 +103,15 @@ export TOP_THREADS         = 8
 # Clock tree
 # ==============================================================================
 
+# Leaves of at most 12 flops within 25 um left 6 clock pins of the charge
+# pipeline's debt registers at 63.2 ps of slew at TT (run top 09, limit
+# 60 ps), so the diameter is 20 um
 export TOP_CTS_CLUSTER_SIZE     = 12
-export TOP_CTS_CLUSTER_DIAMETER = 25
+export TOP_CTS_CLUSTER_DIAMETER = 20
+
+# The top's latest register is placed this far ahead of the partitions'
+# latest, as their clock pins and views give it at the tree
+export TOP_CLOCK_HEADROOM       = 5
 
 # ==============================================================================
 # Detailed route

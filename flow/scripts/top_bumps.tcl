@@ -5,9 +5,12 @@
 # Bumps sit on a square array over the whole die, VDD and VSS alternating
 # in both directions. The pitch is a whole number of M9 strap pairs, so
 # every pad lands on the same pattern of straps. Columns start on the first
-# VDD strap of the west partition, and one row runs along the partitions'
-# middle, where most of the current is drawn.
-proc bump_array {pair_pitch origin_x origin_y} {
+# VDD strap of the west partition. The rows are centred on the die, so that
+# the outer rows lie as near the north and south edges as the pads allow.
+# With one row along the partitions' middle instead, the last row lay 29 um
+# below the north edge, and the spine's SRAMs there read 17 mV of VDD drop
+# through M9 alone (run top 09).
+proc bump_array {pair_pitch origin_x} {
     set block  [current_block]
     set die    [$block getDieArea]
     set width  [microns [$die xMax]]
@@ -16,8 +19,8 @@ proc bump_array {pair_pitch origin_x origin_y} {
     set edge   [expr {$::env(TOP_BUMP_PAD) / 2.0}]
 
     set first_x [expr {$origin_x - $pitch * floor(($origin_x - $edge) / $pitch)}]
-    set first_y [expr {$origin_y - $pitch * floor(($origin_y - $edge) / $pitch)}]
-    set rows    [expr {int(floor(($height - $edge - $first_y) / $pitch)) + 1}]
+    set rows    [expr {int(floor(($height - 2 * $edge) / $pitch)) + 1}]
+    set first_y [expr {($height - ($rows - 1) * $pitch) / 2}]
 
     set bumps {}
     for {set row 0} {$row < $rows} {incr row} {

@@ -193,17 +193,24 @@ foreach entry $pipe_pins {
     lappend pipe_arrivals [arrival [get_pins [[[lindex $entry 0] getInst] getName]/clk]]
 }
 set pin_mean  [expr {([tcl::mathop::+ {*}$pipe_arrivals]) / [llength $pipe_arrivals]}]
-set target    [expr {$pin_mean + ($pipe_low + $pipe_high) / 2}]
+set target    [expr {$pin_mean + $pipe_high - $::env(TOP_CLOCK_HEADROOM)}]
 puts [format "qm_top: partition pins at %s ps, partition registers %.1f to %.1f ps behind them" \
     [join [lmap time $pipe_arrivals {format %.1f $time}] ", "] $pipe_low $pipe_high]
 
 # Buffers go in between the spine's entry and its tree until the top's
-# registers sit at the middle of the partitions' register window
+# latest register sits just ahead of the partitions' latest. The view's
+# late figure is the partition's late arrival, but its early figure comes
+# from early delays, 23 ps below the late arrival of the partition's
+# earliest register that flat skew counts. Centred on the view's window,
+# the top's registers lay 9 ps ahead of every partition register, and
+# flat skew grew by that (run top 09). The top's own spread (68 ps) is
+# smaller than the partition's (84 ps), so aligned at the late end the top
+# lies inside the partitions' window.
 set pads 0
 while {$pads < 12} {
     lassign [spread $registers] low mean high
-    puts [format "qm_top: top registers %.1f to %.1f ps, mean %.1f, target %.1f" $low $high $mean $target]
-    if {$target - $mean < 12.0} {
+    puts [format "qm_top: top registers %.1f to %.1f ps, mean %.1f, latest target %.1f" $low $high $mean $target]
+    if {$target - $high < 12.0} {
         break
     }
     set pad [odb::dbInst_create $block $buffer_master clk_spine_pad_$pads]

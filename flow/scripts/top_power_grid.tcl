@@ -135,18 +135,24 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.114
 
-# The strap ends stay out of the halos along the partitions' north and south
-# edges, which hold no rows. pdngen otherwise ends them on M5 96 nm from the
-# partition, over the partition's own M5 pins, and the router cannot leave
-# those pins. A channel strap that falls on a partition's east or west edge
-# is kept 0.2 um clear of it as well (a VSS strap overlapped u_pipe1's east
-# edge by 84 nm on the 11.34 um partition).
+# The strap ends stay clear of the partitions' north and south edges.
+# pdngen otherwise ends them on M5 96 nm from the partition, over the
+# partition's own M5 pins, and the router cannot leave those pins. The gap
+# is smaller than the row halo: with the whole halo kept clear, the first
+# row's outer rail lay on the keep-out's edge, got no via, and the spine's
+# first row read 33 mV of VSS drop (run top 09). A channel strap that falls
+# on a partition's east or west edge is kept 0.2 um clear of it as well (a
+# VSS strap overlapped u_pipe1's east edge by 84 nm on the 11.34 um
+# partition).
 set keep_outs {}
 set m5 [$tech findLayer M5]
 set side [dbu 0.2]
+set band [dbu $::env(TOP_M5_EDGE_GAP)]
+if {$::env(TOP_M5_EDGE_GAP) >= $::env(TOP_ROW_HALO) - 0.5} {
+    error "qm_top: an M5 edge gap of $::env(TOP_M5_EDGE_GAP) um leaves the first rows' rails without vias"
+}
 foreach pipe $pipes {
     set box [$pipe getBBox]
-    set band [dbu $::env(TOP_ROW_HALO)]
     lappend keep_outs [odb::dbObstruction_create $block $m5 \
         [expr {[$box xMin] - $side}] [expr {[$box yMin] - $band}] \
         [expr {[$box xMax] + $side}] [expr {[$box yMax] + $band}]]
@@ -283,7 +289,7 @@ if {[llength $loose] > 0 || [llength $unjoined] > 0} {
     error "qm_top: supply pins left open: [lrange $loose 0 9]; partition pins unjoined: [lrange $unjoined 0 9]"
 }
 
-# No M5 supply shape may reach into a halo over a partition's pins
+# No M5 supply shape may reach into the gap over a partition's pins
 set intruders 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -293,7 +299,6 @@ foreach net_name {VDD VSS} {
             }
             foreach pipe $pipes {
                 set edge [$pipe getBBox]
-                set band [dbu $::env(TOP_ROW_HALO)]
                 if {[$box xMax] > [$edge xMin] && [$box xMin] < [$edge xMax]
                     && [$box yMax] > [$edge yMin] - $band && [$box yMin] < [$edge yMax] + $band} {
                     incr intruders
@@ -303,7 +308,7 @@ foreach net_name {VDD VSS} {
     }
 }
 if {$intruders > 0} {
-    error "qm_top: $intruders M5 supply shapes reach into the halos over the partitions' pins"
+    error "qm_top: $intruders M5 supply shapes reach into the gaps over the partitions' pins"
 }
 
 foreach net_name {VDD VSS} {
@@ -318,8 +323,7 @@ foreach net_name {VDD VSS} {
 # must be brought up to date whenever the grid moves
 set pipe_box [[lindex $pipes 0] getBBox]
 set origin_x [expr {[microns [$pipe_box xMin]] + $vdd_m9 + $width_m9 / 2}]
-set origin_y [expr {([microns [$pipe_box yMin]] + [microns [$pipe_box yMax]]) / 2}]
-set sources  [bump_sources [bump_array $pitch_m9 $origin_x $origin_y]]
+set sources  [bump_sources [bump_array $pitch_m9 $origin_x]]
 write_bump_sources $build/bumps.toml $sources
 set committed signoff/qm_top.bumps.toml
 if {![file exists $committed] || [exec cat $committed] ne [exec cat $build/bumps.toml]} {
