@@ -833,10 +833,12 @@ Each micron of partition width adds 4 um to the top.
 -----------------------
 
 Signals use M1 to M6. M7 carries supply straps and, between them, the top's
-routes over the partition, and M8 and M9 carry power. The pins are placed by edge as listed below, with
-spans from the partition's southwest corner as placed in run pipe 03. North
-and south pins are on M5, west and east pins on M4, at least two tracks
-apart. The south pins face the top's ports straight below.
+routes over the partition, and M8 and M9 carry the supply mesh (section 8),
+whose M9 straps repeat every 11.34 um to line up with the top. The pins are
+placed by edge as listed below, with spans from the partition's southwest
+corner as placed in run pipe 03. North and south pins are on M5, west and
+east pins on M4, at least two tracks apart. The south pins face the top's
+ports straight below.
 
 =======  ===========================================================  ======  ==============
 Edge     Ports                                                        Pins    Span (um)
@@ -874,9 +876,10 @@ Macros                                Orient  Place
 The queue-state cluster ends at about 70% of the height, leaving the
 northeast corner to ``qm_wdrr``, ``qm_refill`` and ``qm_event`` next to the
 grant, result and event pins. The ring node sits by the west pins and the
-ring output register by the east pins. Spare cells are spread evenly and are
-denser at the WDRR pick and at the sendable logic of ``qm_event``, and at the
-slice-map address stage, where the late changes land. The match region is
+ring output register by the east pins. Spare gates are spread over the core
+on an even grid and are denser at the WDRR pick, at the sendable logic of
+``qm_event`` and at the slice-map address stage, where the late changes land
+(section 10.1). The match region is
 wire-bound at 46%, because the key fans out to four hashes, four way compares
 and the short compares beside four SRAM outputs. The placed cells of run
 pipe 03 follow this arrangement.
@@ -925,11 +928,10 @@ and the spine is 0.54 um shorter, so these leave the height unchanged.
 
 A channel carries the ring hop between neighbours, a pair of the top's M5
 straps at their 5.4 um pitch, and in the centre channel the clock's run up to
-the spine. The channels are 9.936 um against the limit of 12 um. The
-partition pitch is not a multiple of the partition's 10.8 um M9 strap pitch,
-and the channels that would make it one (3.888 um or 25.488 um) are outside
-the range of 6 um to 12 um, so one top M9 mesh cannot land on the straps of
-all four partitions (section 8). The top has 1,560 ``pN_*`` ports (390 per
+the spine. The channels are 9.936 um against the limit of 12 um. With the
+partition as built (126.144 um wide, run pipe 10) the partition pitch is
+136.08 um, which is exactly 12 of the partition's M9 strap pitch of 11.34 um,
+so one top M9 mesh can land on the straps of all four partitions (section 8). The top has 1,560 ``pN_*`` ports (390 per
 pipe), each through a strip buffer to the partition pin above it. Without the
 strip the ports would meet partition pins directly and fail the electrical
 check.
@@ -1026,10 +1028,13 @@ pin. The ready outputs are held to the input budget of their interface.
 =============
 
 Both levels use the grid below. The partitions expose their M8 and M9 straps
-as supply pins, and the top's M8 and M9 mesh meets them. Because the
-partition pitch is not a multiple of the strap pitch (section 6.3), the
-top's M9 is laid over each partition's own straps, and one pitch does not
-run across the die.
+as supply pins, and the top's M8 and M9 mesh meets them. The partition's M9
+pitch of 11.34 um goes exactly 12 times into the partition pitch of 136.08 um
+(section 6.3), so a top M9 mesh at that pitch, with its bumps, runs
+unbroken over all four partitions and lands on every partition strap. M8
+keeps 10.8 um, because all four partitions sit at one height, so their M8
+straps line up for any pitch. Each strap pair keeps its order, VSS to the
+west or south of VDD, and its width.
 
 =========  ===========  ==============  ===========  ============================================
 Layer      Direction    Width (um)      Pitch (um)   Use
@@ -1040,8 +1045,8 @@ M5         Vertical     0.12            5.4          Straps. The pitch is under 
                                                      the M4 supply pins of each macro
 M6         Horizontal   0.288           5.4          Straps
 M7         Vertical     0.544           5.4          Straps of the partition, 10.8 um at the top
-M8, M9     Horizontal,  1.6             10.8         Mesh
-           vertical
+M8         Horizontal   1.6             10.8         Mesh
+M9         Vertical     1.6             11.34        Mesh, on the top's partition pitch
 =========  ===========  ==============  ===========  ============================================
 
 Each layer is joined to the next one up by via arrays at the deck's cut
@@ -1057,7 +1062,9 @@ Static IR drop is limited to 3% per rail in total, and the drops of the two
 levels add. It is shared as 2.0% inside a partition and 1.0% at the top. For
 analysis the macros draw 4.5 mW per 256x64, 3 mW per 256x32 and 4 mW per
 128x64, which is 37 mW per partition and 16 mW at the top. The logic's power
-comes from the activity of the workload run. The drop is not yet measured.
+comes from the activity of the workload run. The partition's drop on its own
+M9 straps was 1.00% on VDD and 0.65% on VSS at the 10.8 um M9 pitch (run
+pipe 10, limit 2.0%). The figure at 11.34 um is not yet judged.
 
 9. Performance
 ==============
@@ -1174,9 +1181,10 @@ inner traffic class. The change sits at the slice-map address in D3. The
 frozen descriptor register keeps only the fields it uses, so the change adds
 the inner class to the registers of D1 to D3 and one configuration bit.
 
-What the frozen design keeps for them is listed below. The cell count of
-``eco1`` is not yet measured. ``eco2`` is about 80 cells per pipe
-(estimate). Both are held to about 850 cells per pipe.
+What the frozen design keeps for them is listed below. Synthesized against
+the frozen RTL, ``eco1`` adds 152 cells in the modules it touches and
+``eco2`` about 20, ten of them flops (run eco estimate). Both are held to
+about 850 cells per pipe.
 
 ====================================  =======================================================
 Kept                                  For
@@ -1190,6 +1198,60 @@ sendable logic and the WDRR pick
 Slack and spare cells at the          ``eco2``
 slice-map address stage
 ====================================  =======================================================
+
+10.1 Spare cells
+----------------
+
+Spare gates let a late change rewire logic in the metal layers with few
+placed instances. They are added after global placement in groups of eight
+RVT gates, each group with one tie cell that holds all its inputs low. Their
+outputs are left open. Every spare gate, tie cell and tie net is
+dont_touch, so that repair neither sizes nor removes them. A group holds the
+cells below.
+
+====================  ======  ==========  ============================================
+Cell                  Count   Area (um²)  Note
+====================  ======  ==========  ============================================
+``NAND2x1``           1       0.087
+``NOR2x1``            1       0.087
+``INVx2``             1       0.058
+``AOI21x1``           1       0.117
+``OAI21x1``           1       0.117
+``AOI22x1``           1       0.146
+``AO22x1``            1       0.131       A 2:1 mux with the inverter on its select,
+                                          since the library has no MUX2
+``BUFx4``             1       0.102
+``TIELOx1``           1       0.044       Drives the 20 inputs of the group
+Group                 9       0.889
+====================  ======  ==========  ============================================
+
+There is no spare flop, because a dont_touch flop stops the clock tree
+builder (ODB-0370). The ten flops of ``eco2`` are placed as new cells on
+existing clock leaves and scan chains. The groups are placed at the sites
+below, which the flow finds by query on the placed cells.
+
+======================================  ======  ======  ====================================================
+Site                                    Groups  Gates   Place
+======================================  ======  ======  ====================================================
+Even grid                               30      240     Centre of each tile of a 5 x 6 grid over the core
+                                                        (24.4 um by 24.5 um). Where a macro or its halo
+                                                        covers the centre, the nearest row inside the tile
+WDRR pick                               3       24      Centre of the logic cells of ``u_sched/u_wdrr``
+Sendable logic of ``qm_event``          3       24      Centre of the logic cells of ``u_sched/u_event``
+Slice-map address (D3)                  2       16      Centre of the ``u_map_stage`` cells that drive the
+                                                        slice map's address pins
+Total                                   38      304     33.8 um², 0.19% of the core
+======================================  ======  ======  ====================================================
+
+The count follows from the two changes and from the utilization check. The
+changes need about 162 logic gates (152 for ``eco1`` and about 10 for
+``eco2``, whose other ten cells are flops), so 304 spare gates cover them
+with a margin of almost 90%, and 64 of them sit in the clusters at the
+changes' own logic. The partition of run pipe 10 stood at 47.69% of the core
+against the utilization check's ceiling of 48.0%, which leaves 55 um², or 62
+groups. The spares take 38 groups, and the rest is kept for the repair
+buffers that the displaced cells need. With the spares the routed partition
+is at 47.86% (8,564.0 um² over 17,893.5 um², run pipe 11).
 
 11. Verification
 ================

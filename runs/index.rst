@@ -33,6 +33,7 @@ P9     qm_pipe     Rebuilt from an empty build; PASS      +3.5      0           
 P10    qm_pipe     Shared flow scripts; PASS              +3.5      0           +1.1       0       pass       4,179        pipe_10_shared_scripts
 T5     qm_top      To GDS, first full sign-off (FAIL)     -130.2    -30,950     -3.7       0       52 router  6,117        top_05_first_signoff
 T6     qm_top      ECO: strap ends cut at the edges       -130.4    -31,010     -3.4       0       4 deck     6,117        top_06_edge_eco
+P11    qm_pipe     M9 at 11.34 um, 304 spare gates        not read  not read    not read   0       0 router   not read     pipe_11_spares
 =====  ==========  =====================================  ========  ==========  =========  ======  =========  ===========  ======================
 
 The commits of each run are given in its record.

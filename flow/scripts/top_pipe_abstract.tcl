@@ -150,7 +150,8 @@ dict for {name info} $ports {
 # Supply mesh on M8 and M9 as in the partition's grid, VSS first, to be met
 # by the top's mesh
 set strap_width 1.6
-set strap_pitch 10.8
+set strap_pitch_m8 10.8
+set strap_pitch_m9 11.34
 set strap_start 2.16
 foreach {net use offset} {VSS GROUND 2.36 VDD POWER 5.96} {
     puts $lef "  PIN $net"
@@ -158,11 +159,11 @@ foreach {net use offset} {VSS GROUND 2.36 VDD POWER 5.96} {
     puts $lef "    USE $use ;"
     puts $lef "    PORT"
     puts $lef "      LAYER M8 ;"
-    for {set y $offset} {$y + $strap_width < $height - $strap_start} {set y [expr {$y + $strap_pitch}]} {
+    for {set y $offset} {$y + $strap_width < $height - $strap_start} {set y [expr {$y + $strap_pitch_m8}]} {
         puts $lef [format "        RECT %.3f %.3f %.3f %.3f ;" $strap_start $y [expr {$width - $strap_start}] [expr {$y + $strap_width}]]
     }
     puts $lef "      LAYER M9 ;"
-    for {set x $offset} {$x + $strap_width < $width - $strap_start} {set x [expr {$x + $strap_pitch}]} {
+    for {set x $offset} {$x + $strap_width < $width - $strap_start} {set x [expr {$x + $strap_pitch_m9}]} {
         puts $lef [format "        RECT %.3f %.3f %.3f %.3f ;" $x $strap_start [expr {$x + $strap_width}] [expr {$height - $strap_start}]]
     }
     puts $lef "    END"
