@@ -878,10 +878,12 @@ Each micron of partition width adds 4 um to the top.
 -----------------------
 
 Signals use M1 to M6. M7 carries supply straps and, between them, the top's
-routes over the partition, and M8 and M9 carry power. The pins are placed by edge as listed below, with
-spans from the partition's southwest corner as placed in run pipe 03. North
-and south pins are on M5, west and east pins on M4, at least two tracks
-apart. The south pins face the top's ports straight below.
+routes over the partition, and M8 and M9 carry the supply mesh (section 8),
+whose M9 straps repeat every 11.34 um to line up with the top. The pins are
+placed by edge as listed below, with spans from the partition's southwest
+corner as placed in run pipe 03. North and south pins are on M5, west and
+east pins on M4, at least two tracks apart. The south pins face the top's
+ports straight below.
 
 =======  ===========================================================  ======  ==============
 Edge     Ports                                                        Pins    Span (um)
@@ -919,9 +921,10 @@ Macros                                Orient  Place
 The queue-state cluster ends at about 70% of the height, leaving the
 northeast corner to ``qm_wdrr``, ``qm_refill`` and ``qm_event`` next to the
 grant, result and event pins. The ring node sits by the west pins and the
-ring output register by the east pins. Spare cells are spread evenly and are
-denser at the WDRR pick and at the sendable logic of ``qm_event``, and at the
-slice-map address stage, where the late changes land. The match region is
+ring output register by the east pins. Spare gates are spread over the core
+on an even grid and are denser at the WDRR pick, at the sendable logic of
+``qm_event`` and at the slice-map address stage, where the late changes land
+(section 10.1). The match region is
 wire-bound at 46%, because the key fans out to four hashes, four way compares
 and the short compares beside four SRAM outputs. The placed cells of run
 pipe 03 follow this arrangement.
@@ -1098,8 +1101,8 @@ M5         Vertical     0.12            5.4          Straps. The pitch is under 
                                                      the M4 supply pins of each macro
 M6         Horizontal   0.288           5.4          Straps
 M7         Vertical     0.544           5.4          Straps of the partition, 10.8 um at the top
-M8, M9     Horizontal,  1.6             10.8 or      Mesh, at the partition's strap pitch
-           vertical                     11.34
+M8         Horizontal   1.6             10.8         Mesh
+M9         Vertical     1.6             11.34        Mesh, on the top's partition pitch
 =========  ===========  ==============  ===========  ============================================
 
 Each layer is joined to the next one up by via arrays at the deck's cut
@@ -1134,27 +1137,7 @@ The pitch was chosen from ``signoff run --only ir`` on the database of run
 top 06 with its M9 extended over the partitions as above (section 6.3 gives
 that run's pitch of 10.8 um). The results are listed below.
 
-=========================================  ========  ========  ============================
-Feed                                       VDD       VSS       Worst place
-=========================================  ========  ========  ============================
-Top's M9 pins outside the partitions       6.51%     4.97%     Middle of ``u_pipe2``
-Bumps, 4 pairs, rows centred on the die    7.64%     7.16%     Partitions
-Bumps, 3 pairs, a row on partition middle  2.17%     2.97%     Spine
-Bumps, 2 pairs, a row on partition middle  2.13%     1.47%     Spine
-=========================================  ========  ========  ============================
-
-With a row of bumps along their middle the partitions' pins drop less than
-0.01%, because sign-off attaches each partition's current to one point of
-each of its straps near its middle row. The partition draws its current over
-its whole area, and the lateral drop in its own M8 and M9 mesh between
-bumps two strap pairs apart is estimated at 0.6%. The partition's own drop
-is 1.00% on VDD and 0.65% on VSS (run pipe 10). The remaining top drop lies
-in the spine: at the north end of the node tables' channel on VDD, whose
-cells are fed through a 0.12 um M5 strap over 31 um, and at the spine's
-east end on VSS. The VDD figure does not move with the bump pitch, so the
-channel's grid must be mended, and both figures still miss the 1.0% share
-at the top.
-
+=========================================  ========  ========  =====================
 9. Performance
 ==============
 
@@ -1306,6 +1289,61 @@ enable branch of the nearest register of the same clock, and join the scan
 chain after it. Every other cell is held while the new ones are legalized,
 and the usual repair, the incremental global route, the detailed route and
 the frozen flow's extraction, Vt swaps, fill and final stages follow.
+
+10.1 Spare cells
+----------------
+
+Spare gates let a late change rewire logic in the metal layers with few
+placed instances. They are added after global placement in groups of eight
+RVT gates, each group with one tie cell that holds all its inputs low. Their
+outputs are left open. Every spare gate, tie cell and tie net is
+dont_touch, so that repair neither sizes nor removes them. A group holds the
+cells below.
+
+====================  ======  ==========  ============================================
+Cell                  Count   Area (um²)  Note
+====================  ======  ==========  ============================================
+``NAND2x1``           1       0.087
+``NOR2x1``            1       0.087
+``INVx2``             1       0.058
+``AOI21x1``           1       0.117
+``OAI21x1``           1       0.117
+``AOI22x1``           1       0.146
+``AO22x1``            1       0.131       A 2:1 mux with the inverter on its select,
+                                          since the library has no MUX2
+``BUFx4``             1       0.102
+``TIELOx1``           1       0.044       Drives the 20 inputs of the group
+Group                 9       0.889
+====================  ======  ==========  ============================================
+
+There is no spare flop, because a dont_touch flop stops the clock tree
+builder (ODB-0370). The ten flops of ``eco2`` are placed as new cells on
+existing clock leaves and scan chains. The groups are placed at the sites
+below, which the flow finds by query on the placed cells.
+
+======================================  ======  ======  ====================================================
+Site                                    Groups  Gates   Place
+======================================  ======  ======  ====================================================
+Even grid                               30      240     Centre of each tile of a 5 x 6 grid over the core
+                                                        (24.4 um by 24.5 um). Where a macro or its halo
+                                                        covers the centre, the nearest row inside the tile
+WDRR pick                               3       24      Centre of the logic cells of ``u_sched/u_wdrr``
+Sendable logic of ``qm_event``          3       24      Centre of the logic cells of ``u_sched/u_event``
+Slice-map address (D3)                  2       16      Centre of the ``u_map_stage`` cells that drive the
+                                                        slice map's address pins
+Total                                   38      304     33.8 um², 0.19% of the core
+======================================  ======  ======  ====================================================
+
+The count follows from the two changes and from the utilization check. The
+changes need about 162 logic gates (152 for ``eco1`` and about 10 for
+``eco2``, whose other ten cells are flops), so 304 spare gates cover them
+with a margin of almost 90%, and 64 of them sit in the clusters at the
+changes' own logic. The partition of run pipe 10 stood at 47.69% of the core
+against the utilization check's ceiling of 48.0%, which leaves 55 um², or 62
+groups. The spares take 38 groups, and the rest is kept for the repair
+buffers that the displaced cells need. With the spares the routed partition
+is at 47.86% (8,564.0 um² over 17,893.5 um², run pipe 11), and at 47.69%
+with the closure RTL (run pipe 12).
 
 11. Verification
 ================

@@ -34,6 +34,7 @@ P10    qm_pipe     Shared flow scripts; PASS              +3.5      0           
 T5     qm_top      To GDS, first full sign-off (FAIL)     -130.2    -30,950     -3.7       0       52 router  6,117        top_05_first_signoff
 T6     qm_top      ECO: strap ends cut at the edges       -130.4    -31,010     -3.4       0       4 deck     6,117        top_06_edge_eco
 T7     qm_top      Scan order, feed, trunk; global route  -373.8    -206,199    +8.9 (FF)  0       not run    not read     top_07_flow_fixes
+P11    qm_pipe     M9 11.34 um, 304 spares; PASS          +18.5     0           +3.7       0       pass       4,210        pipe_11_spares
 P12    qm_pipe     M9 11.34 um, spares, ring fix; PASS    +10.1     0           +3.9       0       pass       4,209        pipe_12_closure_rebuild
 T8     qm_top      C5 select in the charge pipe; stopped  -3153.7   not kept    +11.4 (FF) 224     not run    not read     top_08_select_congestion
 T9     qm_top      C5 selects beside the flags; to GRT    +7.0      0           +11.1 (FF) 0       not run    not read     top_09_closure_route
