@@ -5,12 +5,12 @@
 source [file join [file dirname [info script]] top_common.tcl]
 
 set ::clock_tree_built 1
-open_stage FF
+open_stage {SS FF}
 set reports $build/reports
 file mkdir $reports
 
 # The route is not kept in the database, so it is run again for the
-# parasitics of this corner
+# parasitics
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -allow_congestion -congestion_iterations 30
 
@@ -22,6 +22,24 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/$stage.congestion_final.rpt -verbose
+check_placement -verbose
+global_connect
+check_supplies
+
+# ==============================================================================
+# Slew after the hold buffers
+# ==============================================================================
+
+# The hold buffers change the route. In run top 09 a net of the wheel went
+# around its SRAM after this stage, 161 um on M2 and M3, and reached 0.47 ns
+# of slew at SS in sign-off, so the slow corner's slew is repaired again on
+# the route that the hold repair leaves.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(TOP_MAX_WIRE)
+detailed_placement
+remove_stranded_repeaters [expr {1.5 * $::env(TOP_MAX_WIRE)}]
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/$stage.congestion_slew.rpt -verbose
 check_placement -verbose
 global_connect
 check_supplies
