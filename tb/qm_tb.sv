@@ -960,6 +960,7 @@ module qm_tb;
             "ring_traffic": test_ring_traffic();
             "late_charge":  test_late_charge();
             "refill_grant": test_refill_grant();
+            "refill_load":  test_refill_load();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
@@ -983,6 +984,9 @@ module qm_tb;
     localparam int REFILL_FIRST        = 8;
     localparam int REFILL_A            = 0;
     localparam int REFILL_PACKETS      = 17;
+    localparam int REFILL_LOAD_WARMUP  = 1000;
+    localparam int REFILL_LOAD_WINDOW  = 20000;
+    localparam int REFILL_LOAD_STALL   = 400;
 
     // ========================================================================
     // workload: every pipe busy every cycle, many slices and queues
@@ -3156,6 +3160,149 @@ module qm_tb;
     task automatic test_refill_grant();
         refill_grant();
         print_latency();
+    endtask
+
+    // ========================================================================
+    // refill_load: every slice refilled often under steady load
+    // ========================================================================
+
+    // Every queue has weight 1, so each refill covers one or two long packets.
+    // Each phase starts from a core reset, which keeps the slice maps.
+    task automatic test_refill_load();
+        logic [47:0] key [PIPES][SLICES];
+
+        power_up();
+        for (int p = 0; p < PIPES; p++) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+                key[p][slice] = random_locator(p, slice, $urandom_range(255, 0), 1);
+                for (int tclass = 0; tclass < 8; tclass++)
+                    write_slice_map(p, slice, tclass, tclass, 1);
+            end
+        end
+        ring_wait_idle(20000);
+        stall_limit = 0;
+
+        refill_load_flows(key, 8, LENGTH_UNIFORM);
+        refill_load_phase("eight queues a slice, 64 to 16,383 bytes, sources at 50%", 50);
+
+        core_reset_pulse("refill load");
+        refill_load_flows(key, 1, LENGTH_FIXED);
+        refill_load_phase("one queue a slice, 16,383 bytes, sources at 50%", 50);
+
+        core_reset_pulse("refill load");
+        refill_load_phase("one queue a slice, 16,383 bytes, sources at 20%", 20);
+
+        settle(4000, "refill load", 1);
+        check_dropped("refill load");
+        print_latency();
+    endtask
+
+    task automatic refill_load_flows(logic [47:0] key [PIPES][SLICES], int classes, int mode);
+        clear_flows();
+        for (int p = 0; p < PIPES; p++) begin
+            for (int slice = 0; slice < SLICES; slice++)
+                add_flows(p, key[p][slice], classes);
+            length_mode[p]  = mode;
+            length_fixed[p] = 16383;
+        end
+    endtask
+
+    // Longest wait of a backlogged slice for a dequeue, from its last dequeue
+    // or from the enqueue that made it backlogged, and the longest wait for
+    // the first dequeue after such an enqueue
+    task automatic refill_load_phase(string what, int percent);
+        bit     backlog [PIPES][SLICES];
+        bit     first [PIPES][SLICES];
+        longint since [PIPES][SLICES];
+        longint served [PIPES][SLICES];
+        longint slice_worst [SLICES];
+        longint start_dequeues;
+        longint count;
+        longint waited;
+        longint gap_max;
+        longint first_max;
+        int     firsts;
+        int     gap_pipe;
+        int     gap_slice;
+        int     first_slice;
+        string  text;
+
+        sources(1, percent);
+        wait_cycles(REFILL_LOAD_WARMUP);
+
+        gap_max     = 0;
+        first_max   = 0;
+        firsts      = 0;
+        gap_pipe    = 0;
+        gap_slice   = 0;
+        first_slice = 0;
+        for (int slice = 0; slice < SLICES; slice++)
+            slice_worst[slice] = 0;
+        for (int p = 0; p < PIPES; p++) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+                backlog[p][slice] = bm[p].backlogged(slice);
+                first[p][slice]   = 0;
+                served[p][slice]  = slice_dequeues(p, slice);
+                if (backlog[p][slice])
+                    bm[p].last_service[slice] = cycle;
+            end
+        end
+        start_dequeues = dequeues_all;
+
+        repeat (REFILL_LOAD_WINDOW) begin
+            @(posedge clk);
+            for (int p = 0; p < PIPES; p++) begin
+                for (int slice = 0; slice < SLICES; slice++) begin
+                    count = slice_dequeues(p, slice);
+                    if (count != served[p][slice]) begin
+                        if (first[p][slice]) begin
+                            waited = cycle - since[p][slice];
+                            firsts++;
+                            if (waited > first_max) begin
+                                first_max   = waited;
+                                first_slice = slice;
+                            end
+                        end
+                        first[p][slice]  = 0;
+                        served[p][slice] = count;
+                    end
+                    if (bm[p].backlogged(slice)) begin
+                        if (!backlog[p][slice] && count == served[p][slice]) begin
+                            first[p][slice] = 1;
+                            since[p][slice] = cycle;
+                        end
+                        backlog[p][slice] = 1;
+                        waited = cycle - bm[p].last_service[slice];
+                        if (waited > slice_worst[slice])
+                            slice_worst[slice] = waited;
+                        if (waited > gap_max) begin
+                            gap_max   = waited;
+                            gap_pipe  = p;
+                            gap_slice = slice;
+                        end
+                    end else begin
+                        backlog[p][slice] = 0;
+                        first[p][slice]   = 0;
+                    end
+                end
+            end
+        end
+
+        $display("refill load, %s: %0.3f grants a cycle", what,
+                 real'(dequeues_all - start_dequeues) / REFILL_LOAD_WINDOW);
+        $display("refill load, %s: longest wait for a dequeue %0d cycles (pipe %0d slice %0d)", what,
+                 gap_max, gap_pipe, gap_slice);
+        $display("refill load, %s: longest wait for a first dequeue %0d cycles (slice %0d), %0d first dequeues",
+                 what, first_max, first_slice, firsts);
+        text = "";
+        for (int slice = 0; slice < SLICES; slice++)
+            text = {text, $sformatf(" %0d", slice_worst[slice])};
+        $display("refill load, %s: longest wait by slice:%s", what, text);
+        $display("FIGURE refill_load_wait_max %0d", gap_max);
+        if (gap_max > REFILL_LOAD_STALL)
+            fail($sformatf("refill load, %s: pipe %0d slice %0d backlogged without a dequeue for %0d cycles, at most %0d allowed",
+                           what, gap_pipe, gap_slice, gap_max, REFILL_LOAD_STALL));
+        sources(0, 0);
     endtask
 
 endmodule
