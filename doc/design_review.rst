@@ -248,14 +248,22 @@ The findings are listed below.
      - From a cold start, with every slice backlogged at once, the refills
        follow slice order, so the highest slices (16 and 17) wait about 400
        cycles for their first dequeue. The workload run's stall limit of 400
-       cycles failed at 6 of seeds 1 to 15.
-     - minor
-     - Open. No fix in the frozen design. The workload run allows 800 cycles
-       during its 400-cycle warm-up and holds 400 cycles after it, so the
-       measured window keeps the original limit.
-     - workload
-     - Open. Under steady load with many slices refilling often the wait has
-       not been measured (run func 01)
+       cycles failed at 6 of seeds 1 to 15. Under steady load the same order
+       starves slices. With one backlogged queue per slice, weight 1 and
+       packets of 16,383 bytes, each refill covers one packet, some slice is
+       waiting in 99% of cycles, and the refill unit serves only the lowest
+       ones. The four to six highest slices of a pipe get no dequeue in
+       20,000 cycles.
+     - serious
+     - Open. No fix in the frozen design. The refills must take the waiting
+       slices in rotation rather than lowest first (``qm_refill``). The
+       workload run allows 800 cycles during its 400-cycle warm-up and holds
+       400 cycles after it.
+     - workload, and the directed run refill_load
+     - Fails (run func 05). Longest wait of a backlogged slice for a dequeue,
+       seeds 1 to 3: 127 cycles with eight queues a slice, 294 to 348 cycles
+       with one queue a slice and sources at 20%, and the whole window of
+       20,000 cycles with sources at 50%
    * - S1
      - A charge of a waiting node is decided in the cycle its slot is read, or
        in its expiry cycle, and a second charge of the node follows in C5.
@@ -267,14 +275,17 @@ The findings are listed below.
      - serious
      - One rule: an expiry takes the debt flag as a decision of that cycle
        leaves it, for the waiting flag, the re-insert flag and the registered
-       copy (section 4.3). An assertion that holds every waiting node in
-       exactly one of an insert in C7, a bit in an unmarked wheel row, its
-       re-insert flag set, or a re-insert in C1 to C6 is not yet written. It
-       needs the node state, which a testbench may not reach, so it belongs
-       in the RTL.
-     - shaper, phase shaper_expire_decide, and the registered-copy
-       assertion in ``qm_charge_pipe``
-     - Passed (run func 04). The node-state assertion is open
+       copy (section 4.3). An assertion holds every waiting node in exactly
+       one of an insert in C7, a bit in an unmarked wheel row, its re-insert
+       flag set, or a re-insert in C1 to C6, and every free node in none. It
+       is bound into ``qm_shaper`` and read by RTL simulation alone, because
+       it needs the node state, which the testbench may not reach.
+     - shaper, phase shaper_expire_decide, the registered-copy assertion in
+       ``qm_charge_pipe``, and the node-state assertion in every RTL run of
+       the top's testbench
+     - Passed (runs func 04 and 05). The RTL with the re-insert flag set from
+       the debt flag before the decision of the expiry cycle stops on the
+       node-state assertion (run func 05)
    * - S2
      - A charge is in C7 in the first cycle of a core reset and writes its
        wheel bit. The section did not say what the reset and the sweep clear,

@@ -453,6 +453,13 @@ waiting. A slice reports itself able to send only when one of its queues can
 send (section 3.7), so grants to a waiting slice stop after those already in
 flight, which are answered with ``sent`` low.
 
+A round of one slice takes about four cycles, so the refills of a pipe
+keep up with its dequeues only while a round covers more than one packet.
+Where each refill covers a single packet (weight 1 and packets near
+16,383 bytes), some slice is waiting in almost every cycle, the lowest
+waiting slices take every round, and the highest slices of the pipe are
+not refilled at all (QM Design Review, case C7).
+
 3.6 Length returns
 ------------------
 
@@ -678,7 +685,11 @@ same cycle for cycle. An assertion in ``qm_charge_pipe`` compares the two
 in every such cycle of every testbench run. It is written in the RTL,
 because the sign-off bench check refuses a testbench that reaches inside
 the design. The ``shaper`` run drives the collisions of the design review
-(cases S1 to S6) through it.
+(cases S1 to S6) through it. A second assertion, ``qm_shaper_node_check``,
+holds every waiting node in exactly one of an insert in C7, a bit in an
+unmarked wheel row, its re-insert flag, or a re-insert in C1 to C6, and
+every free node in none. It is bound into ``qm_shaper`` from a file that
+synthesis does not read, so it runs with the RTL and not with a netlist.
 
 When a node's slot is read while its debt flag is set, the node stays
 waiting and is issued again as a re-insert with a length of 0, so the debt
@@ -1367,12 +1378,25 @@ late_charge        Slow length returns that drive deficits negative, refills, ch
                    four pipes reaching the top in one cycle, and the pipe charge limit
 =================  =======================================================================
 
+The directed run ``refill_load`` is not among the sign-off runs, because
+the sign-off check allows twelve. Every queue of every slice has weight 1.
+It runs three phases of 21,000 cycles each: eight queues a slice with
+lengths of 64 to 16,383 bytes, and one queue a slice with 16,383 bytes at
+sources of 50% and of 20%. Each phase prints the longest wait of a
+backlogged slice for a dequeue, overall and by slice, and fails above 400
+cycles. On the present RTL it fails in the second phase (section 3.5).
+
 11.2 Assertions and other checks
 --------------------------------
 
 The RTL carries assertions, among them *no lost wakeup* in ``qm_event``
 (section 3.7) and *grant to result within 7 cycles* in ``qm_shaper``. The
-other checks are listed below.
+node-state assertion of section 4.3 is listed with the top's RTL for
+sign-off, so it runs in the bench and coverage checks of ``qm_top``. The
+mutants check reads the RTL without assertions, and gate-level runs replace
+the RTL by a netlist, so neither runs it. The partition's testbench carries
+the top as testbench code and cannot take it, because the sign-off design
+check refuses a ``bind`` in a testbench. The other checks are listed below.
 
 ============================================  ========================================================
 Check                                         Covers

@@ -107,7 +107,8 @@ Closed:
 - The shaper's setup path of run top 06 is closed in the RTL (waiting flag
   registered in C5, its selects beside the node flags), with a review of
   the new pipeline (cases S1 to S7) and directed runs for each case (run
-  func 04). The top's ring node registers the busy level ahead of its
+  func 04). The node-state assertion of case S1 runs in every RTL bench
+  run of the top (run func 05). The top's ring node registers the busy level ahead of its
   synchronizer. Ring writes met by a core reset follow one rule at both
   levels (run func 04).
 - The top's flow: scan order as the RTL declares, the M9 mesh over the
@@ -142,12 +143,14 @@ Open:
   102 cells added or moved, but equivalence fails at five points behind
   rare configuration decodes; a fix of the stage's net reuse has not yet
   produced a routed result. Neither revision has views or a top run.
-- The node-state assertion of review case S1 (every waiting node has
-  exactly one way back) is not written; it needs internal state that the
-  testbench may not reach.
-- Review case C7: after a cold start with every slice backlogged, the
-  highest slices wait about 400 cycles for their first dequeue; the bench
-  allows 800 cycles during its warm-up.
+- Review case C7: the refill unit takes the lowest waiting slice. After a
+  cold start with every slice backlogged, the highest slices wait about 400
+  cycles for their first dequeue, and the bench allows 800 cycles during
+  its warm-up. Under steady load with weight 1 and packets of 16,383 bytes,
+  each refill covers one packet, and the four to six highest slices of each
+  pipe get no dequeue in 20,000 cycles (directed run `refill_load`, run
+  func 05). The refills must rotate over the waiting slices; the RTL is
+  unchanged.
 - `qm_top` mutants: survivors 2, 23 and 97 change no checked output; the
   `qm_pipe` read-enable survivor changes no output (specification,
   verification section).
