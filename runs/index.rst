@@ -56,6 +56,8 @@ F3     qm_top      WDRR pointer phase                        28 of 30  19 of 20 
 F3     qm_pipe     Same bench                                29 of 30  20 of 20  596 of 600      277 of 279  func_03
 F4     qm_top      Writes met by a reset, charge collisions  28 of 30  19 of 20  1,107 of 1,111  474 of 476  func_04
 F4     qm_pipe     Same bench                                29 of 30  20 of 20  604 of 608      283 of 285  func_04
+F5     qm_top      Node-state assertion, refill_load run     28 of 30  19 of 20  1,109 of 1,113  476 of 478  func_05
+F5     qm_pipe     Same bench                                29 of 30  20 of 20  604 of 608      283 of 285  func_05
 =====  ==========  ========================================  ========  ========  ==============  ==========  ==========
 
 The commits of each run are given in its record.

@@ -90,8 +90,8 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | `bench_grants_per_cycle` / `bench_descriptors_per_cycle` | at least 1.0 | 1 / 1 | signoff bench | 0312f24 |
 | All traffic in one slice | one grant a cycle | 0.999 | signoff bench | 0312f24 |
 | One queue per pipe | at least 149 M dequeues/s | 0.246 a cycle, 209 M/s | signoff bench | 0312f24 |
-| Coverage | at least 90% | 99.3% / 99.3% lines / branches (`qm_pipe`), 99.6% / 99.6% (`qm_top`) | func 04 | b7180a2 |
-| Mutants | | `qm_pipe` 29 of 30, control 20 of 20; `qm_top` 28 of 30, control 19 of 20 (survivors argued in the specification's verification section) | func 04 | b7180a2 |
+| Coverage | at least 90% | 99.3% / 99.3% lines / branches (`qm_pipe`), 99.6% / 99.6% (`qm_top`) | func 05 | d560562 |
+| Mutants | | `qm_pipe` 29 of 30, control 20 of 20; `qm_top` 28 of 30, control 19 of 20 (survivors argued in the specification's verification section) | func 05 | d560562 |
 | Locator table fill | stated | 991 of 1,024 (minimum over 20 seeds) | model | 276f8b9 |
 | Late change `eco1`, cells added or moved | at most 847 (3%) | 1,870 copied, 599 removed; not routed, placed setup slack -528.1 ps | eco 01 | c1cc132 |
 | Late change `eco2`, cells added or moved | at most 847 (3%) | 101 added (42 copied with 10 flops, 59 by repair), 1 moved, 11 removed; routed clean; setup +2.9 ps, hold +4.0 ps | eco 02 | c1cc132 |
