@@ -65,7 +65,9 @@ check fires about 294 cycles later::
     CHECK FAILED at cycle 16838: pipe 3 slice 16 backlogged without a dequeue for 300 cycles (4 dequeues so far)
 
 On the RTL, every run of the top's bench passes with the assertion, in 32.3 s
-for the twelve runs (``match`` alone 17.9 s).
+for the twelve runs (``match`` alone 17.9 s). The twelve runs also pass
+from seeds 2 and 3 with random start values
+(``+verilator+rand+reset+2``), and the assertion stays silent.
 
 Refills under steady load
 =========================
@@ -94,6 +96,10 @@ every slice. With one queue a slice at 50%, the wait grows with the slice
 number, and the highest slices are starved (seed 1)::
 
     refill load, one queue a slice, 16,383 bytes, sources at 50%: longest wait by slice: 141 138 111 111 111 111 115 115 117 111 116 135 167 280 352 672 862 1980 4359 5139 10700 18467 18732 18825 19016 19313 19629 19847 20000 20000 20000 20000
+
+The run fails on it::
+
+    CHECK FAILED at cycle 107724: refill load, one queue a slice, 16,383 bytes, sources at 50%: pipe 0 slice 28 backlogged without a dequeue for 20000 cycles, at most 400 allowed
 
 Seeds 2 and 3 starve slices 28 to 31 and 26 to 31. A scratch probe bound
 into ``qm_refill`` of a build-folder bench, not committed, counted the
