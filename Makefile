@@ -220,11 +220,31 @@ CI_CHECKS    := lock,design,bench,mutants,coverage
 # NUM_CORES threads to their SIGNOFF_JOBS
 ci:
 	$(MAKE) --no-print-directory ci-model
+	$(MAKE) --no-print-directory check-node-state check-node-state-fails
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	$(MAKE) --no-print-directory ci-early
 
 ci-model:
 	python3 model/test_model.py
+
+# The shaper's node-state check (design review case S1) binds into the RTL,
+# which sign-off's bench may not do, so it runs outside sign-off. The
+# damaged copy sets the re-insert flag from the debt flag as it stood
+# before the cycle's decision, and must trip it.
+NODE_CHECK := build/checks/node_state
+
+.PHONY: check-node-state check-node-state-fails
+check-node-state:
+	bash tests/node_check.sh rtl $(NODE_CHECK)/rtl pass
+
+check-node-state-fails:
+	rm -rf $(NODE_CHECK)/damaged_rtl
+	mkdir -p $(NODE_CHECK)
+	cp -r rtl $(NODE_CHECK)/damaged_rtl
+	sed -i 's/end else if (expire\[n\] \&\& owing_now) begin/end else if (expire[n] \&\& owing[n]) begin/' \
+	    $(NODE_CHECK)/damaged_rtl/qm_shaper.sv
+	! cmp -s rtl/qm_shaper.sv $(NODE_CHECK)/damaged_rtl/qm_shaper.sv
+	bash tests/node_check.sh $(NODE_CHECK)/damaged_rtl $(NODE_CHECK)/damaged trip
 
 # Both levels at once, half the jobs each, so that one level's serial bench
 # builds overlap the other's mutant runs. The logs are printed at the end.

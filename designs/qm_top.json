@@ -29,8 +29,7 @@
     "rtl/qm_top.sv",
     "rtl/qm_top_ring.sv",
     "rtl/qm_wdrr.sv",
-    "rtl/qm_wheel.sv",
-    "rtl/checks/qm_shaper_node_check.sv"
+    "rtl/qm_wheel.sv"
   ],
   "inc": [],
   "clocks": [

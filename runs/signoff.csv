@@ -30,16 +30,16 @@ qm_top,bench_one_queue_dequeues_per_cycle,0.246
 qm_top,bench_one_slice_grants_per_cycle,0.999
 qm_top,bench_wdrr_share_error_max,0.144
 qm_top,bench_zero_weight_grants_per_cycle,1
-qm_top,cell_area_um2,6117.2
-qm_top,core_area_um2,110428
-qm_top,die_area_um2,111240
+qm_top,cell_area_um2,6357.05
+qm_top,core_area_um2,110515
+qm_top,die_area_um2,111327
 qm_top,excepted_endpoints,5292
 qm_top,exceptions,10
-qm_top,hold_slack_ns,-0.003379
+qm_top,hold_slack_ns,0.001267
 qm_top,max_delays_ns,1.1764
 qm_top,period_ns,1.1764
-qm_top,power_mw,327.825
-qm_top,setup_slack_ns,-0.130389
-qm_top,synth_cells,41450
-qm_top,timed_endpoints,25084
-qm_top,wire_length_um,431637
+qm_top,power_mw,45.2093
+qm_top,setup_slack_ns,0.000518
+qm_top,synth_cells,41824
+qm_top,timed_endpoints,25092
+qm_top,wire_length_um,469755

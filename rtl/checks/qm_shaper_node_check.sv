@@ -130,8 +130,10 @@ module qm_shaper_node_check (
 
 endmodule
 
-// RTL simulation only. Synthesis does not read this file, and a netlist keeps
-// none of the names below.
+// RTL simulation only (tests/node_check.sh). Synthesis and sign-off do not
+// read this file: sign-off's RTL readers keep the hierarchy and refuse the
+// references into u_charge and u_wheel, and its bench may not reach inside
+// the design.
 bind qm_shaper qm_shaper_node_check u_node_check (
     .clk            (clk),
     .rst_n          (rst_n),
