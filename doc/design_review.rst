@@ -279,10 +279,12 @@ The findings are listed below.
        one of an insert in C7, a bit in an unmarked wheel row, its re-insert
        flag set, or a re-insert in C1 to C6, and every free node in none. It
        is bound into ``qm_shaper`` and read by RTL simulation alone, because
-       it needs the node state, which the testbench may not reach.
+       it needs the node state, which the testbench may not reach, and runs
+       outside sign-off (``make check-node-state``), whose RTL readers
+       refuse its references into the shaper's submodules.
      - shaper, phase shaper_expire_decide, the registered-copy assertion in
-       ``qm_charge_pipe``, and the node-state assertion in every RTL run of
-       the top's testbench
+       ``qm_charge_pipe``, and the node-state assertion in every run of the
+       top's testbench built by ``make check-node-state``
      - Passed (runs func 04 and 05). The RTL with the re-insert flag set from
        the debt flag before the decision of the expiry cycle stops on the
        node-state assertion (run func 05)

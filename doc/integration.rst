@@ -244,8 +244,8 @@ the whole die, laid over each partition's own M9 straps, whose pitch of
 12). Inside each partition the mesh continues on its M8 and M9 supply pins.
 
 The bumps stand on a square array of 22.68 um (two strap pairs), with 16 um
-pads and a row along the partitions' middle: 192 bumps over the die of run
-top 08. Each feeds the M9 straps of its net under its pad. The array is
+pads, in nine rows centred on the die: 216 bumps over the die of run top
+10. Each feeds the M9 straps of its net under its pad. The array is
 written by the top's grid stage and given to sign-off as its feed points
 (``signoff/qm_top.bumps.toml``).
 
@@ -256,17 +256,14 @@ latest runs are listed below.
 ======================  ==========  ===========================  =============
 Level                   Limit       Measured (VDD / VSS)         Run
 ======================  ==========  ===========================  =============
-``qm_pipe``             2.0%        0.78%                        pipe 12
-``qm_top``              1.0%        2.13% / 1.47% (bumps)        top 07
-``qm_top``              1.0%        6.51% / 4.97% (pins only)    top 06
-Both                    3.0%        7.51% / 5.62% (pins only)    checks 02
+``qm_pipe``             2.0%        0.78% / 0.75%                pipe 12
+``qm_top``              1.0%        2.15% / 1.38% (bumps)        top 10
+Both                    3.0%        2.93% / 2.13%                checks 10
 ======================  ==========  ===========================  =============
 
-The top's figure with bumps comes from ``signoff run --only ir`` on run top
-06's database with its M9 extended over the partitions (run top 07). It is
-worst in the spine, at a clock buffer in the node tables' SRAM channel and
-at the spine's east end, and the top's share is not yet met. No routed top
-has been measured with the bumps.
+The top's figure is worst at the north edge, in the channels beside the
+register files of the wheel and the node tables, and its share of 1.0% is
+not met. Both levels together are within the block's 3.0%.
 
 Each partition draws 71.06 mW in the workload run (run pipe 12, an estimate
 because the SRAM power is the specification's), and the whole block

@@ -689,7 +689,8 @@ the design. The ``shaper`` run drives the collisions of the design review
 holds every waiting node in exactly one of an insert in C7, a bit in an
 unmarked wheel row, its re-insert flag, or a re-insert in C1 to C6, and
 every free node in none. It is bound into ``qm_shaper`` from a file that
-synthesis does not read, so it runs with the RTL and not with a netlist.
+synthesis and sign-off do not read, so it runs with the RTL and not with a
+netlist, in the top's testbench as ``make check-node-state`` builds it.
 
 When a node's slot is read while its debt flag is set, the node stays
 waiting and is issued again as a re-insert with a length of 0, so the debt
@@ -1133,7 +1134,9 @@ partition's abstract in either case.
 The block is fed from supply bumps on a square array over the whole die,
 VDD and VSS alternating in both directions. The bump pitch is two M9 strap
 pairs (22.68 um at 11.34 um, 21.6 um at 10.8 um), each pad is 16 um square,
-and one row runs along the middle of the partitions. Sign-off models each
+and the rows are centred on the die, so that the outer rows lie as near the
+north and south edges as the pads allow (nine rows from 10.26 um on the die
+of 201.96 um). Sign-off models each
 bump as feed points on the M9 straps of its net under its pad, three along
 each strap, listed in the sign-off configuration. The grid stage writes the
 list, and ``make bumps-top`` copies it there.
@@ -1148,7 +1151,31 @@ The pitch was chosen from ``signoff run --only ir`` on the database of run
 top 06 with its M9 extended over the partitions as above (section 6.3 gives
 that run's pitch of 10.8 um). The results are listed below.
 
-=========================================  ========  ========  =====================
+=========================================  ========  ========  ============================
+Feed                                       VDD       VSS       Worst place
+=========================================  ========  ========  ============================
+Top's M9 pins outside the partitions       6.51%     4.97%     Middle of ``u_pipe2``
+Bumps, 4 pairs, rows centred on the die    7.64%     7.16%     Partitions
+Bumps, 3 pairs, a row on partition middle  2.17%     2.97%     Spine
+Bumps, 2 pairs, a row on partition middle  2.13%     1.47%     Spine
+Routed top 09, as the row above            2.64%     4.73%     Spine's first row (VSS)
+Routed top 10, rows centred, first rail    2.15%     1.38%     SRAM channels, north edge
+=========================================  ========  ========  ============================
+
+With a row of bumps along their middle the partitions' pins drop less than
+0.01%, because sign-off attaches each partition's current to one point of
+each of its straps near its middle row. The partition draws its current over
+its whole area, and the lateral drop in its own M8 and M9 mesh between
+bumps two strap pairs apart is estimated at 0.6%. The partition's own drop
+is 0.78% (run pipe 12). On the routed top of run top 09 the spine's first
+row above the partitions had its outer VSS rail on the edge of the M5
+keep-out over the partitions, so no strap reached it. The keep-out now ends
+0.36 um from the partitions' edges, inside the row halo. The remaining top
+drop lies at the north edge, in the channels of the register files, which
+draw 4 mW each and sit 11 um from the nearest bump row on 1.6 um M9 straps.
+The top's 1.0% share is not met (run top 10), while both levels together
+stay within 3.0% per rail (2.93% VDD, 2.13% VSS).
+
 9. Performance
 ==============
 

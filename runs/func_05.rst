@@ -29,7 +29,9 @@ can be read.
 =================================  ========  ===================================================
 Check                              Carries   Reason
 =================================  ========  ===================================================
-``qm_top`` bench and coverage      yes       Listed with the top's RTL files for sign-off
+``qm_top`` bench and coverage      no        Listed with the top's RTL files, it stopped the rtl
+                                             check of run top 10 (references across kept
+                                             hierarchy); ``make check-node-state`` carries it
 ``qm_top`` mutants                 no        Yosys reads the RTL without assertions, and the
                                              checker is then removed as unused
 ``qm_top`` gate-level runs         no        The netlist replaces the RTL and keeps none of the

@@ -38,7 +38,8 @@ P11    qm_pipe     M9 11.34 um, 304 spares; PASS          +18.5     0           
 P12    qm_pipe     M9 11.34 um, spares, ring fix; PASS    +10.1     0           +3.9       0       pass       4,209        pipe_12_closure_rebuild
 T8     qm_top      C5 select in the charge pipe; stopped  -3153.7   not kept    +11.4 (FF) 224     not run    not read     top_08_select_congestion
 T9     qm_top      C5 selects beside flags; FAIL (21)     +2.3      0           -12.0      0       pass       6,319        top_09_closure_route
-E1     qm_pipe     eco1 cone copy, not routed (placed)    -528.1    not kept    +0.1       not run not run    not read     eco_01_strict_priority
+T10    qm_top      Routed clock balance, grid; OPEN (27)  +0.5      0           +1.3       0       pass       6,357        top_10_closure_signoff
+E1     qm_pipe     eco1 cone copy, not routed (placed)    -528.1    not kept    +0.1       no GRT  not run    not read     eco_01_strict_priority
 E2     qm_pipe     eco2 cone copy, 10 flops; equiv fails  +2.9      0           +4.0       0       0 router   4,188        eco_02_inner_class
 =====  ==========  =====================================  ========  ==========  =========  ======  =========  ===========  ======================
 

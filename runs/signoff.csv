@@ -38,7 +38,7 @@ qm_top,exceptions,10
 qm_top,hold_slack_ns,0.001267
 qm_top,max_delays_ns,1.1764
 qm_top,period_ns,1.1764
-qm_top,power_mw,45.2093
+qm_top,power_mw,329.455
 qm_top,setup_slack_ns,0.000518
 qm_top,synth_cells,41824
 qm_top,timed_endpoints,25092

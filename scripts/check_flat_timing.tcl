@@ -13,8 +13,9 @@ set path_count  5
 # Annotation
 # ==============================================================================
 
-# A driver without parasitics counts only when it has loads: unread inputs
-# and unused SRAM outputs have no wire to extract.
+# A driver without parasitics counts only when it has loads: unread inputs,
+# unused SRAM outputs and the partition's spare gates have no wire to
+# extract, and a spare's output has no net at all.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
     fail_early "cannot read the parasitic annotation report"
@@ -28,6 +29,9 @@ foreach line [split $annotation \n] {
     set driver [get_pins -quiet $name]
     if {[llength $driver]} {
         set net [get_nets -quiet -of_objects $driver]
+        if {$net eq "NULL"} {
+            continue
+        }
     } else {
         set net [get_nets -quiet $name]
     }

@@ -44,7 +44,7 @@ rm -rf "$out"
 mkdir -p "$out"
 # The same start values and defines as sign-off's bench
 verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style --top-module qm_tb \
-    --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
+    --timescale 1ns/1ps --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
     -Itb -I"$rtl_dir" --Mdir "$out/obj" -o qm_tb $files > "$out/build.log" 2>&1 \
     || { echo "FAIL: the bench did not build, see $out/build.log"; exit 1; }
 grep -q "u_node_check" "$out"/obj/*.h \

@@ -18,9 +18,10 @@ in the east.
 
 ![qm_top routed, cells coloured by unit](runs/qm_top_routed.png)
 
-The routed top of run top 05, before the edge ECO: the four partitions (grey) on the south
-strip, the shaper's buckets, charge pipe, wheel and queues in the centre
-cluster above them, the register files of the charge pipe beside it.
+The routed top of run top 10: the four partitions (grey) on the south
+strip, the shaper's buckets, charge pipe, wheel and queues in the spine
+above them, with the wheel's register files west of the centre cluster and
+the node tables' east of it.
 
 ## Revisions
 
@@ -31,7 +32,7 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | **SIGNOFF PASS**, 28 passed | not signed off: SIGNOFF FAIL, 19 passed, on the layout of run top 06; run top 09 (all fixes below) had passed global route without overflow and with setup met when these figures were taken | none | pipe 12, top 06 | 0312f24, 67a8a2c |
+| frozen | **SIGNOFF PASS**, 28 passed | not signed off: SIGNOFF OPEN, 27 passed; open: ir, clocks (both in `signoff/pending`) | none | pipe 12, top 10 | 2a68c64 (both sign-offs) |
 | `eco1` | not signed off: the stage copies 1,870 cells and removes 599 against the limit of 847, and was not routed | not run | 2,469 (over the limit) | eco 01 | c1cc132 |
 | `eco2` | not signed off: SIGNOFF FAIL, 20 passed; equiv, rtl and the bench on the final netlist fail at five class and enable points | not run | 101 added, 1 moved, 11 removed | eco 02 | c1cc132 |
 
@@ -64,7 +65,7 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | pipe 12 | 0312f24 |
+| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (again with `--record` on the same database) | pipe 12 | 0312f24, 2a68c64 |
 | Routed setup slack, `qm_pipe` | not negative | +10.066 ps (signoff) | pipe 12 | 0312f24 |
 | Routed hold slack, `qm_pipe` | not negative | +3.888 ps (signoff) | pipe 12 | 0312f24 |
 | Static IR drop, `qm_pipe` | at most 2.0% | 0.78% (signoff) | pipe 12 | 0312f24 |
@@ -73,17 +74,19 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Partition power (workload) | stated | 71.06 mW (estimate: SRAM power is the specification's) | pipe 12 | 0312f24 |
 | Partition die | at most 19,760 um2 (goal) | 126.576 x 151.200 um = 19,138 um2 | pipe 12 | 0312f24 |
 | Spare gates in the partition | stated | 38 groups, 304 gates and 38 ties, 0.19% of the core | pipe 12 | 0312f24 |
-| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF FAIL**, 19 passed; open: equiv, rtl, crossings, drc, slack, clocks, electrical, ir | top 06 | 67a8a2c (flow), 0312dac (sign-off) |
-| Top die | at most 115,800 um2 (goal) | 550.800 x 201.960 um = 111,240 um2 (top 06); 551.232 x 201.960 um = 111,327 um2 on the partition of run pipe 12 | top 06, top 08 | 67a8a2c, 1c1483d |
-| Routed setup slack, `qm_top` | not negative | -130.4 ps, 386 endpoints (signoff); +7.0 ps, TNS 0, after the global route's setup repair with the C5 selects, and global route without overflow (flow figures) | top 06, top 09 | 67a8a2c, 2d0598c |
-| Routed hold slack, `qm_top` | not negative | -3.4 ps, 4 endpoints (signoff) | top 06 | 67a8a2c |
-| Static IR drop, `qm_top` | at most 1.0% | 6.51% VDD, 4.97% VSS fed from its pins outside the partitions; 2.13% / 1.47% with the bump array over the die (signoff `--only ir` on top 06's database) | top 06, top 07 | 67a8a2c, 330d1ed |
-| IR drop of both levels added (own check) | at most 3.0% | 7.51% VDD, 5.62% VSS | checks 02 | 67a8a2c |
-| Top clock (its own registers) | slew at most 60 ps | skew 74.1 ps, insertion 456 ps, slew 78.7 ps at 13 pins (signoff) | top 06 | 67a8a2c |
-| Flat clock insertion / skew over all `clk` flops (own check, SS) | at most 595 ps / 100 ps | 450.1 to 568.6 ps, skew 118.5 ps; at the tree on pipe 12, 483.4 to 589.4 ps, skew 105.9 ps (flow estimate) | checks 02, top 08 | 67a8a2c, 1c1483d |
-| Flat timing, both levels in sta (own check) | not negative | setup -130.4 ps (SS func); hold -1.4 ps (FF func), -0.3 ps (FF shift) | checks 02 | 67a8a2c |
-| SLVT share (own check) | at most 35% | top 11.55%, partitions 0%, block 3.14% | checks 02 | 67a8a2c |
-| Utilization, channels, strip (own check) | 46% within 2 points; channels at most 12 um | 47.7%; channels 9.936 um, empty; 17 items pass | checks 02 | 67a8a2c |
+| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF OPEN**, 27 passed; open: ir, clocks | top 10 | 2a68c64 |
+| Top die | at most 115,800 um2 (goal) | 551.232 x 201.960 um = 111,327 um2 | top 10 | 2a68c64 |
+| Routed setup slack, `qm_top` | not negative | +0.5 ps SS `func`, +8.1 ps SS `shift` (signoff) | top 10 | 2a68c64 |
+| Routed hold slack, `qm_top` | not negative | +1.3 ps FF, +15.2 ps TT, +23.7 ps SS (signoff) | top 10 | 2a68c64 |
+| Slew, capacitance, fanout, `qm_top` | within Liberty and 0.32 ns | none over (signoff electrical) | top 10 | 2a68c64 |
+| Static IR drop, `qm_top` | at most 1.0% | 2.15% VDD, 1.38% VSS with the bump array (signoff); three grids missed it | top 10 | 2a68c64 |
+| IR drop of both levels added (own check) | at most 3.0% | 2.93% VDD, 2.13% VSS | top 10 | 2a68c64 |
+| Top clock (its own registers) | slew at most 60 ps at TT | skew 70.1 ps, insertion 467 ps; slew 75.6 ps at 13 pins of one gated leaf (signoff) | top 10 | 2a68c64 |
+| Flat clock insertion / skew over all `clk` flops (own check, SS) | at most 595 ps / 100 ps | 475.5 to 573.3 ps, skew 97.8 ps | top 10 | 2a68c64 |
+| Flat timing, both levels in sta (own check) | not negative | setup +0.5 ps (SS func), +8.1 ps (SS shift); hold +3.9 ps (FF func), +6.7 ps (FF shift) | top 10 | 2a68c64 |
+| SLVT share (own check) | at most 35% | worst level 8.68% | top 10 | 2a68c64 |
+| Utilization, channels, strip (own check) | 46% within 2 points; channels at most 12 um | pass | top 10 | 2a68c64 |
+| Top routing | clean | router 0, deck 0, lvs pass (signoff) | top 10 | 2a68c64 |
 | Cells of all levels | plan about 131,000 | 142,029 (signoff) | top 06 | 67a8a2c |
 | Top routing | clean | router and lvs clean; 4 deck markers of rule M5.W.3, since traced to the partition's 48 nm clock pin | top 06 | 67a8a2c |
 | Descriptor to enqueue command | at most 10 cycles | 7 | signoff bench | 0312f24 |
@@ -99,64 +102,61 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 
 ## Status
 
+The figures above are from runs pipe 12 and top 10; both sign-offs and the
+own checks were run on the files of commit 2a68c64.
+
 Closed:
-- `qm_pipe` is signed off: `signoff run signoff/qm_pipe.toml` gives
-  SIGNOFF PASS on the final database and GDS of run pipe 12, rebuilt with
-  the ring fix, M9 straps on the top's pitch, spare gates and a one-track
-  clock pin, with its figures in `runs/signoff.csv`.
+- `qm_pipe` is signed off: SIGNOFF PASS, 28 passed, on the final database
+  and GDS of run pipe 12 (ring fix, M9 straps on the top's pitch, spare
+  gates, one-track clock pin), run again with `--record` at 2a68c64.
+- `qm_top` passes every check but two (SIGNOFF OPEN, 27 passed, run top
+  10): setup, hold, slew, equivalence, RTL, crossings, lvs, drc, the bench
+  on the netlists, mutants and coverage. The flow balances the partitions'
+  clock pins after routing by the flavours of their drivers (31.2 ps to
+  4.4 ps), aligns the top's registers with the partitions', joins the
+  spine's first rail to the straps and centres the bump rows on the die.
+- The project's own checks pass on run top 10: flat timing at SS and FF in
+  both modes, flat skew 97.8 ps and insertion 573.3 ps, SLVT share, the
+  utilization and channels, and the IR drop of both levels added.
 - The shaper's setup path of run top 06 is closed in the RTL (waiting flag
   registered in C5, its selects beside the node flags), with a review of
   the new pipeline (cases S1 to S7) and directed runs for each case (run
-  func 04). The node-state assertion of case S1 runs in every RTL bench
-  run of the top (run func 05). The top's ring node registers the busy level ahead of its
-  synchronizer. Ring writes met by a core reset follow one rule at both
-  levels (run func 04).
-- The top's flow: scan order as the RTL declares, the M9 mesh over the
-  partitions with a bump array, a balanced clock trunk to the partition
-  pins (313.9 to 314.6 ps at the tree), leaf clusters of at most 12 flops,
-  repeaters on long nets, and M5 supply kept clear of the partitions' edges
-  (runs top 07 and top 08). No routed top has been judged with them yet.
+  func 04). The node-state check of case S1 is written and trips on a
+  damaged copy of the RTL (run func 05); it runs outside sign-off (`make
+  check-node-state`), because sign-off's RTL readers refuse its references
+  into the shaper's submodules. The top's ring node registers the busy
+  level ahead of its synchronizer. Ring writes met by a core reset follow
+  one rule at both levels (run func 04).
 - Hand-off views of both levels (`make views`, run views 01) and the
   integration notes (`doc/integration.rst`).
-- Both late changes as patches, scripted stages, directed runs that fail
-  on the frozen RTL, and sign-off configurations with `[frozen]` tables.
 
 Open:
-- `qm_top` is not signed off. The last judged layout is run top 06
-  (SIGNOFF FAIL); every row in `signoff/pending` names its fix and says it
-  is not yet judged. Run top 09 builds the top with all fixes on the
-  partition of run pipe 12: no global-route overflow and setup +7.0 ps
-  after the global route's repair; its detailed route had not ended when
-  this was written.
-- The top's IR drop with the bump array is 2.13% VDD, 1.47% VSS against
-  1.0%, worst in the spine at a clock buffer 4 um along the M1 and M2
-  rails from the nearest VDD strap in the node tables' SRAM channel, and at
-  the spine's east end (run top 07); the grid there needs more M5.
-- Flat skew: the partition's own registers spread 169.6 to 274.8 ps behind
-  its pin, 105 ps on their own, so the flat skew at the tree is 105.9 ps
-  against 100 ps however the top is balanced (run top 08). The partition's
-  tree must be tightened and the partition rebuilt.
-- `eco1` copies 1,870 cells against the limit of 847, because the change
-  sits at the start of the event priority chain and the WDRR pick, and the
-  resynthesized modules share no logic with the frozen ones after it. A
-  smaller patch at the point of change is needed. `eco2` routes clean with
-  102 cells added or moved, but equivalence fails at five points behind
-  rare configuration decodes; a fix of the stage's net reuse has not yet
-  produced a routed result. Neither revision has views or a top run.
-- Review case C7: the refill unit takes the lowest waiting slice. After a
-  cold start with every slice backlogged, the highest slices wait about 400
-  cycles for their first dequeue, and the bench allows 800 cycles during
-  its warm-up. Under steady load with weight 1 and packets of 16,383 bytes,
-  each refill covers one packet, and the four to six highest slices of each
-  pipe get no dequeue in 20,000 cycles (directed run `refill_load`, run
-  func 05). The refills must rotate over the waiting slices; the RTL is
-  unchanged.
+- `qm_top` is not signed off. `signoff/pending` holds its two open rows:
+  - IR drop 2.15% VDD, 1.38% VSS against the top's 1.0%, at the north edge
+    beside the register files, whose current runs 11 um on the 1.6 um M8
+    and M9 straps to the nearest bump row. Three grids missed it (runs top
+    06, 09 and 10); both levels together are within 3.0%.
+  - Clock slew 75.6 ps against 60 ps at TT at the 13 registers of one gated
+    leaf of the buckets; the tree builder's clustering does not bound the
+    routed slew of gated leaves (run top 09 missed at another leaf).
+- Review case C7 (serious): the refill unit takes the lowest waiting slice.
+  Under steady load with weight 1 and packets of 16,383 bytes each refill
+  covers one packet, and the four to six highest slices of each pipe get no
+  dequeue in 20,000 cycles (directed run `refill_load`, run func 05, listed
+  in `signoff/pending` as a failing run). The refills must rotate over the
+  waiting slices in `qm_refill`, which needs a partition and top rebuild;
+  the RTL is unchanged. After a cold start the highest slices wait about
+  400 cycles for their first dequeue.
+- Late changes: see the revisions table; neither revision is signed off.
 - `qm_top` mutants: survivors 2, 23 and 97 change no checked output; the
   `qm_pipe` read-enable survivor changes no output (specification,
   verification section).
-- Detailed routing of the top takes about two hours and each late change's
-  route about 90 minutes at their thread counts on a shared machine, so a
-  full `make signoff` takes about six hours.
+- The node-state check does not run on the partition's bench or in the
+  late changes' benches.
+- Detailed routing of the top takes about 80 minutes and each late change's
+  route about 50 minutes at their thread counts on a shared machine, so a
+  full `make signoff` takes about five hours. It has not yet been run from
+  a clean checkout with these results.
 
 Nothing but `qm_pipe` is signed off.
 
@@ -181,7 +181,7 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 | `make gds-pipe`, `make gds-top` | Each level to GDS, a database per stage under `build/` |
 | `make views` | The hand-off views of both levels from their final databases, in `build/qm_pipe/views` and `build/qm_top/views`; `REVISION=eco1` or `eco2` reads that revision's build folders |
 | `make -k own-checks gate-checks` | The project's own layout and gate-level checks on the final layouts; the `-fails` targets run them on damaged inputs |
-| `make ci` | The CI test: the model's self-checks, `signoff --only lock,design,bench,mutants` at both levels, the partition flow through placement with its checks, and `signoff --early` at both levels |
+| `make ci` | The CI test: the model's self-checks, the node-state check and its damaged case, `signoff --only lock,design,bench,mutants` at both levels, the partition flow through placement with its checks, and `signoff --early` at both levels |
 | `make place-pipe` | `qm_pipe` from RTL through detailed placement, a database per stage under `build/qm_pipe/` |
 | `make place-top` | `qm_top` through placement on the partition's views |
 | `make check-floorplan check-floorplan-fails` | The floorplan and scan targets on the placed partition, and the same check on a damaged copy, which must fail |
