@@ -52,7 +52,7 @@ doc/specification.rst (section 11.1).
  -----------
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1234,8 +1234,9 @@
+@@ -1359,8 +1359,9 @@
                     an access in the first cycle after release
  short_reset        Reset pulses shorter than one period on each reset pin, and such
                     ``rst_n`` pulses in mid-traffic, after which no length is dropped
@@ -193,7 +193,7 @@ doc/specification.rst (section 11.1).
          if (wdrr_count[p][slice][select] != 0)
              wdrr_count[p][slice][select]--;
          wdrr_refill(p, slice);
-@@ -879,14 +887,14 @@
+@@ -891,14 +899,14 @@
          return left;
      endfunction
  
@@ -210,7 +210,7 @@ doc/specification.rst (section 11.1).
                          fail($sformatf("%s: pipe %0d queue %0d still holds %0d packets after %0d cycles",
                                         what, p, queue, bm[p].packets[queue].size(), timeout));
          end
-@@ -2096,11 +2104,13 @@
+@@ -2461,11 +2469,13 @@
          check_reset_ports("ring reset");
          $display("ring: %0d requests accepted on the two edges after ring_rst_n, lost", ring_lost_in_reset);
  
@@ -226,7 +226,7 @@ doc/specification.rst (section 11.1).
          for (int p = 0; p < PIPES; p++)
              $display("pipe %0d: dequeue tag restarted at 0 by the sweep %0d times", p, bm[p].tag_restarts);
          check_dropped("ring reset");
-@@ -2219,7 +2229,7 @@
+@@ -2584,7 +2594,7 @@
      endtask
  
      // ========================================================================
@@ -235,7 +235,7 @@ doc/specification.rst (section 11.1).
      // ========================================================================
  
      // Weight of a queue in the order scenario. Slice 2 has its weight-4 queue at
-@@ -2369,61 +2379,165 @@
+@@ -2734,56 +2744,160 @@
          end
      endtask
  
@@ -306,12 +306,7 @@ doc/specification.rst (section 11.1).
 -                    script[p].push_back(build_descriptor(p, wdrr_key[p][slice], 3'd4, 1));
 -        drain(3000, "WDRR order");
 -        @(posedge clk);
--        #(period_ns * 0.3);
--        rst_n = 1'b0;
--        wait_cycles(6);
--        rst_n = 1'b1;
--        wait_pipes_ready(2000, "WDRR order after a core reset");
--        check_reset_ports("WDRR order after a core reset");
+-        core_reset_pulse("WDRR order after a core reset");
 -        wait_cycles(20);
 -        wdrr_order(3, 0, "WDRR order after a core reset");
 -        drain(3000, "WDRR order after a core reset");
@@ -429,12 +424,7 @@ doc/specification.rst (section 11.1).
 +                        script[p].push_back(build_descriptor(p, wdrr_key[p][slice], 3'd4, 1));
 +            drain(3000, "WDRR order");
 +            @(posedge clk);
-+            #(period_ns * 0.3);
-+            rst_n = 1'b0;
-+            wait_cycles(6);
-+            rst_n = 1'b1;
-+            wait_pipes_ready(2000, "WDRR order after a core reset");
-+            check_reset_ports("WDRR order after a core reset");
++            core_reset_pulse("WDRR order after a core reset");
 +            wait_cycles(20);
 +            wdrr_order(3, 0, "WDRR order after a core reset");
 +            drain(3000, "WDRR order after a core reset");
