@@ -512,7 +512,7 @@ puts "qm: [llength $changed] changed endpoints: $changed"
 puts "qm: [llength $kept_points] endpoints keep their logic: $kept_points"
 
 # ==============================================================================
-# Cone copy
+# New cells and nets
 # ==============================================================================
 
 set created_cells {}
@@ -533,8 +533,54 @@ proc new_net {} {
     return $net
 }
 
-# New registers are scan flops from the start
+# A new gate on the given input nets, returning its output net
+proc gate {master args} {
+    set inst [new_cell $master]
+    foreach {pin net} $args {
+        [$inst findITerm $pin] connect $net
+    }
+    set output [new_net]
+    [$inst findITerm [lindex [output_pins $master] 0]] connect $output
+    return $output
+}
+
+# The database net of a function: one the partition has, one made here, or
+# the inverse of either through a new inverter
+proc net_of_word {value} {
+    foreach candidate [list $value [expr {~$value & $::mask}]] {
+        if {[info exists ::made($candidate)]} {
+            set net $::made($candidate)
+        } elseif {[info exists ::reuse($candidate)]} {
+            set net [$::block findNet $::reuse($candidate)]
+        } else {
+            continue
+        }
+        if {$candidate != $value} {
+            set net [gate INVx1_ASAP7_75t_R A $net]
+            incr ::inverted
+            set ::made($value) $net
+        }
+        return $net
+    }
+    error "qm: no net of the partition carries the function asked for"
+}
+
 set scan_enable [scan_enable_net]
+set dropped_nets {}
+
+# ==============================================================================
+# Change at its point, or cone copy
+# ==============================================================================
+
+# A revision with its own points script adds its logic beside the frozen
+# logic and joins it where the function changes. The others copy the changed
+# endpoints' cones from the revised netlist.
+if {[info exists ::env(QM_POINTS)]} {
+    puts "qm: change made at its point by $::env(QM_POINTS)"
+    source $::env(QM_POINTS)
+} else {
+
+# New registers are scan flops from the start
 foreach point $added {
     set key  [string range $point 2 end]
     set name $::registers(revised,$key)
@@ -644,7 +690,6 @@ proc endpoint_pin {point} {
     }
 }
 
-set dropped_nets {}
 foreach point [concat $changed $added] {
     set net [routed_net $::endpoints(revised,$point)]
     set pin [endpoint_pin $point]
@@ -654,6 +699,7 @@ foreach point [concat $changed $added] {
         lappend dropped_nets $old
     }
     $pin connect $net
+}
 }
 
 # ==============================================================================
@@ -751,6 +797,43 @@ while {[llength $queue]} {
 }
 puts "qm: [llength $created_cells] cells copied in, [llength $swept] dead cells removed"
 puts "qm: gates copied by module: $::copied_by_scope; $::inverted inverters for inverse functions"
+
+# ==============================================================================
+# Endpoints against the revised netlist
+# ==============================================================================
+
+# The edited database is read back and every endpoint's word compared with
+# the revised netlist's, so that a wrong edit stops the stage ahead of the
+# route. A change that shows only in rare states passes here and is left to
+# the equivalence check of sign-off.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [$bterm getSigType] ni {POWER GROUND}} {
+        add_port patched [$bterm getName] [$bterm getIoType] [[$bterm getNet] getName]
+    }
+}
+foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+        }
+    }
+    add_instance patched [$inst getName] [[$inst getMaster] getName] $pins
+}
+set differing_points {}
+set checked 0
+foreach key [lsort [array names ::endpoints revised,*]] {
+    set point [string range $key 8 end]
+    incr checked
+    if {![info exists ::endpoints(patched,$point)]
+        || [word revised $::endpoints($key)] != [word patched $::endpoints(patched,$point)]} {
+        lappend differing_points $point
+    }
+}
+if {[llength $differing_points]} {
+    error "qm: [llength $differing_points] of $checked endpoints differ from the revised netlist: [lrange $differing_points 0 19]"
+}
+puts "qm: all $checked endpoints match the revised netlist on $::width random patterns"
 
 # ==============================================================================
 # Placement of the new cells
