@@ -328,6 +328,54 @@ proc ones {value} {
     return [string length [string map {0 {}} [format %llb $value]]]
 }
 
+# Sources in a net's cone, as a bit set. A rare term of a function can
+# leave no trace in its word: eco2's read-back of the inner class enable in
+# response bit 8 (address 0x0A00) had the word of the frozen read-back,
+# which lacks the enable, so that net was reused and equiv failed there (run
+# eco 03). A net is therefore reused only where its cone reads exactly the
+# same sources as the revised one.
+proc source_bit {key} {
+    if {![info exists ::source_bits($key)]} {
+        set ::source_bits($key) [expr {1 << [array size ::source_bits]}]
+    }
+    return $::source_bits($key)
+}
+
+proc support {side net} {
+    set stack [list $net]
+    while {[llength $stack]} {
+        set current [lindex $stack end]
+        if {[info exists ::supports($side,$current)]} {
+            set stack [lreplace $stack end end]
+            continue
+        }
+        set inputs [lsearch -all -inline -not -exact [gate_inputs $side $current] ""]
+        set missing {}
+        foreach input $inputs {
+            if {![info exists ::supports($side,$input)]} {
+                lappend missing $input
+            }
+        }
+        if {[llength $missing]} {
+            lappend stack {*}$missing
+            continue
+        }
+        set value 0
+        if {[info exists ::source_of($side,$current)]} {
+            lassign $::source_of($side,$current) kind first
+            if {$kind eq "source"} {
+                set value [source_bit $first]
+            }
+        }
+        foreach input $inputs {
+            set value [expr {$value | $::supports($side,$input)}]
+        }
+        set ::supports($side,$current) $value
+        set stack [lreplace $stack end end]
+    }
+    return $::supports($side,$net)
+}
+
 set reusable 0
 foreach key [array names ::source_of routed,*] {
     set net [string range $key 7 end]
@@ -633,9 +681,10 @@ proc routed_net {net} {
         logic {
             set value [word revised $net]
             set inverse [expr {~$value & $::mask}]
-            if {[info exists ::reuse($value)]} {
+            set sources [support revised $net]
+            if {[info exists ::reuse($value)] && [support routed $::reuse($value)] == $sources} {
                 set result [$::block findNet $::reuse($value)]
-            } elseif {[info exists ::reuse($inverse)]} {
+            } elseif {[info exists ::reuse($inverse)] && [support routed $::reuse($inverse)] == $sources} {
                 set result [new_net]
                 set inverter [new_cell INVx1_ASAP7_75t_R]
                 [$inverter findITerm A] connect [$::block findNet $::reuse($inverse)]
@@ -821,6 +870,7 @@ foreach inst [$block getInsts] {
     add_instance patched [$inst getName] [[$inst getMaster] getName] $pins
 }
 set differing_points {}
+set other_sources {}
 set checked 0
 foreach key [lsort [array names ::endpoints revised,*]] {
     set point [string range $key 8 end]
@@ -828,12 +878,21 @@ foreach key [lsort [array names ::endpoints revised,*]] {
     if {![info exists ::endpoints(patched,$point)]
         || [word revised $::endpoints($key)] != [word patched $::endpoints(patched,$point)]} {
         lappend differing_points $point
+    } elseif {[support revised $::endpoints($key)] != [support patched $::endpoints(patched,$point)]} {
+        lappend other_sources $point
     }
 }
 if {[llength $differing_points]} {
     error "qm: [llength $differing_points] of $checked endpoints differ from the revised netlist: [lrange $differing_points 0 19]"
 }
 puts "qm: all $checked endpoints match the revised netlist on $::width random patterns"
+
+# A copied cone reads the same sources as the revised one. A change made at
+# its point keeps frozen logic beside the new, whose sources can differ.
+puts "qm: [llength $other_sources] endpoints read other sources than in the revised netlist: [lrange $other_sources 0 19]"
+if {[llength $other_sources] && ![info exists ::env(QM_POINTS)]} {
+    error "qm: a copied cone reads other sources than the revised netlist"
+}
 
 # ==============================================================================
 # Placement of the new cells
