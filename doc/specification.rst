@@ -1271,9 +1271,9 @@ frozen descriptor register keeps only the fields it uses, so the change adds
 the inner class to the registers of D1 to D3 and one configuration bit.
 
 What the frozen design keeps for them is listed below. Both are held to
-about 850 cells per pipe. ``eco2`` adds 101 cells and ``eco1`` copies 1,870,
-beyond that limit, because its cones are rebuilt from the sendable condition
-and the pick onward (runs eco 01 and eco 02).
+about 850 cells per pipe. A copy of ``eco1``'s changed cones took 1,870 cells
+(run eco 01), because its cones are rebuilt from the sendable condition and
+the pick onward, so ``eco1`` is joined at its points of change instead.
 
 ====================================  =======================================================
 Kept                                  For
@@ -1298,14 +1298,33 @@ endpoint (register input, clock-gate enable, macro input or output port)
 whose words differ is changed, and so is one whose revised cone holds a
 function of a patched module that the frozen partition nowhere computes,
 which catches changes that random words rarely reach, such as the last
-slices of the event priority chain. The cone of each changed endpoint is
-copied from the revised netlist, reusing every net of the partition whose
-word, or its inverse, it needs, and the gates that no longer drive anything
-are removed. New registers become scan flops on the clock leaf and the scan
-enable branch of the nearest register of the same clock, and join the scan
-chain after it. Every other cell is held while the new ones are legalized,
-and the usual repair, the incremental global route, the detailed route and
-the frozen flow's extraction, Vt swaps, fill and final stages follow.
+slices of the event priority chain. For ``eco2`` the cone of each changed
+endpoint is copied from the revised netlist, reusing every net of the
+partition whose word, or its inverse, it needs and whose cone reads the same
+registers, ports and macro outputs, and the gates that no longer drive
+anything are removed. The source test is needed because a rare term leaves
+no trace in a word: the read-back of the inner class enable at 0x0A00 had
+the word of the frozen read-back (run eco 03). New registers become scan
+flops on the clock leaf and the scan enable branch of the nearest register
+of the same clock, and join the scan chain after it.
+
+``eco1`` keeps the frozen event, pick and pointer logic and is joined at its
+points of change. Each of the 128 event cells that sums the sendable terms
+of two queues takes, in its first term, a cell that adds both queues'
+backlog at weight 0. Beside the frozen pick, a decode of the grant slice
+selects the backlogged zero-weight queues of the granted slice, and the
+lowest of them replaces the frozen pick wherever that pick is read. The
+pointer logic reads the grant as not valid on such a grant, so the pointer
+stays, and a gate that it shares with other registers is copied for it. The
+frozen pick nets are found by their words with the grant valid and out of
+reset, as the response registers load them.
+
+After either edit every endpoint of the database is compared with the
+revised netlist on the words, and for a copy also on the sources, before
+anything is placed. Every other cell is held while the new ones are
+legalized, and the usual repair, the incremental global route, the detailed
+route and the frozen flow's extraction, Vt swaps, fill and final stages
+follow.
 
 11. Verification
 ================

@@ -38,9 +38,9 @@ doc/specification.rst (section 11.1).
  0x0A01             Status (read only)          [7:0] dropped lengths (saturating,
                                                 cleared by the core reset)
  =================  ==========================  =========================================
-@@ -463,4 +466,8 @@
- Ring access to core state during a core reset  The access completes with ``error`` set
- or sweep
+@@ -465,4 +468,8 @@
+                                                before the reset or sweep began (its write made
+                                                or its read taken) completes without ``error``
  Ring reset during a ring access                The access is dropped with the ring's registers
 +Write of the inner class enable during a       A descriptor accepted before the cycle in which
 +lookup                                         ``desc_ready`` is low for the write is mapped
@@ -49,7 +49,7 @@ doc/specification.rst (section 11.1).
  =============================================  ===================================================
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1237,7 +1237,10 @@
+@@ -1381,7 +1381,10 @@
  zero_weight        A backlogged weight-0 queue, alone and beside others, not dequeued
                     and its slice not reported able
  ring_traffic       Reads and writes to each node during traffic, undecoded addresses,
@@ -349,7 +349,7 @@ doc/specification.rst (section 11.1).
  
      // Locator SRAM port
      output logic [3:0]                           locator_enable,
-@@ -279,10 +280,13 @@
+@@ -297,10 +298,13 @@
      // clears it like the tables, so descriptors accepted before the ring
      // reset still see the old value.
      always_ff @(posedge clk) begin
@@ -367,7 +367,7 @@ doc/specification.rst (section 11.1).
      end
  
      // ========================================================================
-@@ -337,7 +341,7 @@
+@@ -355,7 +359,7 @@
          else if (is_short)
              register_read = short_word_read;
          else if (is_config)
@@ -437,7 +437,7 @@ doc/specification.rst (section 11.1).
          old_fields = tables[p].classify(desc_data[p], old_weight);
          if (pending[p] != null) begin
              new_fields = pending[p].classify(desc_data[p], new_weight);
-@@ -948,6 +953,7 @@
+@@ -960,6 +965,7 @@
              "ring_traffic": test_ring_traffic();
              "late_charge":  test_late_charge();
              "refill_grant": test_refill_grant();
@@ -445,7 +445,7 @@ doc/specification.rst (section 11.1).
              default:        fail($sformatf("unknown test %s", test_name));
          endcase
          finish_run();
-@@ -2515,6 +2521,158 @@
+@@ -2875,6 +2881,158 @@
          drain(5000, "ring traffic");
          check_dropped("ring traffic");
          print_latency();
