@@ -39,6 +39,7 @@ T8     qm_top      C5 select in the charge pipe; stopped  -3153.7   not kept    
 T9     qm_top      C5 selects beside the flags; to GRT    +7.0      0           +11.1 (FF) 0       not run    not read     top_09_closure_route
 E1     qm_pipe     eco1 cone copy, not routed (placed)    -528.1    not kept    +0.1       not run not run    not read     eco_01_strict_priority
 E2     qm_pipe     eco2 cone copy, 10 flops; equiv fails  +2.9      0           +4.0       0       0 router   4,188        eco_02_inner_class
+E3     qm_pipe     eco2 on pipe 12; 1 point differs      +10.1     0           +9.8       0       0          4,223        eco_03_inner_class_rerun
 =====  ==========  =====================================  ========  ==========  =========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each
