@@ -2,10 +2,9 @@
 # eco1_points.tcl : strict priority joined at its points of change
 # ==============================================================================
 
-# Sourced by eco.tcl. The frozen event, pick and pointer logic stay. The
-# zero-weight backlog is added to the event terms, a pick of the lowest
-# backlogged zero-weight queue is built beside the frozen pick, and both are
-# joined at the frozen pick, found and response nets.
+# Sourced by eco.tcl in place of the cone copy. The frozen event, pick and
+# pointer logic stay, and the new logic is joined to them where the function
+# changes.
 
 proc flag_key {register index} {
     return "$register\\\[$index\\\]"
