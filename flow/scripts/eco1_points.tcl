@@ -18,14 +18,85 @@ proc register_word {key} {
     return [expr {~[source_word "reg:$key"] & $::mask}]
 }
 
-# A net of the function, or a new gate that makes it
-proc function_net {value master args} {
-    if {[info exists ::made($value)] || [info exists ::reuse($value)]} {
-        return [net_of_word $value]
+# A net of the partition with the function and exactly the sources given,
+# the one nearest the registers where a buffer chain carries it. A word
+# alone can name a net that differs in a rare term: the enqueue side's next
+# zero-weight flag of a queue has the flag's word and also reads the weight
+# change, and the first run of this script took such nets (run eco 04).
+proc matching_net {value sources} {
+    if {[info exists ::made($value)]} {
+        return $::made($value)
     }
-    set net [gate $master {*}$args]
-    set ::made($value) $net
+    if {![info exists ::nets_of_word]} {
+        foreach key [array names ::words routed,*] {
+            lappend ::nets_of_word($::words($key)) [string range $key 7 end]
+        }
+    }
+    if {![info exists ::nets_of_word($value)]} {
+        return ""
+    }
+    set found ""
+    foreach name $::nets_of_word($value) {
+        if {[support routed $name] != $sources} {
+            continue
+        }
+        set net [$::block findNet $name]
+        set found $net
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+            return $net
+        }
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND CLOCK}} {
+                set input [[$iterm getNet] getName]
+            }
+        }
+        if {$input eq "" || ![info exists ::words(routed,$input)] || $::words(routed,$input) != $value} {
+            return $net
+        }
+    }
+    return $found
+}
+
+# A register's output, or its inverse
+proc register_net {key {polarity 1}} {
+    set value [register_word $key]
+    if {!$polarity} {
+        set value [expr {~$value & $::mask}]
+    }
+    set sources [source_bit "reg:$key"]
+    set net [matching_net $value $sources]
+    if {$net eq ""} {
+        set inverse [matching_net [expr {~$value & $::mask}] $sources]
+        if {$inverse eq ""} {
+            error "qm: no net carries register $key"
+        }
+        set net [gate INVx2_ASAP7_75t_R A $inverse]
+        set ::made($value) $net
+    }
     return $net
+}
+
+# A net of the function, or a new gate that makes it
+proc function_net {value sources master args} {
+    set net [matching_net $value $sources]
+    if {$net eq ""} {
+        set net [gate $master {*}$args]
+        set ::made($value) $net
+    }
+    return $net
+}
+
+# The strongest drive of a master's function for a copy with many loads
+proc strongest {master} {
+    foreach drive {x6 x4} {
+        regsub {x[0-9]+(f?)_ASAP7} $master "${drive}\\1_ASAP7" candidate
+        if {$candidate ne $master && [$::db findMaster $candidate] ne "NULL"} {
+            return $candidate
+        }
+    }
+    return $master
 }
 
 proc or_tree {nets} {
@@ -35,9 +106,9 @@ proc or_tree {nets} {
             set group [lrange $nets 0 3]
             set nets  [lrange $nets 4 end]
             switch [llength $group] {
-                4 { lappend next [gate OR4x1_ASAP7_75t_R A [lindex $group 0] B [lindex $group 1] C [lindex $group 2] D [lindex $group 3]] }
-                3 { lappend next [gate OR3x1_ASAP7_75t_R A [lindex $group 0] B [lindex $group 1] C [lindex $group 2]] }
-                2 { lappend next [gate OR2x2_ASAP7_75t_R A [lindex $group 0] B [lindex $group 1]] }
+                4 { lappend next [gate OR4x2_ASAP7_75t_R A [lindex $group 0] B [lindex $group 1] C [lindex $group 2] D [lindex $group 3]] }
+                3 { lappend next [gate OR3x2_ASAP7_75t_R A [lindex $group 0] B [lindex $group 1] C [lindex $group 2]] }
+                2 { lappend next [gate OR2x4_ASAP7_75t_R A [lindex $group 0] B [lindex $group 1]] }
                 1 { lappend next [lindex $group 0] }
             }
         }
@@ -55,7 +126,7 @@ proc sum_of_products {terms} {
         switch [llength $group] {
             3 {
                 lassign $group first second third
-                lappend sums [gate AO333x1_ASAP7_75t_R \
+                lappend sums [gate AO333x2_ASAP7_75t_R \
                     A1 [lindex $first 0] A2 [lindex $first 1] A3 [lindex $first 2] \
                     B1 [lindex $second 0] B2 [lindex $second 1] B3 [lindex $second 2] \
                     C1 [lindex $third 0] C2 [lindex $third 1] C3 [lindex $third 2]]
@@ -68,7 +139,7 @@ proc sum_of_products {terms} {
             }
             1 {
                 lassign [lindex $group 0] a b c
-                lappend sums [gate AND3x1_ASAP7_75t_R A $a B $b C $c]
+                lappend sums [gate AND3x2_ASAP7_75t_R A $a B $b C $c]
             }
         }
     }
@@ -204,6 +275,9 @@ proc substitute {from to pattern {carriers_given 1}} {
                 set copied [new_net]
                 [$copy findITerm [[$output getMTerm] getName]] connect $copied
                 substitute [$output getNet] $copied $pattern 0
+                if {[llength [$copied getITerms]] > 9} {
+                    $copy swapMaster [$::db findMaster [strongest [[$copy getMaster] getName]]]
+                }
             }
         }
     }
@@ -215,7 +289,6 @@ proc substitute {from to pattern {carriers_given 1}} {
 
 for {set queue 0} {$queue < 256} {incr queue} {
     set nonempty($queue)    [register_word [flag_key u_sched/u_queue_state/nonempty $queue]]
-    set zero_weight($queue) [register_word [flag_key u_sched/u_queue_state/zero_weight $queue]]
     set queue_of_nonempty($nonempty($queue)) $queue
 }
 
@@ -233,15 +306,13 @@ foreach inst [$block getInsts] {
     if {![string match u_sched/u_event/* [$inst getName]] || ![string match AO33x* [[$inst getMaster] getName]]} {
         continue
     }
-    set term_queue    {}
-    set term_nonempty {}
+    set term_queue {}
     foreach term {A B} {
         foreach index {1 2 3} {
             set net [[$inst findITerm $term$index] getNet]
             set value [word routed [$net getName]]
             if {[info exists queue_of_nonempty($value)]} {
                 dict set term_queue $term $queue_of_nonempty($value)
-                dict set term_nonempty $term $net
             }
         }
     }
@@ -252,8 +323,12 @@ foreach inst [$block getInsts] {
     set second [dict get $term_queue B]
     set sum [gate AO333x1_ASAP7_75t_R \
         A1 [[$inst findITerm A1] getNet] A2 [[$inst findITerm A2] getNet] A3 [[$inst findITerm A3] getNet] \
-        B1 [dict get $term_nonempty A] B2 [net_of_word $zero_weight($first)] B3 [net_of_word $zero_weight($first)] \
-        C1 [dict get $term_nonempty B] C2 [net_of_word $zero_weight($second)] C3 [net_of_word $zero_weight($second)]]
+        B1 [register_net [flag_key u_sched/u_queue_state/nonempty $first]] \
+        B2 [register_net [flag_key u_sched/u_queue_state/zero_weight $first]] \
+        B3 [register_net [flag_key u_sched/u_queue_state/zero_weight $first]] \
+        C1 [register_net [flag_key u_sched/u_queue_state/nonempty $second]] \
+        C2 [register_net [flag_key u_sched/u_queue_state/zero_weight $second]] \
+        C3 [register_net [flag_key u_sched/u_queue_state/zero_weight $second]]]
     foreach pin {A1 A2 A3} {
         set iterm [$inst findITerm $pin]
         $iterm disconnect
@@ -273,25 +348,33 @@ puts "qm: $event_cells event sums take the zero-weight backlog"
 
 # Grant slice decode
 for {set bit 0} {$bit < 5} {incr bit} {
-    set slice_bit($bit,1) [register_word [flag_key grant_slice_pin $bit]]
+    set key [flag_key grant_slice_pin $bit]
+    set slice_bit($bit,1) [register_word $key]
     set slice_bit($bit,0) [expr {~$slice_bit($bit,1) & $::mask}]
+    set slice_source($bit) [source_bit "reg:$key"]
+    set slice_net($bit,1) [register_net $key 1]
+    set slice_net($bit,0) [register_net $key 0]
 }
 for {set low 0} {$low < 4} {incr low} {
-    set value [expr {$slice_bit(0,[expr {$low & 1}]) & $slice_bit(1,[expr {$low >> 1}])}]
-    set low_word($low) $value
-    set low_net($low) [function_net $value AND2x2_ASAP7_75t_R \
-        A [net_of_word $slice_bit(0,[expr {$low & 1}])] B [net_of_word $slice_bit(1,[expr {$low >> 1}])]]
+    set first  [expr {$low & 1}]
+    set second [expr {$low >> 1}]
+    set low_word($low) [expr {$slice_bit(0,$first) & $slice_bit(1,$second)}]
+    set low_net($low) [function_net $low_word($low) [expr {$slice_source(0) | $slice_source(1)}] AND2x4_ASAP7_75t_R \
+        A $slice_net(0,$first) B $slice_net(1,$second)]
 }
 for {set high 0} {$high < 8} {incr high} {
-    set value [expr {$slice_bit(2,[expr {$high & 1}]) & $slice_bit(3,[expr {($high >> 1) & 1}]) & $slice_bit(4,[expr {$high >> 2}])}]
-    set high_word($high) $value
-    set high_net($high) [function_net $value AND3x1_ASAP7_75t_R \
-        A [net_of_word $slice_bit(2,[expr {$high & 1}])] B [net_of_word $slice_bit(3,[expr {($high >> 1) & 1}])] \
-        C [net_of_word $slice_bit(4,[expr {$high >> 2}])]]
+    set first  [expr {$high & 1}]
+    set second [expr {($high >> 1) & 1}]
+    set third  [expr {$high >> 2}]
+    set high_word($high) [expr {$slice_bit(2,$first) & $slice_bit(3,$second) & $slice_bit(4,$third)}]
+    set high_net($high) [function_net $high_word($high) [expr {$slice_source(2) | $slice_source(3) | $slice_source(4)}] \
+        AND3x2_ASAP7_75t_R A $slice_net(2,$first) B $slice_net(3,$second) C $slice_net(4,$third)]
 }
+set all_slice_sources [expr {$slice_source(0) | $slice_source(1) | $slice_source(2) | $slice_source(3) | $slice_source(4)}]
 for {set slice 0} {$slice < 32} {incr slice} {
     set value [expr {$low_word([expr {$slice & 3}]) & $high_word([expr {$slice >> 2}])}]
-    set select($slice) [function_net $value AND2x2_ASAP7_75t_R A $low_net([expr {$slice & 3}]) B $high_net([expr {$slice >> 2}])]
+    set select($slice) [function_net $value $all_slice_sources AND2x4_ASAP7_75t_R \
+        A $low_net([expr {$slice & 3}]) B $high_net([expr {$slice >> 2}])]
 }
 
 # Backlogged zero-weight queue at each place of the granted slice
@@ -299,7 +382,8 @@ for {set place 0} {$place < 8} {incr place} {
     set terms {}
     for {set slice 0} {$slice < 32} {incr slice} {
         set queue [expr {$slice * 8 + $place}]
-        lappend terms [list $select($slice) [net_of_word $nonempty($queue)] [net_of_word $zero_weight($queue)]]
+        lappend terms [list $select($slice) [register_net [flag_key u_sched/u_queue_state/nonempty $queue]] \
+            [register_net [flag_key u_sched/u_queue_state/zero_weight $queue]]]
     }
     set waiting($place) [sum_of_products $terms]
 }
@@ -307,8 +391,8 @@ for {set place 0} {$place < 8} {incr place} {
 # Lowest such place
 set lower [or_tree [list $waiting(0) $waiting(1) $waiting(2) $waiting(3)]]
 set upper [or_tree [list $waiting(4) $waiting(5) $waiting(6) $waiting(7)]]
-set priority_found  [gate OR2x2_ASAP7_75t_R A $lower B $upper]
-set priority_missed [gate INVx1_ASAP7_75t_R A $priority_found]
+set priority_found  [gate OR2x4_ASAP7_75t_R A $lower B $upper]
+set priority_missed [gate INVx3_ASAP7_75t_R A $priority_found]
 set priority_pick(2) [gate INVx1_ASAP7_75t_R A $lower]
 set first_pair  [gate NOR2x1_ASAP7_75t_R A $waiting(0) B $waiting(1)]
 set fifth_pair  [gate NOR2x1_ASAP7_75t_R A $waiting(4) B $waiting(5)]
@@ -383,15 +467,16 @@ for {set bit 0} {$bit < 3} {incr bit} {
 # stays where it is. Gates that the pointer shares with other registers are
 # copied for it.
 set valid [register_word grant_valid_pin]
-set pointer_valid(1) [gate AND2x2_ASAP7_75t_R A [net_of_word $valid] B $priority_missed]
-set pointer_valid(0) [gate NAND2x1_ASAP7_75t_R A [net_of_word $valid] B $priority_missed]
+set invalid [register_net grant_valid_pin 0]
+set pointer_valid(1) [gate NOR2x2_ASAP7_75t_R A $invalid B $priority_found]
+set pointer_valid(0) [gate OR2x4_ASAP7_75t_R A $invalid B $priority_found]
 set rewired 0
 set copies 0
 foreach key [array names ::source_of routed,*] {
     set net [string range $key 7 end]
     foreach polarity {1 0} {
         set value [expr {$polarity ? $valid : ~$valid & $::mask}]
-        if {$::words(routed,$net) == $value} {
+        if {$::words(routed,$net) == $value && [support routed $net] == [source_bit reg:grant_valid_pin]} {
             substitute [$block findNet $net] $pointer_valid($polarity) D:u_sched/u_wdrr/pointer*
         }
     }
@@ -403,7 +488,7 @@ set flop [$block findInst $::registers(routed,$response_found)]
 set data [$flop findITerm D]
 set frozen [$data getNet]
 set response [gate AO31x2_ASAP7_75t_R A1 $priority_found \
-    A2 [net_of_word [register_word grant_valid_pin]] A3 [net_of_word [register_word core_reset_n]] B $frozen]
+    A2 [register_net grant_valid_pin] A3 [register_net core_reset_n] B $frozen]
 $data disconnect
 $data connect $response
 
