@@ -20,9 +20,10 @@ proc register_word {key} {
 
 # A net of the partition with the function and exactly the sources given,
 # the one nearest the registers where a buffer chain carries it. A word
-# alone can name a net that differs in a rare term: the enqueue side's next
-# zero-weight flag of a queue has the flag's word and also reads the weight
-# change, and the first run of this script took such nets (run eco 04).
+# alone can name a net that differs in a rare term: the enqueue stage's next
+# value of a zero-weight flag has the flag's word but also reads the
+# enqueue's queue and valid, and the first route of run eco 04 took it for
+# queue 152, and a net that also reads the deficit state for core_reset_n.
 proc matching_net {value sources} {
     if {[info exists ::made($value)]} {
         return $::made($value)
