@@ -62,8 +62,8 @@ build/qm_pipe_$(1)/1_synth.v: build/qm_pipe_$(1)/stamps/synth
 # Stages on the routed partition
 # ------------------------------------------------------------------------------
 
-# The netlist, the cone copy and the route, then the frozen flow's own
-# extraction, routed repair, fill and final stages
+# The netlist, the cone copy and the route, a slew repair of the new loads,
+# then the frozen flow's own extraction, routed repair, fill and final stages
 build/qm_pipe_$(1)/5_2_drt.odb: $(ECO_START) build/qm_pipe_$(1)/1_synth.v $(PIPE_SCRIPTS)/eco.tcl $(PIPE_SCRIPTS)/eco_netlist.tcl $(ECO_POINTS_$(1))
 	mkdir -p build/qm_pipe_$(1)/logs build/qm_pipe_$(1)/reports
 	PIPE=build/qm_pipe_$(1) QM_STAGE=5_0_netlist QM_INPUT=build/qm_pipe_$(1)/1_synth.v NUM_CORES=$(ECO_THREADS) \
@@ -77,7 +77,16 @@ build/qm_pipe_$(1)/5_2_drt.spef: build/qm_pipe_$(1)/5_2_drt.odb $(PIPE_SCRIPTS)/
 	PIPE=build/qm_pipe_$(1) QM_STAGE=5_2_drt_spef QM_INPUT=$$< QM_SPEF=$$@ NUM_CORES=$(ECO_THREADS) \
 	    $(ECO_OPENROAD) $(PIPE_SCRIPTS)/extract.tcl 2>&1 | tee build/qm_pipe_$(1)/logs/5_2_drt_spef.log
 
-build/qm_pipe_$(1)/5_3_repair.odb: build/qm_pipe_$(1)/5_2_drt.odb build/qm_pipe_$(1)/5_2_drt.spef
+# New loads over the slew limit on the routed wires get a buffer of their own
+build/qm_pipe_$(1)/5_2_slew.odb: build/qm_pipe_$(1)/5_2_drt.odb build/qm_pipe_$(1)/5_2_drt.spef $(PIPE_SCRIPTS)/eco_slew.tcl
+	PIPE=build/qm_pipe_$(1) QM_STAGE=5_2_slew QM_INPUT=$$< QM_REVISION=$(1) NUM_CORES=$(ECO_THREADS) \
+	    $(TIME) $(ECO_OPENROAD) $(PIPE_SCRIPTS)/eco_slew.tcl 2>&1 | tee build/qm_pipe_$(1)/logs/5_2_slew.log
+
+build/qm_pipe_$(1)/5_2_slew.spef: build/qm_pipe_$(1)/5_2_slew.odb $(PIPE_SCRIPTS)/extract.tcl
+	PIPE=build/qm_pipe_$(1) QM_STAGE=5_2_slew_spef QM_INPUT=$$< QM_SPEF=$$@ NUM_CORES=$(ECO_THREADS) \
+	    $(ECO_OPENROAD) $(PIPE_SCRIPTS)/extract.tcl 2>&1 | tee build/qm_pipe_$(1)/logs/5_2_slew_spef.log
+
+build/qm_pipe_$(1)/5_3_repair.odb: build/qm_pipe_$(1)/5_2_slew.odb build/qm_pipe_$(1)/5_2_slew.spef
 	PIPE=build/qm_pipe_$(1) QM_STAGE=5_3_repair QM_INPUT=$$< NUM_CORES=$(ECO_THREADS) \
 	    $(TIME) $(ECO_OPENROAD) $(PIPE_SCRIPTS)/routed_repair.tcl 2>&1 | tee build/qm_pipe_$(1)/logs/5_3_repair.log
 
