@@ -40,6 +40,8 @@ T9     qm_top      C5 selects beside the flags; to GRT    +7.0      0           
 E1     qm_pipe     eco1 cone copy, not routed (placed)    -528.1    not kept    +0.1       not run not run    not read     eco_01_strict_priority
 E2     qm_pipe     eco2 cone copy, 10 flops; equiv fails  +2.9      0           +4.0       0       0 router   4,188        eco_02_inner_class
 E3     qm_pipe     eco2 on pipe 12; 1 point differs      +10.1     0           +9.8       0       0          4,223        eco_03_inner_class_rerun
+E4     qm_pipe     eco1 at its points; SIGNOFF PASS       +1.7      0           +9.8       0       0          4,263        eco_04_strict_priority_points
+E5     qm_pipe     eco2 with the source test; slew fails  +10.2     0           +9.0       0       0          4,230        eco_05_inner_class_sources
 =====  ==========  =====================================  ========  ==========  =========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each

@@ -21,6 +21,51 @@ qm_pipe,setup_slack_ns,0.010066
 qm_pipe,synth_cells,28695
 qm_pipe,timed_endpoints,17726
 qm_pipe,wire_length_um,255611
+qm_pipe-eco1,bench_bucket_rate_ratio,1.001
+qm_pipe-eco1,bench_collide_dequeues_per_cycle,0.6133
+qm_pipe-eco1,bench_desc_to_enq_max_cycles,7
+qm_pipe-eco1,bench_descriptors_per_cycle,1
+qm_pipe-eco1,bench_grants_per_cycle,1
+qm_pipe-eco1,bench_one_queue_dequeues_per_cycle,0.246
+qm_pipe-eco1,bench_one_slice_grants_per_cycle,0.999
+qm_pipe-eco1,bench_wdrr_share_error_max,0.238
+qm_pipe-eco1,cell_area_um2,4262.91
+qm_pipe-eco1,core_area_um2,17957
+qm_pipe-eco1,die_area_um2,19138.3
+qm_pipe-eco1,eco_cells_changed,403
+qm_pipe-eco1,excepted_endpoints,344
+qm_pipe-eco1,exceptions,6
+qm_pipe-eco1,hold_slack_ns,0.009762
+qm_pipe-eco1,max_delays_ns,1.1764
+qm_pipe-eco1,period_ns,1.1764
+qm_pipe-eco1,power_mw,71.0669
+qm_pipe-eco1,setup_slack_ns,0.001668
+qm_pipe-eco1,synth_cells,28756
+qm_pipe-eco1,timed_endpoints,17726
+qm_pipe-eco1,wire_length_um,262840
+qm_pipe-eco2,bench_bucket_rate_ratio,1.001
+qm_pipe-eco2,bench_collide_dequeues_per_cycle,0.6133
+qm_pipe-eco2,bench_desc_to_enq_max_cycles,7
+qm_pipe-eco2,bench_descriptors_per_cycle,1
+qm_pipe-eco2,bench_grants_per_cycle,1
+qm_pipe-eco2,bench_one_queue_dequeues_per_cycle,0.246
+qm_pipe-eco2,bench_one_slice_grants_per_cycle,0.999
+qm_pipe-eco2,bench_wdrr_share_error_max,0.144
+qm_pipe-eco2,bench_zero_weight_grants_per_cycle,1
+qm_pipe-eco2,cell_area_um2,4229.94
+qm_pipe-eco2,core_area_um2,17957
+qm_pipe-eco2,die_area_um2,19138.3
+qm_pipe-eco2,eco_cells_changed,284
+qm_pipe-eco2,excepted_endpoints,344
+qm_pipe-eco2,exceptions,6
+qm_pipe-eco2,hold_slack_ns,0.009033
+qm_pipe-eco2,max_delays_ns,1.1764
+qm_pipe-eco2,period_ns,1.1764
+qm_pipe-eco2,power_mw,71.0684
+qm_pipe-eco2,setup_slack_ns,0.010177
+qm_pipe-eco2,synth_cells,28057
+qm_pipe-eco2,timed_endpoints,17766
+qm_pipe-eco2,wire_length_um,260049
 qm_top,bench_bucket_rate_ratio,1.001
 qm_top,bench_collide_dequeues_per_cycle,0.6133
 qm_top,bench_desc_to_enq_max_cycles,7
