@@ -1323,8 +1323,10 @@ After either edit every endpoint of the database is compared with the
 revised netlist on the words, and for a copy also on the sources, before
 anything is placed. Every other cell is held while the new ones are
 legalized, and the usual repair, the incremental global route, the detailed
-route and the frozen flow's extraction, Vt swaps, fill and final stages
-follow.
+route follow. The new loads of any net that the route leaves over the slew
+limit are then moved behind a buffer of their own and routed (the copy can
+hang many loads on one register, run eco 05), and the frozen flow's
+extraction, Vt swaps, fill and final stages close the stage.
 
 11. Verification
 ================

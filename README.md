@@ -32,12 +32,11 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
 | frozen | **SIGNOFF PASS**, 28 passed | not signed off: SIGNOFF FAIL, 19 passed, on the layout of run top 06; run top 09 (all fixes below) had passed global route without overflow and with setup met when these figures were taken | none | pipe 12, top 06 | 0312f24, 67a8a2c |
-| `eco1` | not signed off: the stage copies 1,870 cells and removes 599 against the limit of 847, and was not routed | not run | 2,469 (over the limit) | eco 01 | c1cc132 |
-| `eco2` | not signed off: SIGNOFF FAIL, 20 passed; equiv, rtl and the bench on the final netlist fail at five class and enable points | not run | 101 added, 1 moved, 11 removed | eco 02 | c1cc132 |
+| `eco1` | **SIGNOFF PASS**, 29 passed; setup +1.7 ps, hold +9.8 ps | not run | 350 added, 53 moved, 0 removed | eco 04 | abeec1a |
+| `eco2` | not signed off: SIGNOFF FAIL, 28 passed; electrical fails at 36 pins over the slew limit (0.45 ns against 0.32), which the slew stage of 2d8e87d buffers; that route and its sign-off had not ended | not run | 283 added, 1 moved, 60 removed | eco 05 | 169a62a |
 
-Both late changes ran on the routed partition of run pipe 10, which run
-pipe 12 has since replaced as the frozen partition; their stages rerun on
-whatever database `make gds-pipe` leaves.
+Both late changes ran on the routed partition of run pipe 12. Their
+stages rerun on whatever database `make gds-pipe` leaves.
 
 ## RTL freeze
 
@@ -93,9 +92,9 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Coverage | at least 90% | 99.3% / 99.3% lines / branches (`qm_pipe`), 99.6% / 99.6% (`qm_top`) | func 04 | b7180a2 |
 | Mutants | | `qm_pipe` 29 of 30, control 20 of 20; `qm_top` 28 of 30, control 19 of 20 (survivors argued in the specification's verification section) | func 04 | b7180a2 |
 | Locator table fill | stated | 991 of 1,024 (minimum over 20 seeds) | model | 276f8b9 |
-| Late change `eco1`, cells added or moved | at most 847 (3%) | 1,870 copied, 599 removed; not routed, placed setup slack -528.1 ps | eco 01 | c1cc132 |
-| Late change `eco2`, cells added or moved | at most 847 (3%) | 101 added (42 copied with 10 flops, 59 by repair), 1 moved, 11 removed; routed clean; setup +2.9 ps, hold +4.0 ps | eco 02 | c1cc132 |
-| Late changes, bench on the patched RTL | pass; directed runs fail on the frozen RTL | both pass bench, coverage and mutants; every directed phase fails on the frozen RTL | eco 01, eco 02 | c1cc132 |
+| Late change `eco1`, cells added or moved | at most 847 (3%) | 350 added, 53 moved (314 at the points of change, the rest by repair); routed clean; setup +1.7 ps, hold +9.8 ps | eco 04 | abeec1a |
+| Late change `eco2`, cells added or moved | at most 847 (3%) | 283 added (223 copied with 10 flops, 60 by hold repair), 1 moved, 60 removed; routed clean; setup +10.2 ps, hold +9.0 ps | eco 05 | 169a62a |
+| Late changes, bench on the patched RTL | pass; directed runs fail on the frozen RTL | both pass bench, coverage and mutants; every directed phase fails on the frozen RTL and passes on the patched one | eco 03, eco 04 | abeec1a |
 
 ## Status
 
@@ -135,13 +134,10 @@ Open:
   its pin, 105 ps on their own, so the flat skew at the tree is 105.9 ps
   against 100 ps however the top is balanced (run top 08). The partition's
   tree must be tightened and the partition rebuilt.
-- `eco1` copies 1,870 cells against the limit of 847, because the change
-  sits at the start of the event priority chain and the WDRR pick, and the
-  resynthesized modules share no logic with the frozen ones after it. A
-  smaller patch at the point of change is needed. `eco2` routes clean with
-  102 cells added or moved, but equivalence fails at five points behind
-  rare configuration decodes; a fix of the stage's net reuse has not yet
-  produced a routed result. Neither revision has views or a top run.
+- `eco1` is signed off at the partition (run eco 04). `eco2` fails only
+  the slew limit on its run eco 05 database, where the copy hung 31 loads
+  on one register; the slew stage buffers them, and its route and sign-off
+  had not ended. Neither revision has a top sign-off yet.
 - The node-state assertion of review case S1 (every waiting node has
   exactly one way back) is not written; it needs internal state that the
   testbench may not reach.
