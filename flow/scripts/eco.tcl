@@ -328,6 +328,54 @@ proc ones {value} {
     return [string length [string map {0 {}} [format %llb $value]]]
 }
 
+# Sources in a net's cone, as a bit set. A rare term of a function can
+# leave no trace in its word: eco2's read-back of the inner class enable in
+# response bit 8 (address 0x0A00) had the word of the frozen read-back,
+# which lacks the enable, so that net was reused and equiv failed there (run
+# eco 03). A net is therefore reused only where its cone reads exactly the
+# same sources as the revised one.
+proc source_bit {key} {
+    if {![info exists ::source_bits($key)]} {
+        set ::source_bits($key) [expr {1 << [array size ::source_bits]}]
+    }
+    return $::source_bits($key)
+}
+
+proc support {side net} {
+    set stack [list $net]
+    while {[llength $stack]} {
+        set current [lindex $stack end]
+        if {[info exists ::supports($side,$current)]} {
+            set stack [lreplace $stack end end]
+            continue
+        }
+        set inputs [lsearch -all -inline -not -exact [gate_inputs $side $current] ""]
+        set missing {}
+        foreach input $inputs {
+            if {![info exists ::supports($side,$input)]} {
+                lappend missing $input
+            }
+        }
+        if {[llength $missing]} {
+            lappend stack {*}$missing
+            continue
+        }
+        set value 0
+        if {[info exists ::source_of($side,$current)]} {
+            lassign $::source_of($side,$current) kind first
+            if {$kind eq "source"} {
+                set value [source_bit $first]
+            }
+        }
+        foreach input $inputs {
+            set value [expr {$value | $::supports($side,$input)}]
+        }
+        set ::supports($side,$current) $value
+        set stack [lreplace $stack end end]
+    }
+    return $::supports($side,$net)
+}
+
 set reusable 0
 foreach key [array names ::source_of routed,*] {
     set net [string range $key 7 end]
@@ -512,7 +560,7 @@ puts "qm: [llength $changed] changed endpoints: $changed"
 puts "qm: [llength $kept_points] endpoints keep their logic: $kept_points"
 
 # ==============================================================================
-# Cone copy
+# New cells and nets
 # ==============================================================================
 
 set created_cells {}
@@ -533,8 +581,54 @@ proc new_net {} {
     return $net
 }
 
-# New registers are scan flops from the start
+# A new gate on the given input nets, returning its output net
+proc gate {master args} {
+    set inst [new_cell $master]
+    foreach {pin net} $args {
+        [$inst findITerm $pin] connect $net
+    }
+    set output [new_net]
+    [$inst findITerm [lindex [output_pins $master] 0]] connect $output
+    return $output
+}
+
+# The database net of a function: one the partition has, one made here, or
+# the inverse of either through a new inverter
+proc net_of_word {value} {
+    foreach candidate [list $value [expr {~$value & $::mask}]] {
+        if {[info exists ::made($candidate)]} {
+            set net $::made($candidate)
+        } elseif {[info exists ::reuse($candidate)]} {
+            set net [$::block findNet $::reuse($candidate)]
+        } else {
+            continue
+        }
+        if {$candidate != $value} {
+            set net [gate INVx1_ASAP7_75t_R A $net]
+            incr ::inverted
+            set ::made($value) $net
+        }
+        return $net
+    }
+    error "qm: no net of the partition carries the function asked for"
+}
+
 set scan_enable [scan_enable_net]
+set dropped_nets {}
+
+# ==============================================================================
+# Change at its point, or cone copy
+# ==============================================================================
+
+# A revision with its own points script adds its logic beside the frozen
+# logic and joins it where the function changes. The others copy the changed
+# endpoints' cones from the revised netlist.
+if {[info exists ::env(QM_POINTS)]} {
+    puts "qm: change made at its point by $::env(QM_POINTS)"
+    source $::env(QM_POINTS)
+} else {
+
+# New registers are scan flops from the start
 foreach point $added {
     set key  [string range $point 2 end]
     set name $::registers(revised,$key)
@@ -587,9 +681,10 @@ proc routed_net {net} {
         logic {
             set value [word revised $net]
             set inverse [expr {~$value & $::mask}]
-            if {[info exists ::reuse($value)]} {
+            set sources [support revised $net]
+            if {[info exists ::reuse($value)] && [support routed $::reuse($value)] == $sources} {
                 set result [$::block findNet $::reuse($value)]
-            } elseif {[info exists ::reuse($inverse)]} {
+            } elseif {[info exists ::reuse($inverse)] && [support routed $::reuse($inverse)] == $sources} {
                 set result [new_net]
                 set inverter [new_cell INVx1_ASAP7_75t_R]
                 [$inverter findITerm A] connect [$::block findNet $::reuse($inverse)]
@@ -644,7 +739,6 @@ proc endpoint_pin {point} {
     }
 }
 
-set dropped_nets {}
 foreach point [concat $changed $added] {
     set net [routed_net $::endpoints(revised,$point)]
     set pin [endpoint_pin $point]
@@ -654,6 +748,7 @@ foreach point [concat $changed $added] {
         lappend dropped_nets $old
     }
     $pin connect $net
+}
 }
 
 # ==============================================================================
@@ -751,6 +846,53 @@ while {[llength $queue]} {
 }
 puts "qm: [llength $created_cells] cells copied in, [llength $swept] dead cells removed"
 puts "qm: gates copied by module: $::copied_by_scope; $::inverted inverters for inverse functions"
+
+# ==============================================================================
+# Endpoints against the revised netlist
+# ==============================================================================
+
+# The edited database is read back and every endpoint's word compared with
+# the revised netlist's, so that a wrong edit stops the stage ahead of the
+# route. A change that shows only in rare states passes here and is left to
+# the equivalence check of sign-off.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [$bterm getSigType] ni {POWER GROUND}} {
+        add_port patched [$bterm getName] [$bterm getIoType] [[$bterm getNet] getName]
+    }
+}
+foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+        }
+    }
+    add_instance patched [$inst getName] [[$inst getMaster] getName] $pins
+}
+set differing_points {}
+set other_sources {}
+set checked 0
+foreach key [lsort [array names ::endpoints revised,*]] {
+    set point [string range $key 8 end]
+    incr checked
+    if {![info exists ::endpoints(patched,$point)]
+        || [word revised $::endpoints($key)] != [word patched $::endpoints(patched,$point)]} {
+        lappend differing_points $point
+    } elseif {[support revised $::endpoints($key)] != [support patched $::endpoints(patched,$point)]} {
+        lappend other_sources $point
+    }
+}
+if {[llength $differing_points]} {
+    error "qm: [llength $differing_points] of $checked endpoints differ from the revised netlist: [lrange $differing_points 0 19]"
+}
+puts "qm: all $checked endpoints match the revised netlist on $::width random patterns"
+
+# A copied cone reads the same sources as the revised one. A change made at
+# its point keeps frozen logic beside the new, whose sources can differ.
+puts "qm: [llength $other_sources] endpoints read other sources than in the revised netlist: [lrange $other_sources 0 19]"
+if {[llength $other_sources] && ![info exists ::env(QM_POINTS)]} {
+    error "qm: a copied cone reads other sources than the revised netlist"
+}
 
 # ==============================================================================
 # Placement of the new cells

@@ -33,12 +33,11 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
 | frozen | **SIGNOFF PASS**, 28 passed | not signed off: SIGNOFF OPEN, 27 passed; open: ir, clocks (both in `signoff/pending`) | none | pipe 12, top 10 | 2a68c64 (both sign-offs) |
-| `eco1` | not signed off: the stage copies 1,870 cells and removes 599 against the limit of 847, and was not routed | not run | 2,469 (over the limit) | eco 01 | c1cc132 |
-| `eco2` | not signed off: SIGNOFF FAIL, 20 passed; equiv, rtl and the bench on the final netlist fail at five class and enable points | not run | 101 added, 1 moved, 11 removed | eco 02 | c1cc132 |
+| `eco1` | **SIGNOFF PASS**, 29 passed; setup +1.7 ps, hold +9.8 ps | not run | 350 added, 53 moved, 0 removed | eco 04 | abeec1a |
+| `eco2` | not signed off: SIGNOFF FAIL, 28 passed; electrical fails at 36 pins over the slew limit (0.45 ns against 0.32), which the slew stage of 2d8e87d buffers; that route and its sign-off had not ended | not run | 283 added, 1 moved, 60 removed | eco 05 | 169a62a |
 
-Both late changes ran on the routed partition of run pipe 10, which run
-pipe 12 has since replaced as the frozen partition; their stages rerun on
-whatever database `make gds-pipe` leaves.
+Both late changes ran on the routed partition of run pipe 12. Their
+stages rerun on whatever database `make gds-pipe` leaves.
 
 ## RTL freeze
 
@@ -96,9 +95,9 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Coverage | at least 90% | 99.3% / 99.3% lines / branches (`qm_pipe`), 99.6% / 99.6% (`qm_top`) | func 05 | d560562 |
 | Mutants | | `qm_pipe` 29 of 30, control 20 of 20; `qm_top` 28 of 30, control 19 of 20 (survivors argued in the specification's verification section) | func 05 | d560562 |
 | Locator table fill | stated | 991 of 1,024 (minimum over 20 seeds) | model | 276f8b9 |
-| Late change `eco1`, cells added or moved | at most 847 (3%) | 1,870 copied, 599 removed; not routed, placed setup slack -528.1 ps | eco 01 | c1cc132 |
-| Late change `eco2`, cells added or moved | at most 847 (3%) | 101 added (42 copied with 10 flops, 59 by repair), 1 moved, 11 removed; routed clean; setup +2.9 ps, hold +4.0 ps | eco 02 | c1cc132 |
-| Late changes, bench on the patched RTL | pass; directed runs fail on the frozen RTL | both pass bench, coverage and mutants; every directed phase fails on the frozen RTL | eco 01, eco 02 | c1cc132 |
+| Late change `eco1`, cells added or moved | at most 847 (3%) | 350 added, 53 moved (314 at the points of change, the rest by repair); routed clean; setup +1.7 ps, hold +9.8 ps | eco 04 | abeec1a |
+| Late change `eco2`, cells added or moved | at most 847 (3%) | 283 added (223 copied with 10 flops, 60 by hold repair), 1 moved, 60 removed; routed clean; setup +10.2 ps, hold +9.0 ps | eco 05 | 169a62a |
+| Late changes, bench on the patched RTL | pass; directed runs fail on the frozen RTL | both pass bench, coverage and mutants; every directed phase fails on the frozen RTL and passes on the patched one | eco 03, eco 04 | abeec1a |
 
 ## Status
 
@@ -147,7 +146,13 @@ Open:
   waiting slices in `qm_refill`, which needs a partition and top rebuild;
   the RTL is unchanged. After a cold start the highest slices wait about
   400 cycles for their first dequeue.
-- Late changes: see the revisions table; neither revision is signed off.
+- `eco1` is signed off at the partition (run eco 04). `eco2` fails only
+  the slew limit on its run eco 05 database, where the copy hung 31 loads
+  on one register; the slew stage buffers them, and its route and sign-off
+  had not ended. Neither revision has a top verdict: the top configurations
+  of both revisions name the frozen top database as both the start of the
+  `[frozen]` table and the final layout, and its stream holds the frozen
+  partition, so they must be corrected first.
 - `qm_top` mutants: survivors 2, 23 and 97 change no checked output; the
   `qm_pipe` read-enable survivor changes no output (specification,
   verification section).
