@@ -220,7 +220,7 @@ CI_CHECKS    := lock,design,bench,mutants,coverage
 # NUM_CORES threads to their SIGNOFF_JOBS
 ci:
 	$(MAKE) --no-print-directory ci-model
-	$(MAKE) --no-print-directory check-node-state check-node-state-fails
+	$(MAKE) --no-print-directory -j 2 check-node-state check-node-state-fails
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	$(MAKE) --no-print-directory ci-early
 

@@ -44,6 +44,7 @@ E2     qm_pipe     eco2 cone copy, 10 flops; equiv fails  +2.9      0           
 E3     qm_pipe     eco2 on pipe 12; 1 point differs      +10.1     0           +9.8       0       0          4,223        eco_03_inner_class_rerun
 E4     qm_pipe     eco1 at its points; SIGNOFF PASS       +1.7      0           +9.8       0       0          4,263        eco_04_strict_priority_points
 E5     qm_pipe     eco2 with the source test; slew fails  +10.2     0           +9.0       0       0          4,230        eco_05_inner_class_sources
+E6     qm_pipe     eco2 with the slew stage; PASS (30)    +4.8      0           +9.2       0       0          4,230        eco_06_inner_class_slew
 =====  ==========  =====================================  ========  ==========  =========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each

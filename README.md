@@ -34,7 +34,7 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 |---|---|---|---|---|---|
 | frozen | **SIGNOFF PASS**, 28 passed | not signed off: SIGNOFF OPEN, 27 passed; open: ir, clocks (both in `signoff/pending`) | none | pipe 12, top 10 | 2a68c64 (both sign-offs) |
 | `eco1` | **SIGNOFF PASS**, 29 passed; setup +1.7 ps, hold +9.8 ps | not run | 350 added, 53 moved, 0 removed | eco 04 | abeec1a |
-| `eco2` | not signed off: SIGNOFF FAIL, 28 passed; electrical fails at 36 pins over the slew limit (0.45 ns against 0.32), which the slew stage of 2d8e87d buffers; that route and its sign-off had not ended | not run | 283 added, 1 moved, 60 removed | eco 05 | 169a62a |
+| `eco2` | **SIGNOFF PASS**, 30 passed; setup +4.8 ps, hold +9.2 ps | not run | 286 added, 1 moved, 60 removed | eco 06 | ea52b58 |
 
 Both late changes ran on the routed partition of run pipe 12. Their
 stages rerun on whatever database `make gds-pipe` leaves.
@@ -96,7 +96,7 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Mutants | | `qm_pipe` 29 of 30, control 20 of 20; `qm_top` 28 of 30, control 19 of 20 (survivors argued in the specification's verification section) | func 05 | d560562 |
 | Locator table fill | stated | 991 of 1,024 (minimum over 20 seeds) | model | 276f8b9 |
 | Late change `eco1`, cells added or moved | at most 847 (3%) | 350 added, 53 moved (314 at the points of change, the rest by repair); routed clean; setup +1.7 ps, hold +9.8 ps | eco 04 | abeec1a |
-| Late change `eco2`, cells added or moved | at most 847 (3%) | 283 added (223 copied with 10 flops, 60 by hold repair), 1 moved, 60 removed; routed clean; setup +10.2 ps, hold +9.0 ps | eco 05 | 169a62a |
+| Late change `eco2`, cells added or moved | at most 847 (3%) | 286 added (223 copied with 10 flops, 60 by hold repair, 3 slew buffers), 1 moved, 60 removed; routed clean; setup +4.8 ps, hold +9.2 ps | eco 06 | ea52b58 |
 | Late changes, bench on the patched RTL | pass; directed runs fail on the frozen RTL | both pass bench, coverage and mutants; every directed phase fails on the frozen RTL and passes on the patched one | eco 03, eco 04 | abeec1a |
 
 ## Status
@@ -146,10 +146,9 @@ Open:
   waiting slices in `qm_refill`, which needs a partition and top rebuild;
   the RTL is unchanged. After a cold start the highest slices wait about
   400 cycles for their first dequeue.
-- `eco1` is signed off at the partition (run eco 04). `eco2` fails only
-  the slew limit on its run eco 05 database, where the copy hung 31 loads
-  on one register; the slew stage buffers them, and its route and sign-off
-  had not ended. Neither revision has a top verdict: the top configurations
+- Both late changes are signed off at the partition (`eco1` run eco 04,
+  `eco2` run eco 06, whose slew stage buffered the 31 loads that the copy
+  hung on one register). Neither revision has a top verdict: the top configurations
   of both revisions name the frozen top database as both the start of the
   `[frozen]` table and the final layout, and its stream holds the frozen
   partition, so they must be corrected first.
