@@ -405,24 +405,24 @@ Revision    Change                                       Status
 ==========  ===========================================  =====================================
 frozen      None                                         Built and delivered. ``qm_pipe``
                                                          signed off (run pipe 12), ``qm_top``
-                                                         not signed off (run top 06)
+                                                         not signed off, SIGNOFF OPEN with
+                                                         ir and clocks open (run top 10)
 ``eco1``    Strict priority: a backlogged queue of       Awaits the launch customer's
             weight 0 goes ahead of its slice's           approval. ``qm_pipe`` signed off
             rotation and still charges the shaper        (run eco 04, commit abeec1a), 350
                                                          cells added and 53 moved. ``qm_top``
                                                          not run
 ``eco2``    Inner traffic class: with the descriptor's   Awaits the parser owner's approval.
-            ``decap`` flag and the new enable (bit 8     ``qm_pipe`` not signed off: every
-            of the pipe's word 0x0A00) both set, the     check passes but the slew limit at
-            slice map is read with ``inner_tclass``      36 pins (run eco 05, commit
-                                                         169a62a), 283 cells added, 1 moved.
-                                                         ``qm_top`` not run
+            ``decap`` flag and the new enable (bit 8     ``qm_pipe`` signed off (run eco 06,
+            of the pipe's word 0x0A00) both set, the     flow of commit ea52b58), 286 cells
+            slice map is read with ``inner_tclass``      added and 1 moved. ``qm_top`` not
+                                                         run
 ==========  ===========================================  =====================================
 
 Neither revision changes a port. Both ran on the routed partition of run
 pipe 12. The stage of ``eco2`` buffers the new loads of nets over the slew
-limit after the route (commit 2d8e87d), and that run had not ended when
-these notes were written. The views of a revision come from
+limit after the route (commit 2d8e87d, three buffers in run eco 06). The
+views of a revision come from
 ``build/qm_pipe_eco1/views`` or ``build/qm_pipe_eco2/views`` (``make
 eco1-views``, ``make eco2-views``). The top of a revision is the frozen top
 with that revision's partition views and stream, and has not been signed
