@@ -162,7 +162,12 @@ Open:
   full `make signoff` takes about five hours. It has not yet been run from
   a clean checkout with these results.
 
-Nothing but `qm_pipe` is signed off.
+- CI (`.ci/run`) last passed in full on commit d253c99. A run on commit
+  ea52b58 had passed the model tests, the node checks and the partition
+  flow when these notes were written; its function and early checks had
+  not ended.
+
+Nothing but `qm_pipe` and the two late changes' partitions are signed off.
 
 ## Documents
 
