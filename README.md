@@ -162,10 +162,10 @@ Open:
   full `make signoff` takes about five hours. It has not yet been run from
   a clean checkout with these results.
 
-- CI (`.ci/run`) last passed in full on commit d253c99. A run on commit
-  ea52b58 had passed the model tests, the node checks and the partition
-  flow when these notes were written; its function and early checks had
-  not ended.
+- CI (`.ci/run`) passed on a clean clone of commit ea52b58 in 2,686 s,
+  with a partition sign-off and other runs beside it on the machine, over
+  the 20-minute aim; its time alone is not measured. The node checks add
+  two bench builds, which now run side by side (commit 1e207b5).
 
 Nothing but `qm_pipe` and the two late changes' partitions are signed off.
 
