@@ -255,15 +255,17 @@ The findings are listed below.
        ones. The four to six highest slices of a pipe get no dequeue in
        20,000 cycles.
      - serious
-     - Open. No fix in the frozen design. The refills must take the waiting
-       slices in rotation rather than lowest first (``qm_refill``). The
-       workload run allows 800 cycles during its 400-cycle warm-up and holds
-       400 cycles after it.
+     - ``qm_refill`` takes the waiting slices in rotation, from the slice
+       after the last one refilled (QM Block Specification, section 3.5).
+       The workload run allows 800 cycles during its 400-cycle warm-up and
+       holds 400 cycles after it.
      - workload, and the directed run refill_load
-     - Fails (run func 05). Longest wait of a backlogged slice for a dequeue,
-       seeds 1 to 3: 127 cycles with eight queues a slice, 294 to 348 cycles
-       with one queue a slice and sources at 20%, and the whole window of
-       20,000 cycles with sources at 50%
+     - Passed (run func 06). Longest wait of a backlogged slice for a
+       dequeue, seeds 1 to 3: 127 cycles with eight queues a slice, 250 to
+       268 cycles with one queue a slice and sources at 50%, and 116 to 174
+       cycles at 20%. The RTL that takes the lowest waiting slice failed
+       refill_load, the highest four to six slices of a pipe waiting the
+       whole window of 20,000 cycles (run func 05)
    * - S1
      - A charge of a waiting node is decided in the cycle its slot is read, or
        in its expiry cycle, and a second charge of the node follows in C5.

@@ -438,7 +438,10 @@ non-zero weight covers the largest packet of 16,383 bytes in one refill.
 Dequeues do not change the deficit, and lengths come back later, so grants in
 flight can drive a deficit negative. The pick uses only ``positive``. A slice
 is *waiting* when it has backlogged queues of non-zero weight and none of them
-is positive. ``qm_refill`` takes the lowest waiting slice once no weight
+is positive. ``qm_refill`` takes the waiting slices in rotation: the lowest
+waiting slice above the last slice refilled, or the lowest waiting slice when
+none lies above it (after reset the last slice counts as 31). It starts a
+round once no weight
 update is pending, in the change register or in the queue, and the previous
 refill has passed W. It records the slice's backlogged queues of non-zero
 weight, moves the slice's pointer on by one, and sends one refill for each of
@@ -448,17 +451,19 @@ its last refill has passed W, so a grant in that time is answered with
 ``sent`` low. Without this mask a grant between the first and the last
 refill write would see only some queues positive and take the queue that
 had just been charged. The slice is examined
-again after its last refill, and it is refilled again if it is still
-waiting. A slice reports itself able to send only when one of its queues can
+again after its last refill, and it is refilled again in its turn if it is
+still waiting. A slice reports itself able to send only when one of its queues can
 send (section 3.7), so grants to a waiting slice stop after those already in
 flight, which are answered with ``sent`` low.
 
 A round of one slice takes about four cycles, so the refills of a pipe
 keep up with its dequeues only while a round covers more than one packet.
 Where each refill covers a single packet (weight 1 and packets near
-16,383 bytes), some slice is waiting in almost every cycle, the lowest
-waiting slices take every round, and the highest slices of the pipe are
-not refilled at all (QM Design Review, case C7).
+16,383 bytes), some slice is waiting in almost every cycle. Taken lowest
+first, the low slices would take every round and the highest slices of the
+pipe would not be refilled at all (QM Design Review, case C7). In rotation,
+every waiting slice is refilled within one pass over the 32 slices, about
+130 cycles.
 
 3.6 Length returns
 ------------------

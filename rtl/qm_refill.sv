@@ -41,13 +41,34 @@ module qm_refill (
         end
     end
 
-    // Lowest waiting slice
+    // Waiting slices in rotation: the lowest waiting slice above the last
+    // one refilled, else the lowest waiting slice. Lowest first alone
+    // starves the high slices where each round covers one packet.
+    logic [4:0]  last;
+    logic [31:0] later;
+
     always_comb begin
+        for (int s = 0; s < 32; s++)
+            later[s] = waiting[s] && 5'(s) > last;
         chosen = '0;
         for (int s = 31; s >= 0; s--) begin
             if (waiting[s])
                 chosen = 32'd1 << s;
         end
+        if (|later) begin
+            chosen = '0;
+            for (int s = 31; s >= 0; s--) begin
+                if (later[s])
+                    chosen = 32'd1 << s;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            last <= 5'd31;
+        else if (advance_valid)
+            last <= advance_slice;
     end
 
     // One-hot select of its queues and pointer
