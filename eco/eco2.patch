@@ -49,7 +49,7 @@ doc/specification.rst (section 11.1).
  =============================================  ===================================================
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1381,7 +1381,10 @@
+@@ -1464,7 +1464,10 @@
  zero_weight        A backlogged weight-0 queue, alone and beside others, not dequeued
                     and its slice not reported able
  ring_traffic       Reads and writes to each node during traffic, undecoded addresses,
@@ -437,15 +437,15 @@ doc/specification.rst (section 11.1).
          old_fields = tables[p].classify(desc_data[p], old_weight);
          if (pending[p] != null) begin
              new_fields = pending[p].classify(desc_data[p], new_weight);
-@@ -960,6 +965,7 @@
-             "ring_traffic": test_ring_traffic();
+@@ -961,6 +966,7 @@
              "late_charge":  test_late_charge();
              "refill_grant": test_refill_grant();
+             "refill_load":  test_refill_load();
 +            "inner_class":  test_inner_class();
              default:        fail($sformatf("unknown test %s", test_name));
          endcase
          finish_run();
-@@ -2875,6 +2881,158 @@
+@@ -2879,6 +2885,158 @@
          drain(5000, "ring traffic");
          check_dropped("ring traffic");
          print_latency();
