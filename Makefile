@@ -226,6 +226,21 @@ ci:
 
 ci-model:
 	python3 model/test_model.py
+	$(MAKE) --no-print-directory check-revision-configs check-revision-configs-fails
+
+# The late changes' design files and top configurations follow the frozen
+# ones; a copy whose frozen top configuration has changed must fail
+.PHONY: check-revision-configs check-revision-configs-fails
+check-revision-configs:
+	python3 scripts/revision_configs.py --check
+
+check-revision-configs-fails:
+	rm -rf build/checks/revision_configs
+	mkdir -p build/checks/revision_configs
+	cp -r designs signoff build/checks/revision_configs/
+	sed -i 's/^patience = 4$$/patience = 5/' build/checks/revision_configs/signoff/qm_top.toml
+	! cmp -s signoff/qm_top.toml build/checks/revision_configs/signoff/qm_top.toml
+	! python3 scripts/revision_configs.py --check --root build/checks/revision_configs
 
 # The shaper's node-state check (design review case S1) binds into the RTL,
 # which sign-off's bench may not do, so it runs outside sign-off. The
@@ -287,7 +302,8 @@ include flow/eco.mk
 # ==============================================================================
 
 # Every level from RTL to GDS and its hand-off views, both late changes on
-# the partition, then sign-off and the project's own checks.
+# the partition and the frozen top on each revised partition, then sign-off
+# and the project's own checks of every level of every revision.
 # Each step runs even when an earlier check fails, and any failure fails the
 # target. The own checks read sign-off's parasitics and reports.
 .PHONY: signoff
@@ -296,12 +312,14 @@ signoff:
 	$(MAKE) --no-print-directory views-pipe gds-top
 	$(MAKE) --no-print-directory views-top
 	$(MAKE) --no-print-directory -k eco-pipe
+	$(MAKE) --no-print-directory -k eco-top
 	status=0; \
 	signoff run signoff/qm_pipe.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/qm_top.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks gate-checks || status=1; \
 	for revision in $(ECO_REVISIONS); do \
 	    signoff run signoff/qm_pipe_$$revision.toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_pipe_$$revision || status=1; \
-	    $(MAKE) --no-print-directory $$revision-runs $$revision-scan-shift || status=1; \
+	    signoff run signoff/qm_top_$$revision.toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_top_$$revision || status=1; \
+	    $(MAKE) --no-print-directory -k $$revision-runs $$revision-own-checks $$revision-gate-checks || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks gate-checks || status=1; \
 	exit $$status

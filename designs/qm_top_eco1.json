@@ -86,7 +86,8 @@
       "+test=short_reset",
       "+test=zero_weight",
       "+test=ring_traffic",
-      "+test=late_charge"
+      "+test=late_charge",
+      "+test=refill_load"
     ],
     "timescale": "1ns/1ps"
   },

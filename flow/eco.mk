@@ -15,7 +15,9 @@ ECO_SOURCES   := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh doc
 ECO_RUNS_eco1 := zero_weight:ahead zero_weight:alone zero_weight:shares
 ECO_RUNS_eco2 := inner_class:combinations inner_class:change inner_class:reset
 
-.PHONY: eco-pipe $(foreach r,$(ECO_REVISIONS),$(r)-pipe $(r)-synth $(r)-source $(r)-scan-shift $(r)-views $(r)-runs $(r)-signoff)
+.PHONY: eco-pipe eco-top $(foreach r,$(ECO_REVISIONS),$(r)-pipe $(r)-synth $(r)-source $(r)-scan-shift $(r)-views $(r)-runs $(r)-signoff \
+        $(r)-top $(r)-top-signoff $(r)-own-checks $(r)-gate-checks)
+eco-top: $(foreach r,$(ECO_REVISIONS),$(r)-top)
 eco-pipe: $(foreach r,$(ECO_REVISIONS),$(r)-pipe)
 
 # A revision with a points script is joined at its points of change, the
@@ -134,6 +136,37 @@ $(1)-views: build/qm_pipe_$(1)/6_final.odb
 
 $(1)-signoff: build/qm_pipe_$(1)/6_final.gds
 	signoff run signoff/qm_pipe_$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_pipe_$(1)
+
+# ------------------------------------------------------------------------------
+# The frozen top on the revised partition
+# ------------------------------------------------------------------------------
+
+# The frozen top's database and netlist, streamed with the revised
+# partition's stream, and the top's views written on the revised partition's
+$(1)-top: $(1)-views
+	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 REVISION=$(1) gds-top views-top
+
+$(1)-top-signoff:
+	signoff run signoff/qm_top_$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_top_$(1)
+
+# Flat timing, clock tree, Vt share, utilization and IR sum on both levels of
+# the revision, from its sign-off runs' parasitics and reports
+$(1)-own-checks:
+	$(MAKE) --no-print-directory -f flow/checks.mk -k own-checks CHECKS=build/checks_$(1) \
+	    CHECK_PIPE_NETLIST=build/qm_pipe_$(1)/6_final.v CHECK_PIPE_DB=build/qm_pipe_$(1)/6_final.odb \
+	    CHECK_PIPE_SPEF_SS=build/signoff/qm_pipe_$(1)/parasitics/SS.spef \
+	    CHECK_PIPE_SPEF_FF=build/signoff/qm_pipe_$(1)/parasitics/FF.spef \
+	    CHECK_TOP_NETLIST=build/qm_top_$(1)/6_final.v CHECK_TOP_DB=build/qm_top_$(1)/6_final.odb \
+	    CHECK_TOP_SPEF_SS=build/signoff/qm_top_$(1)/parasitics/SS.spef \
+	    CHECK_TOP_SPEF_FF=build/signoff/qm_top_$(1)/parasitics/FF.spef \
+	    CHECK_PIPE_REPORT=build/signoff/qm_pipe_$(1)/report.json \
+	    CHECK_TOP_REPORT=build/signoff/qm_top_$(1)/report.json \
+	    CHECK_PIPE_VIEW_LIB=build/qm_pipe_$(1)/views/qm_pipe_ss.lib
+
+# Scan shift through every chain and the four-state runs at both levels
+$(1)-gate-checks:
+	$(MAKE) --no-print-directory -k gate-checks GATE_BUILD=build/gate_$(1) \
+	    GATE_PIPE_NETLIST=build/qm_pipe_$(1)/6_final.v GATE_TOP_NETLIST=build/qm_top_$(1)/6_final.v
 endef
 
 $(foreach r,$(ECO_REVISIONS),$(eval $(call eco_revision,$(r))))

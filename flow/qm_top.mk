@@ -158,7 +158,7 @@ PIPE_HINT        := make gds-pipe builds it
 TOP_HINT         := make gds-top builds it
 else
 PIPE_HINT        := the ECO stage of revision $(REVISION) builds the partition there first
-TOP_HINT         := the top of revision $(REVISION) is built there on that partition first
+TOP_HINT         := make gds-top REVISION=$(REVISION) copies the frozen top there and streams it with the revised partition
 endif
 
 # ------------------------------------------------------------------------------
@@ -281,6 +281,7 @@ $(TOP)/$(1).odb: $(2) $(TOP)/stamps/$(1)
 	TOP_STAGE=$(1) TOP_INPUT=$(2) $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/$(3).tcl 2>&1 | tee $(TOP)/logs/$(1).log
 endef
 
+ifeq ($(REVISION),frozen)
 $(eval $(call top_stage,2_1_floorplan,$(TOP)/1_synth.v,top_floorplan,$(TOP_PIPE_LEF)))
 $(eval $(call top_stage,2_2_pins,$(TOP)/2_1_floorplan.odb,top_pins))
 $(eval $(call top_stage,2_3_grid,$(TOP)/2_2_pins.odb,top_power_grid,$(TOP_SCRIPTS)/top_bumps.tcl flow/qm_top/config.mk))
@@ -305,6 +306,23 @@ $(TOP)/stamps/extract: FORCE
 $(TOP)/5_4_drt.spef: $(TOP)/5_4_drt.odb $(TOP)/stamps/extract
 	TOP_STAGE=5_4_drt_spef TOP_INPUT=$< TOP_SPEF=$@ $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_extract.tcl 2>&1 | tee $(TOP)/logs/5_4_drt_spef.log
 $(eval $(call top_stage,6_final,$(TOP)/6_1_fill.odb,top_final))
+else
+
+# A revision keeps the frozen top's netlist and layout: its final database,
+# DEF and netlist are copies, and only the stream differs, with the revised
+# partition's stream merged (make gds-top REVISION=...).
+TOP_FROZEN       := build/qm_top
+$(TOP)/6_final.odb: $(TOP_FROZEN)/6_final.odb
+	mkdir -p $(TOP)/logs
+	cp $< $@
+
+$(TOP)/6_final.def: $(TOP_FROZEN)/6_final.def $(TOP)/6_final.odb
+	cp $< $@
+
+$(TOP)/6_final.v: $(TOP_FROZEN)/6_final.v $(TOP)/6_final.odb
+	cp $< $@
+
+endif
 
 .PHONY: floorplan-top place-top report-top bumps-top
 floorplan-top: $(TOP)/2_3_grid.odb
@@ -341,7 +359,9 @@ $(TOP)/5_3_hold.ok: $(TOP)/5_3_hold.odb
 	    echo "global route overflow: $$overflow"; test -n "$$overflow" && test "$$overflow" = 0
 	touch $@
 
+ifeq ($(REVISION),frozen)
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
+endif
 
 # The partition's stream keeps its own via cells, whose names the top's
 # may share, so a copy with those cells renamed is merged instead

@@ -12,10 +12,14 @@ set block [current_block]
 # ==============================================================================
 
 # Rows are cut around each macro by its halo, with an end cap at every cut.
-# Slivers under 4 um, as between the backs of two macros, lose their rows.
+# Slivers under 4.5 um, as between the backs of the east way stack and the
+# west queue files (4.16 um between their halos), lose their rows. With a
+# bound of 4.0 um that sliver kept rows and end caps inside the hard
+# blockage of the back-to-back gap, and the placement check refused them
+# (DPL-0004 at 480 end caps).
 tapcell \
     -distance       25 \
-    -row_min_width  4.0 \
+    -row_min_width  4.5 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master  TAPCELL_ASAP7_75t_R \
     -halo_width_x   $::env(QM_MACRO_HALO_X) \
