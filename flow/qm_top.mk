@@ -297,7 +297,7 @@ $(eval $(call top_stage,5_1_grt,$(TOP)/4_3_hold.odb,top_global_route,$(TOP_SCRIP
 $(eval $(call top_stage,5_2_setup,$(TOP)/5_1_grt.odb,top_global_route_setup,constraints/qm_top.sdc))
 $(eval $(call top_stage,5_3_hold,$(TOP)/5_2_setup.odb,top_global_route_hold,constraints/qm_top.sdc))
 $(eval $(call top_stage,5_4_drt,$(TOP)/5_3_hold.odb,top_detail_route,flow/qm_top/config.mk))
-$(eval $(call top_stage,5_5_swap,$(TOP)/5_4_drt.odb,top_routed_repair,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP)/5_4_drt.spef))
+$(eval $(call top_stage,5_5_swap,$(TOP)/5_4_drt.odb,top_routed_repair,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP)/5_4_drt.spef flow/qm_top/config.mk))
 $(eval $(call top_stage,6_1_fill,$(TOP)/5_5_swap.odb,top_fill))
 
 $(TOP)/stamps/extract: FORCE

@@ -112,6 +112,9 @@ export TOP_CTS_CLUSTER_DIAMETER = 20
 # The top's latest register is placed this far ahead of the partitions'
 # latest, as their clock pins and views give it at the tree
 export TOP_CLOCK_HEADROOM       = 5
+# Routed slew at SS above which a clock leaf buffer takes the SLVT flavour
+# (ps); the limit is 60 ps at TT
+export TOP_CLOCK_LEAF_SLEW      = 66
 
 # ==============================================================================
 # Detailed route

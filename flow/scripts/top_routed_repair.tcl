@@ -160,6 +160,78 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ==============================================================================
+# Clock leaves
+# ==============================================================================
+
+# The tree builder bounds a leaf's diameter, not its routed slew: one gated
+# leaf of the buckets reached 75.6 ps at 13 clock pins at TT (run top 10,
+# limit 60 ps), and another 63.2 ps at 6 pins (run top 09). A leaf buffer
+# whose sinks see more than TOP_CLOCK_LEAF_SLEW at SS on the routed wires
+# takes the SLVT flavour of its cell: the stronger output keeps every wire
+# and footprint, and moves its sinks a few ps earlier, which the hold swaps
+# below then see.
+proc swap_slow_clock_leaves {limit} {
+    set db [ord::get_db]
+    set seen 0
+    set swapped 0
+    set worst_left 0.0
+    foreach inst [[current_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || ![is_buffer $inst]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set leaf  1
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[is_buffer $load] || [[$load getMaster] isBlock]} {
+                set leaf 0
+                break
+            }
+            set slew [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {![string is double -strict $slew]} {
+                error "qm_top: no slew at [$load getName]/[[$iterm getMTerm] getName]"
+            }
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {!$leaf} {
+            continue
+        }
+        incr seen
+        set master [[$inst getMaster] getName]
+        if {$worst <= $limit || ![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $master -> cell own] || $own eq "SL"} {
+            set worst_left [expr {$worst > $limit ? max($worst_left, $worst) : $worst_left}]
+            continue
+        }
+        set twin [$db findMaster ${cell}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} {
+            error "qm_top: no ${cell}_ASAP7_75t_SL"
+        }
+        $inst swapMaster $twin
+        set after 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set after [expr {max($after, [get_property $pin slew_max])}]
+            }
+        }
+        puts [format "qm_top: clock leaf %s %s -> %s, slew at SS %.1f -> %.1f ps" \
+            [$inst getName] $master [$twin getName] $worst $after]
+        set worst_left [expr {$after > $limit ? max($worst_left, $after) : $worst_left}]
+        incr swapped
+    }
+    puts [format "qm_top: %d of %d clock leaves over %.1f ps at SS swapped to SLVT; worst left over it %.1f ps" \
+        $swapped $seen $limit $worst_left]
+}
+swap_slow_clock_leaves $::env(TOP_CLOCK_LEAF_SLEW)
+
+# ==============================================================================
 # Vt swaps
 # ==============================================================================
 
