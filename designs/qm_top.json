@@ -86,8 +86,7 @@
       "+test=short_reset",
       "+test=zero_weight",
       "+test=ring_traffic",
-      "+test=late_charge",
-      "+test=refill_load"
+      "+test=late_charge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1426,7 +1426,12 @@ Run                Content
 workload           All four pipes, a descriptor every cycle, random locators, many slices
                    and queues, shaper rates set, lengths returned in order within 48
                    cycles. Prints the three figures of section 9.1 and gives the activity
-                   for power
+                   for power. Then, from a power-up, the steady refill load
+                   (``refill_load``, also selectable alone): every queue of every slice
+                   at weight 1, three phases of 21,000 cycles (eight queues a slice
+                   with lengths of 64 to 16,383 bytes, and one queue a slice with
+                   16,383 bytes at sources of 50% and of 20%), each failing where a
+                   backlogged slice waits more than 400 cycles for a dequeue
 one_slice          All traffic in one slice (four nodes), and one queue per pipe at
                    0.175 dequeues per cycle or more
 match              Random locators placed to the reachable fill, short entries of mixed
@@ -1469,25 +1474,22 @@ late_charge        Slow length returns that drive deficits negative, refills, ch
                    four pipes reaching the top in one cycle, and the pipe charge limit
 =================  =======================================================================
 
-The directed run ``refill_load`` is not among the sign-off runs, because
-the sign-off check allows twelve. Every queue of every slice has weight 1.
-It runs three phases of 21,000 cycles each: eight queues a slice with
-lengths of 64 to 16,383 bytes, and one queue a slice with 16,383 bytes at
-sources of 50% and of 20%. Each phase prints the longest wait of a
-backlogged slice for a dequeue, overall and by slice, and fails above 400
-cycles. On the present RTL it fails in the second phase (section 3.5).
+Each phase of the refill load prints the longest wait of a backlogged slice
+for a dequeue, overall and by slice. The refill order of section 3.5 holds
+it to about 270 cycles (QM Design Review, case C7).
 
 11.2 Assertions and other checks
 --------------------------------
 
 The RTL carries assertions, among them *no lost wakeup* in ``qm_event``
 (section 3.7) and *grant to result within 7 cycles* in ``qm_shaper``. The
-node-state assertion of section 4.3 is listed with the top's RTL for
-sign-off, so it runs in the bench and coverage checks of ``qm_top``. The
-mutants check reads the RTL without assertions, and gate-level runs replace
-the RTL by a netlist, so neither runs it. The partition's testbench carries
-the top as testbench code and cannot take it, because the sign-off design
-check refuses a ``bind`` in a testbench. The other checks are listed below.
+node-state assertion of section 4.3 is bound into ``qm_shaper`` for RTL
+simulation alone and runs in every run of the top's testbench built by
+``make check-node-state``, outside sign-off: listed with the top's RTL it
+stopped sign-off's rtl check, whose readers refuse its references into the
+shaper's submodules, and the sign-off design check refuses a ``bind`` in a
+testbench. The mutants check reads the RTL without assertions, and
+gate-level runs replace the RTL by a netlist, so neither runs it. The other checks are listed below.
 
 ============================================  ========================================================
 Check                                         Covers

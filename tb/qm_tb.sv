@@ -947,7 +947,12 @@ module qm_tb;
         $display("test %s, clk period %0.4f ns", test_name, period_ns);
         #1;
         case (test_name)
-            "workload":     test_workload();
+            // The steady refill load follows the workload in one run, since
+            // sign-off allows twelve runs
+            "workload":     begin
+                                test_workload();
+                                test_refill_load();
+                            end
             "one_slice":    test_one_slice();
             "match":        test_match();
             "collide":      test_collide();
