@@ -3171,6 +3171,9 @@ module qm_tb;
     // refill_load: every slice refilled often under steady load
     // ========================================================================
 
+    // Longest wait over the phases, the run's figure
+    longint refill_load_worst = 0;
+
     // Every queue has weight 1, so each refill covers one or two long packets.
     // Each phase starts from a core reset, which keeps the slice maps.
     task automatic test_refill_load();
@@ -3196,6 +3199,7 @@ module qm_tb;
 
         core_reset_pulse("refill load");
         refill_load_phase("one queue a slice, 16,383 bytes, sources at 20%", 20);
+        $display("FIGURE refill_load_wait_max %0d", refill_load_worst);
 
         settle(4000, "refill load", 1);
         check_dropped("refill load");
@@ -3303,7 +3307,8 @@ module qm_tb;
         for (int slice = 0; slice < SLICES; slice++)
             text = {text, $sformatf(" %0d", slice_worst[slice])};
         $display("refill load, %s: longest wait by slice:%s", what, text);
-        $display("FIGURE refill_load_wait_max %0d", gap_max);
+        if (gap_max > refill_load_worst)
+            refill_load_worst = gap_max;
         if (gap_max > REFILL_LOAD_STALL)
             fail($sformatf("refill load, %s: pipe %0d slice %0d backlogged without a dequeue for %0d cycles, at most %0d allowed",
                            what, gap_pipe, gap_slice, gap_max, REFILL_LOAD_STALL));
