@@ -64,6 +64,8 @@ F4     qm_top      Writes met by a reset, charge collisions  28 of 30  19 of 20 
 F4     qm_pipe     Same bench                                29 of 30  20 of 20  604 of 608      283 of 285  func_04
 F5     qm_top      Node-state assertion, refill_load run     28 of 30  19 of 20  1,109 of 1,113  476 of 478  func_05
 F5     qm_pipe     Same bench                                29 of 30  20 of 20  604 of 608      283 of 285  func_05
+F6     qm_top      Refills in rotation (C7), refill load     28 of 30  19 of 20  1,121 of 1,125  483 of 485  func_06
+F6     qm_pipe     Same bench                                29 of 30  20 of 20  616 of 620      290 of 292  func_06
 =====  ==========  ========================================  ========  ========  ==============  ==========  ==========
 
 The commits of each run are given in its record.
