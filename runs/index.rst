@@ -12,40 +12,40 @@ before the clock tree it uses ideal clocks and placement parasitics, so hold
 is not judged. Overflow is from global routing of the placed database. Area
 is standard-cell area without taps, fill and macros.
 
-=====  ==========  =====================================  ========  ==========  =========  ======  =========  ===========  ======================
-Run    Level       Change                                 WNS (ps)  TNS (ps)    Hold (ps)  Ovfl    DRC        Area (um2)   Record
-=====  ==========  =====================================  ========  ==========  =========  ======  =========  ===========  ======================
-P1     qm_pipe     First placement, stock adder map       -1174.6   -504,285    not run    0       not run    3,611        pipe_01_first_placement
-P1b    qm_pipe     Adder map emptied                      -464.1    -104,026    not run    0       not run    3,697        pipe_01_first_placement
-P2     qm_pipe     RTL: pick from flags, deficit W stage  -99.5     -3,809      not run    0       not run    3,750        pipe_02_rtl_timing
-P2b    qm_pipe     Placement repair with LVT swaps        -26.5     -164        not run    0       not run    3,748        pipe_02_rtl_timing
-P3     qm_pipe     SHORT_ENTRIES 17                       +4.0      0           not run    0       not run    3,827        pipe_03_sizing
-P4     qm_pipe     Clock tree, routing, GDS               -19.3     -86         +6.7 (FF)  0       0 router   not read     pipe_04_first_route
-P5     qm_pipe     First full sign-off run                -19.3     -86         +6.7 (FF)  0       36         4,134        pipe_05_first_signoff
-P6     qm_pipe     Refill mask ahead of the pick          -1.2      -6.3        not run    0       not run    3,879        pipe_06_refill_mask
-T1A    qm_top      Provisional abstract                   -9.4      -164        not run    wall    not run    7,496        top_01_placement
-T1F    qm_top      Partition views, wheel in cluster      -283.2    -246,202    not run    18,675  not run    5,949        top_01_placement
-T1G    qm_top      Lanes pipelined, placement converging  +7.1      0           not run    0       not run    5,322        top_01_placement
-P7     qm_pipe     Grid, tree, routing, routed repair     +3.7      0           +0.2 (FF)  0       drc rule   not read     pipe_07_full_pass
-P8     qm_pipe     Mesh at 10.8 um; SIGNOFF PASS          +0.6      0           +1.1       0       pass       4,179        pipe_08_mesh
-T2     qm_top      Clock tree, global route               -342      not kept    +14.9      0       not run    not read     top_02_route
-P9     qm_pipe     Rebuilt from an empty build; PASS      +3.5      0           +1.1       0       pass       4,179        pipe_09_rebuild
-P10    qm_pipe     Shared flow scripts; PASS              +3.5      0           +1.1       0       pass       4,179        pipe_10_shared_scripts
-T5     qm_top      To GDS, first full sign-off (FAIL)     -130.2    -30,950     -3.7       0       52 router  6,117        top_05_first_signoff
-T6     qm_top      ECO: strap ends cut at the edges       -130.4    -31,010     -3.4       0       4 deck     6,117        top_06_edge_eco
-T7     qm_top      Scan order, feed, trunk; global route  -373.8    -206,199    +8.9 (FF)  0       not run    not read     top_07_flow_fixes
-P11    qm_pipe     M9 11.34 um, 304 spares; PASS          +18.5     0           +3.7       0       pass       4,210        pipe_11_spares
-P12    qm_pipe     M9 11.34 um, spares, ring fix; PASS    +10.1     0           +3.9       0       pass       4,209        pipe_12_closure_rebuild
-T8     qm_top      C5 select in the charge pipe; stopped  -3153.7   not kept    +11.4 (FF) 224     not run    not read     top_08_select_congestion
-T9     qm_top      C5 selects beside flags; FAIL (21)     +2.3      0           -12.0      0       pass       6,319        top_09_closure_route
-T10    qm_top      Routed clock balance, grid; OPEN (27)  +0.5      0           +1.3       0       pass       6,357        top_10_closure_signoff
-E1     qm_pipe     eco1 cone copy, not routed (placed)    -528.1    not kept    +0.1       no GRT  not run    not read     eco_01_strict_priority
-E2     qm_pipe     eco2 cone copy, 10 flops; equiv fails  +2.9      0           +4.0       0       0 router   4,188        eco_02_inner_class
-E3     qm_pipe     eco2 on pipe 12; 1 point differs      +10.1     0           +9.8       0       0          4,223        eco_03_inner_class_rerun
-E4     qm_pipe     eco1 at its points; SIGNOFF PASS       +1.7      0           +9.8       0       0          4,263        eco_04_strict_priority_points
-E5     qm_pipe     eco2 with the source test; slew fails  +10.2     0           +9.0       0       0          4,230        eco_05_inner_class_sources
-E6     qm_pipe     eco2 with the slew stage; PASS (30)    +4.8      0           +9.2       0       0          4,230        eco_06_inner_class_slew
-=====  ==========  =====================================  ========  ==========  =========  ======  =========  ===========  ======================
+=====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
+Run    Level       Change                                 WNS (ps)  TNS (ps)    Hold (ps)   Ovfl    DRC        Area (um2)   Record
+=====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
+P1     qm_pipe     First placement, stock adder map       -1174.6   -504,285    not run     0       not run    3,611        pipe_01_first_placement
+P1b    qm_pipe     Adder map emptied                      -464.1    -104,026    not run     0       not run    3,697        pipe_01_first_placement
+P2     qm_pipe     RTL: pick from flags, deficit W stage  -99.5     -3,809      not run     0       not run    3,750        pipe_02_rtl_timing
+P2b    qm_pipe     Placement repair with LVT swaps        -26.5     -164        not run     0       not run    3,748        pipe_02_rtl_timing
+P3     qm_pipe     SHORT_ENTRIES 17                       +4.0      0           not run     0       not run    3,827        pipe_03_sizing
+P4     qm_pipe     Clock tree, routing, GDS               -19.3     -86         +6.7 (FF)   0       0 router   not read     pipe_04_first_route
+P5     qm_pipe     First full sign-off run                -19.3     -86         +6.7 (FF)   0       36         4,134        pipe_05_first_signoff
+P6     qm_pipe     Refill mask ahead of the pick          -1.2      -6.3        not run     0       not run    3,879        pipe_06_refill_mask
+T1A    qm_top      Provisional abstract                   -9.4      -164        not run     wall    not run    7,496        top_01_placement
+T1F    qm_top      Partition views, wheel in cluster      -283.2    -246,202    not run     18,675  not run    5,949        top_01_placement
+T1G    qm_top      Lanes pipelined, placement converging  +7.1      0           not run     0       not run    5,322        top_01_placement
+P7     qm_pipe     Grid, tree, routing, routed repair     +3.7      0           +0.2 (FF)   0       drc rule   not read     pipe_07_full_pass
+P8     qm_pipe     Mesh at 10.8 um; SIGNOFF PASS          +0.6      0           +1.1        0       pass       4,179        pipe_08_mesh
+T2     qm_top      Clock tree, global route               -342      not kept    +14.9       0       not run    not read     top_02_route
+P9     qm_pipe     Rebuilt from an empty build; PASS      +3.5      0           +1.1        0       pass       4,179        pipe_09_rebuild
+P10    qm_pipe     Shared flow scripts; PASS              +3.5      0           +1.1        0       pass       4,179        pipe_10_shared_scripts
+T5     qm_top      To GDS, first full sign-off (FAIL)     -130.2    -30,950     -3.7        0       52 router  6,117        top_05_first_signoff
+T6     qm_top      ECO: strap ends cut at the edges       -130.4    -31,010     -3.4        0       4 deck     6,117        top_06_edge_eco
+T7     qm_top      Scan order, feed, trunk; global route  -373.8    -206,199    +8.9 (FF)   0       not run    not read     top_07_flow_fixes
+P11    qm_pipe     M9 11.34 um, 304 spares; PASS          +18.5     0           +3.7        0       pass       4,210        pipe_11_spares
+P12    qm_pipe     M9 11.34 um, spares, ring fix; PASS    +10.1     0           +3.9        0       pass       4,209        pipe_12_closure_rebuild
+T8     qm_top      C5 select in the charge pipe; stopped  -3153.7   not kept    +11.4 (FF)  224     not run    not read     top_08_select_congestion
+T9     qm_top      C5 selects beside flags; FAIL (21)     +2.3      0           -12.0       0       pass       6,319        top_09_closure_route
+T10    qm_top      Routed clock balance, grid; OPEN (27)  +0.5      0           +1.3        0       pass       6,357        top_10_closure_signoff
+E1     qm_pipe     eco1 cone copy, not routed (placed)    -528.1    not kept    +0.1        no GRT  not run    not read     eco_01_strict_priority
+E2     qm_pipe     eco2 cone copy, 10 flops; equiv fails  +2.9      0           +4.0        0       0 router   4,188        eco_02_inner_class
+E3     qm_pipe     eco2 on pipe 12; 1 point differs       +10.1     0           +9.8        0       0          4,223        eco_03_inner_class_rerun
+E4     qm_pipe     eco1 at its points; SIGNOFF PASS       +1.7      0           +9.8        0       0          4,263        eco_04_strict_priority_points
+E5     qm_pipe     eco2 with the source test; slew fails  +10.2     0           +9.0        0       0          4,230        eco_05_inner_class_sources
+E6     qm_pipe     eco2 with the slew stage; PASS (30)    +4.8      0           +9.2        0       0          4,230        eco_06_inner_class_slew
+=====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each
 gives the scores of ``signoff run --only lock,design,bench,mutants,coverage``
