@@ -45,6 +45,7 @@ E3     qm_pipe     eco2 on pipe 12; 1 point differs       +10.1     0           
 E4     qm_pipe     eco1 at its points; SIGNOFF PASS       +1.7      0           +9.8        0       0          4,263        eco_04_strict_priority_points
 E5     qm_pipe     eco2 with the source test; slew fails  +10.2     0           +9.0        0       0          4,230        eco_05_inner_class_sources
 E6     qm_pipe     eco2 with the slew stage; PASS (30)    +4.8      0           +9.2        0       0          4,230        eco_06_inner_class_slew
+P13    qm_pipe     Refills in rotation, rebuilt; PASS     +7.2      0           +3.8        0       pass       4,436        pipe_13_rotation_rebuild
 =====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each
