@@ -32,17 +32,21 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | **SIGNOFF PASS**, 28 passed | not signed off: SIGNOFF OPEN, 27 passed; open: ir, clocks (both in `signoff/pending`) | none | pipe 12, top 10 | 2a68c64 (both sign-offs) |
-| `eco1` | **SIGNOFF PASS**, 29 passed; setup +1.7 ps, hold +9.8 ps | not run | 350 added, 53 moved, 0 removed | eco 04 | abeec1a |
-| `eco2` | **SIGNOFF PASS**, 30 passed; setup +4.8 ps, hold +9.2 ps | not run | 286 added, 1 moved, 60 removed | eco 06 | ea52b58 |
+| frozen | **SIGNOFF PASS**, 28 passed | not signed off: rebuilt on run pipe 13 (run top 11), no verdict yet; run top 10 on the earlier partition was SIGNOFF OPEN with ir and clocks open | none | pipe 13, top 11 | 6d7aa6c (pipe sign-off) |
+| `eco1` | not signed off on run pipe 13: its stage stops at its own endpoint comparison (2 of 5,142 endpoints differ); SIGNOFF PASS, 29 passed, on the earlier partition (run eco 04) | not run | 350 added, 53 moved, 0 removed (run eco 04) | eco 04, eco 07 | abeec1a, 6d7aa6c |
+| `eco2` | run eco 08 on run pipe 13 in progress; SIGNOFF PASS, 30 passed, on the earlier partition (run eco 06) | not run | 286 added, 1 moved, 60 removed (run eco 06) | eco 06, eco 08 | ea52b58, 6d7aa6c |
 
-Both late changes ran on the routed partition of run pipe 12. Their
-stages rerun on whatever database `make gds-pipe` leaves.
+The late changes are stages on the routed partition and rerun on whatever
+database `make gds-pipe` leaves. The top of a revision is the frozen top's
+database and netlist, streamed with the revised partition's stream and
+judged on its views (`make eco1-top`, `signoff/qm_top_eco1.toml`, the same
+for `eco2`). Those configurations and the revisions' design files are
+written by `scripts/revision_configs.py` from the frozen ones.
 
 ## RTL freeze
 
 The RTL was frozen at commit ea08e05 and both levels were taken through
-layout from it. Three changes have been made since, each for a reason from
+layout from it. Five changes have been made since, each for a reason from
 a report or a failing test:
 
 - The shaper registers the node's waiting flag in C5 for the decision in C6
@@ -55,6 +59,9 @@ a report or a failing test:
   write (the `core_reset` run's writes met by a reset, run func 04).
 - The C5 selects of the shaper sit beside the node flags, and only the node
   number goes to the charge pipeline (global-route overflow of run top 08).
+- The refill unit takes the waiting slices in rotation, not lowest first
+  (design review case C7: the directed run `refill_load` starved the
+  highest slices of each pipe for 20,000 cycles, run func 05).
 
 ## Targets and results
 
@@ -64,15 +71,16 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (again with `--record` on the same database) | pipe 12 | 0312f24, 2a68c64 |
-| Routed setup slack, `qm_pipe` | not negative | +10.066 ps (signoff) | pipe 12 | 0312f24 |
-| Routed hold slack, `qm_pipe` | not negative | +3.888 ps (signoff) | pipe 12 | 0312f24 |
-| Static IR drop, `qm_pipe` | at most 2.0% | 0.78% (signoff) | pipe 12 | 0312f24 |
-| Partition utilization | 46% (own check: within 2 points) | 47.69% (signoff) | pipe 12 | 0312f24 |
-| Partition clock skew (partition alone) | budget about 250 ps inside | skew 78.4 ps, port skew 44.4 ps, latency 257.9 ps (signoff) | pipe 12 | 0312f24 |
-| Partition power (workload) | stated | 71.06 mW (estimate: SRAM power is the specification's) | pipe 12 | 0312f24 |
-| Partition die | at most 19,760 um2 (goal) | 126.576 x 151.200 um = 19,138 um2 | pipe 12 | 0312f24 |
+| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (`--record`) | pipe 13 | 6d7aa6c |
+| Routed setup slack, `qm_pipe` | not negative | +7.161 ps (signoff) | pipe 13 | 6d7aa6c |
+| Routed hold slack, `qm_pipe` | not negative | +3.827 ps (signoff) | pipe 13 | 6d7aa6c |
+| Static IR drop, `qm_pipe` | at most 2.0% | 0.80% (signoff) | pipe 13 | 6d7aa6c |
+| Partition utilization | 46% (own check: within 2 points) | 48.78% (signoff); own check **FAIL** at 48.8% | pipe 13 | 6d7aa6c |
+| Partition clock skew (partition alone) | budget about 250 ps inside | skew 69.1 ps, port skew 31.9 ps, latency 253.0 ps, slew 45.0 ps (signoff) | pipe 13 | 6d7aa6c |
+| Partition power (workload) | stated | 71.66 mW (estimate: SRAM power is the specification's) | pipe 13 | 6d7aa6c |
+| Partition die | at most 19,760 um2 (goal) | 127.008 x 151.200 um = 19,204 um2 | pipe 13 | 6d7aa6c |
 | Spare gates in the partition | stated | 38 groups, 304 gates and 38 ties, 0.19% of the core | pipe 12 | 0312f24 |
+| Partition scan shift and four-state run (own gate-level checks) | pass; damaged copies fail | pass; both damaged copies fail | pipe 13 | 1e148d0 |
 | `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF OPEN**, 27 passed; open: ir, clocks | top 10 | 2a68c64 |
 | Top die | at most 115,800 um2 (goal) | 551.232 x 201.960 um = 111,327 um2 | top 10 | 2a68c64 |
 | Routed setup slack, `qm_top` | not negative | +0.5 ps SS `func`, +8.1 ps SS `shift` (signoff) | top 10 | 2a68c64 |
@@ -88,12 +96,13 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Top routing | clean | router 0, deck 0, lvs pass (signoff) | top 10 | 2a68c64 |
 | Cells of all levels | plan about 131,000 | 142,029 (signoff) | top 06 | 67a8a2c |
 | Top routing | clean | router and lvs clean; 4 deck markers of rule M5.W.3, since traced to the partition's 48 nm clock pin | top 06 | 67a8a2c |
-| Descriptor to enqueue command | at most 10 cycles | 7 | signoff bench | 0312f24 |
-| `bench_grants_per_cycle` / `bench_descriptors_per_cycle` | at least 1.0 | 1 / 1 | signoff bench | 0312f24 |
-| All traffic in one slice | one grant a cycle | 0.999 | signoff bench | 0312f24 |
-| One queue per pipe | at least 149 M dequeues/s | 0.246 a cycle, 209 M/s | signoff bench | 0312f24 |
-| Coverage | at least 90% | 99.3% / 99.3% lines / branches (`qm_pipe`), 99.6% / 99.6% (`qm_top`) | func 05 | d560562 |
-| Mutants | | `qm_pipe` 29 of 30, control 20 of 20; `qm_top` 28 of 30, control 19 of 20 (survivors argued in the specification's verification section) | func 05 | d560562 |
+| Descriptor to enqueue command | at most 10 cycles | 7 | signoff bench | 6d7aa6c |
+| Longest wait of a backlogged slice, steady refill load | at most 400 cycles | 264 cycles (`bench_refill_load_wait_max`) | func 06, pipe 13 | 6d7aa6c |
+| `bench_grants_per_cycle` / `bench_descriptors_per_cycle` | at least 1.0 | 1 / 1 | signoff bench | 6d7aa6c |
+| All traffic in one slice | one grant a cycle | 0.999 | signoff bench | 6d7aa6c |
+| One queue per pipe | at least 149 M dequeues/s | 0.246 a cycle, 209 M/s | signoff bench | 6d7aa6c |
+| Coverage | at least 90% | 99.4% / 99.3% lines / branches (`qm_pipe`), 99.6% / 99.6% (`qm_top`) | func 06 | 6d7aa6c |
+| Mutants | | `qm_pipe` 29 of 30, control 20 of 20; `qm_top` 28 of 30, control 19 of 20 (survivors argued in the specification's verification section) | func 06 | 6d7aa6c |
 | Locator table fill | stated | 991 of 1,024 (minimum over 20 seeds) | model | 276f8b9 |
 | Late change `eco1`, cells added or moved | at most 847 (3%) | 350 added, 53 moved (314 at the points of change, the rest by repair); routed clean; setup +1.7 ps, hold +9.8 ps | eco 04 | abeec1a |
 | Late change `eco2`, cells added or moved | at most 847 (3%) | 286 added (223 copied with 10 flops, 60 by hold repair, 3 slew buffers), 1 moved, 60 removed; routed clean; setup +4.8 ps, hold +9.2 ps | eco 06 | ea52b58 |
@@ -101,73 +110,62 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 
 ## Status
 
-The figures above are from runs pipe 12 and top 10; both sign-offs and the
-own checks were run on the files of commit 2a68c64.
+The partition's figures above are from run pipe 13 (commit 6d7aa6c); the
+top's are from run top 10 (commit 2a68c64), which was built on the earlier
+partition of run pipe 12. The top is being rebuilt on run pipe 13 (run top
+11); until it has a verdict, the top's rows describe run top 10.
 
 Closed:
-- `qm_pipe` is signed off: SIGNOFF PASS, 28 passed, on the final database
-  and GDS of run pipe 12 (ring fix, M9 straps on the top's pitch, spare
-  gates, one-track clock pin), run again with `--record` at 2a68c64.
-- `qm_top` passes every check but two (SIGNOFF OPEN, 27 passed, run top
-  10): setup, hold, slew, equivalence, RTL, crossings, lvs, drc, the bench
-  on the netlists, mutants and coverage. The flow balances the partitions'
-  clock pins after routing by the flavours of their drivers (31.2 ps to
-  4.4 ps), aligns the top's registers with the partitions', joins the
-  spine's first rail to the straps and centres the bump rows on the die.
-- The project's own checks pass on run top 10: flat timing at SS and FF in
-  both modes, flat skew 97.8 ps and insertion 573.3 ps, SLVT share, the
-  utilization and channels, and the IR drop of both levels added.
-- The shaper's setup path of run top 06 is closed in the RTL (waiting flag
-  registered in C5, its selects beside the node flags), with a review of
-  the new pipeline (cases S1 to S7) and directed runs for each case (run
-  func 04). The node-state check of case S1 is written and trips on a
-  damaged copy of the RTL (run func 05); it runs outside sign-off (`make
-  check-node-state`), because sign-off's RTL readers refuse its references
-  into the shaper's submodules. The top's ring node registers the busy
-  level ahead of its synchronizer. Ring writes met by a core reset follow
-  one rule at both levels (run func 04).
-- Hand-off views of both levels (`make views`, run views 01) and the
-  integration notes (`doc/integration.rst`).
+- `qm_pipe` is signed off: SIGNOFF PASS, 28 passed, with `--record`, on
+  the final database and GDS of run pipe 13, rebuilt from RTL in an empty
+  build folder with refills in rotation. Its scan chains shift through and
+  its four-state run passes at gate level; both checks fail on their
+  damaged copies.
+- Review case C7 is fixed: the refill unit takes the waiting slices in
+  rotation. The steady refill load, which starved the highest slices of
+  each pipe for 20,000 cycles, now waits at most 250 to 268 cycles (seeds 1
+  to 3) and runs in sign-off's bench inside the `workload` run (run func
+  06). Both levels keep their mutant and coverage scores.
+- Run top 10 passed every check but ir and clocks (SIGNOFF OPEN, 27
+  passed), and the project's own checks on it.
+- Hand-off views of both levels (`make views`) and the integration notes.
 
 Open:
-- `qm_top` is not signed off. `signoff/pending` holds its two open rows:
+- `qm_top` is not signed off. Run top 10 left two rows in
+  `signoff/pending`:
   - IR drop 2.15% VDD, 1.38% VSS against the top's 1.0%, at the north edge
     beside the register files, whose current runs 11 um on the 1.6 um M8
     and M9 straps to the nearest bump row. Three grids missed it (runs top
     06, 09 and 10); both levels together are within 3.0%.
   - Clock slew 75.6 ps against 60 ps at TT at the 13 registers of one gated
-    leaf of the buckets; the tree builder's clustering does not bound the
-    routed slew of gated leaves (run top 09 missed at another leaf).
-- Review case C7 (serious): the refill unit takes the lowest waiting slice.
-  Under steady load with weight 1 and packets of 16,383 bytes each refill
-  covers one packet, and the four to six highest slices of each pipe get no
-  dequeue in 20,000 cycles (directed run `refill_load`, run func 05, listed
-  in `signoff/pending` as a failing run). The refills must rotate over the
-  waiting slices in `qm_refill`, which needs a partition and top rebuild;
-  the RTL is unchanged. After a cold start the highest slices wait about
-  400 cycles for their first dequeue.
-- Both late changes are signed off at the partition (`eco1` run eco 04,
-  `eco2` run eco 06, whose slew stage buffered the 31 loads that the copy
-  hung on one register). Neither revision has a top verdict: the top configurations
-  of both revisions name the frozen top database as both the start of the
-  `[frozen]` table and the final layout, and its stream holds the frozen
-  partition, so they must be corrected first.
+    leaf of the buckets (run top 09 missed at another leaf). Run top 11
+    adds a third attempt: after routing, each clock leaf buffer whose sinks
+    see more than 66 ps at SS takes the SLVT flavour of its cell.
+- The partition's utilization is 48.8% against the specified 46% within
+  two points (own floorplan check, run pipe 13); the cell area grew 5.4%
+  over run pipe 12. Closing it needs a larger core and a rebuild of both
+  levels.
+- `eco1` does not yet rerun on run pipe 13: its stage joins the change at
+  the nets that carry the frozen pick, and on this netlist the pick's two
+  upper bits are found only on the queue-state row address, so that its
+  own comparison finds 2 of 5,142 endpoints different from the revised
+  netlist (`response_queue[1:2]`) and stops before routing. Its sign-off
+  (SIGNOFF PASS, 29 passed, run eco 04) holds for the earlier partition only.
+- Neither revision has a top verdict yet.
 - `qm_top` mutants: survivors 2, 23 and 97 change no checked output; the
   `qm_pipe` read-enable survivor changes no output (specification,
   verification section).
 - The node-state check does not run on the partition's bench or in the
   late changes' benches.
-- Detailed routing of the top takes about 80 minutes and each late change's
-  route about 50 minutes at their thread counts on a shared machine, so a
-  full `make signoff` takes about five hours. It has not yet been run from
-  a clean checkout with these results.
-
+- One `make signoff` from a clean checkout has not been run. The levels of
+  this session were built by its targets from an empty build folder, side
+  by side, not as one command.
 - CI (`.ci/run`) passed on a clean clone of commit ea52b58 in 2,686 s,
-  with a partition sign-off and other runs beside it on the machine, over
-  the 20-minute aim; its time alone is not measured. The node checks add
-  two bench builds, which now run side by side (commit 1e207b5).
+  with other runs beside it, over the 20-minute aim; later commits have
+  not been through it.
 
-Nothing but `qm_pipe` and the two late changes' partitions are signed off.
+Only `qm_pipe` is signed off, and each late change's partition on the
+earlier partition of run pipe 12.
 
 ## Documents
 
@@ -186,11 +184,12 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | Every level from RTL to GDS, then `signoff run --record` at both levels and the own checks |
+| `make signoff` | Every level from RTL to GDS, both late changes and the frozen top on each revised partition, then `signoff run` on every level of every revision (`--record` for the frozen design) with the own and gate-level checks of each |
+| `make eco1-pipe`, `make eco1-top` | A late change on the routed partition, and the frozen top streamed with its partition and its views; the same for `eco2` |
 | `make gds-pipe`, `make gds-top` | Each level to GDS, a database per stage under `build/` |
 | `make views` | The hand-off views of both levels from their final databases, in `build/qm_pipe/views` and `build/qm_top/views`; `REVISION=eco1` or `eco2` reads that revision's build folders |
 | `make -k own-checks gate-checks` | The project's own layout and gate-level checks on the final layouts; the `-fails` targets run them on damaged inputs |
-| `make ci` | The CI test: the model's self-checks, the node-state check and its damaged case, `signoff --only lock,design,bench,mutants` at both levels, the partition flow through placement with its checks, and `signoff --early` at both levels |
+| `make ci` | The CI test: the model's self-checks, the revision configurations against the frozen ones (and a changed copy, which must fail), the node-state check and its damaged case, `signoff --only lock,design,bench,mutants` at both levels, the partition flow through placement with its checks, and `signoff --early` at both levels |
 | `make place-pipe` | `qm_pipe` from RTL through detailed placement, a database per stage under `build/qm_pipe/` |
 | `make place-top` | `qm_top` through placement on the partition's views |
 | `make check-floorplan check-floorplan-fails` | The floorplan and scan targets on the placed partition, and the same check on a damaged copy, which must fail |
