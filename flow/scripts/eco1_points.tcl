@@ -166,6 +166,37 @@ proc move_loads {from to keep} {
     return $moved
 }
 
+# Whether a net's logic cone, up to registers, macros and ports, holds
+# another net
+proc cone_holds {net target} {
+    set stack [list $net]
+    set seen [dict create]
+    while {[llength $stack]} {
+        set stack [lassign $stack current]
+        if {$current eq $target} {
+            return 1
+        }
+        if {[dict exists $seen $current]} {
+            continue
+        }
+        dict set seen $current 1
+        set driver [net_driver $current]
+        if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[master_kind [[$inst getMaster] getName]] ne "logic"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                lappend stack [$iterm getNet]
+            }
+        }
+    }
+    return 0
+}
+
 proc driver_master {net} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
@@ -461,8 +492,33 @@ for {set bit 0} {$bit < 3} {incr bit} {
     set frozen [$block findNet [lindex $roots 0]]
     set pick [gate AO22x2_ASAP7_75t_R A1 $priority_found A2 $priority_pick($bit) B1 $priority_missed B2 $frozen]
     set moved [move_loads $frozen $pick [list [[lindex $created_cells end] getName]]]
+    set pick_net($bit) $pick
     puts "qm: pick bit $bit at [$frozen getName], $moved loads"
 }
+
+# Synthesis can fold a pick bit into the response register's load enable,
+# so that the register reads factors of the bit and never the net found
+# above (bits 1 and 2 of the partition with refills in rotation, whose only
+# whole copies are the read row). Such a register takes the zero-weight pick
+# at its D pin on a zero-weight grant.
+set joined 0
+for {set bit 0} {$bit < 3} {incr bit} {
+    set flop [$block findInst $::registers(routed,[flag_key u_sched/u_wdrr/response_queue $bit])]
+    set data [$flop findITerm D]
+    set frozen [$data getNet]
+    if {[cone_holds $frozen $pick_net($bit)]} {
+        continue
+    }
+    if {![info exists priority_load]} {
+        set priority_load [gate AND2x2_ASAP7_75t_R A $priority_found B [register_net grant_valid_pin]]
+        set priority_kept [gate NAND2x1_ASAP7_75t_R A $priority_found B [register_net grant_valid_pin]]
+    }
+    set response [gate AO22x1_ASAP7_75t_R A1 $priority_load A2 $priority_pick($bit) B1 $priority_kept B2 $frozen]
+    $data disconnect
+    $data connect $response
+    incr joined
+}
+puts "qm: $joined response queue bits joined at their D pins"
 
 # The pointer reads the grant as not valid on a zero-weight grant, so it
 # stays where it is. Gates that the pointer shares with other registers are
