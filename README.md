@@ -33,8 +33,8 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
 | frozen | **SIGNOFF PASS**, 28 passed | not signed off: rebuilt on run pipe 13 (run top 11), no verdict yet; run top 10 on the earlier partition was SIGNOFF OPEN with ir and clocks open | none | pipe 13, top 11 | 6d7aa6c (pipe sign-off) |
-| `eco1` | not signed off on run pipe 13: its stage stops at its own endpoint comparison (2 of 5,142 endpoints differ); SIGNOFF PASS, 29 passed, on the earlier partition (run eco 04) | not run | 350 added, 53 moved, 0 removed (run eco 04) | eco 04, eco 07 | abeec1a, 6d7aa6c |
-| `eco2` | run eco 08 on run pipe 13 in progress; SIGNOFF PASS, 30 passed, on the earlier partition (run eco 06) | not run | 286 added, 1 moved, 60 removed (run eco 06) | eco 06, eco 08 | ea52b58, 6d7aa6c |
+| `eco1` | on run pipe 13: its stage stopped at its own endpoint comparison (run eco 07); with the points fixed (commit fac5f8c) all 5,142 endpoints match and the stage reaches GDS, sign-off running. SIGNOFF PASS, 29 passed, on the earlier partition (run eco 04) | not run | 350 added, 53 moved, 0 removed (run eco 04) | eco 04, eco 07 | abeec1a, fac5f8c |
+| `eco2` | on run pipe 13: routed to GDS (run eco 08), sign-off running. SIGNOFF PASS, 30 passed, on the earlier partition (run eco 06) | not run | run eco 08: 274 added (272 by the stage, 2 slew buffers), 4 moved, 5 resized, 62 removed; run eco 06: 286 added, 1 moved, 60 removed | eco 06, eco 08 | ea52b58, 6d7aa6c |
 
 The late changes are stages on the routed partition and rerun on whatever
 database `make gds-pipe` leaves. The top of a revision is the frozen top's
@@ -145,12 +145,16 @@ Open:
   two points (own floorplan check, run pipe 13); the cell area grew 5.4%
   over run pipe 12. Closing it needs a larger core and a rebuild of both
   levels.
-- `eco1` does not yet rerun on run pipe 13: its stage joins the change at
-  the nets that carry the frozen pick, and on this netlist the pick's two
-  upper bits are found only on the queue-state row address, so that its
-  own comparison finds 2 of 5,142 endpoints different from the revised
-  netlist (`response_queue[1:2]`) and stops before routing. Its sign-off
-  (SIGNOFF PASS, 29 passed, run eco 04) holds for the earlier partition only.
+- `eco1` did not rerun on run pipe 13 at first (run eco 07): on this
+  netlist synthesis folded the pick's two upper bits into the response
+  register's load enable, so rewiring the nets that carry the frozen pick
+  left `response_queue[1:2]` different from the revised netlist, and the
+  stage's own comparison stopped it before routing. The points script now
+  joins such a register bit at its D pin (commit fac5f8c): every endpoint
+  matches and the stage reaches GDS; its sign-off was running at this
+  commit.
+- `eco2` reruns on run pipe 13 (run eco 08, 2 slew buffers); its sign-off
+  was running at this commit.
 - Neither revision has a top verdict yet.
 - `qm_top` mutants: survivors 2, 23 and 97 change no checked output; the
   `qm_pipe` read-enable survivor changes no output (specification,
