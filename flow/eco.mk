@@ -143,8 +143,11 @@ $(1)-signoff: build/qm_pipe_$(1)/6_final.gds
 
 # The frozen top's database and netlist, streamed with the revised
 # partition's stream, and the top's views written on the revised partition's
+# The views target reads which final files exist as make starts, so the
+# stream is made by a make of its own first
 $(1)-top: $(1)-views
-	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 REVISION=$(1) gds-top views-top
+	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 REVISION=$(1) gds-top
+	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 REVISION=$(1) views-top
 
 $(1)-top-signoff:
 	signoff run signoff/qm_top_$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_top_$(1)

@@ -51,22 +51,23 @@ qm_pipe-eco2,bench_descriptors_per_cycle,1
 qm_pipe-eco2,bench_grants_per_cycle,1
 qm_pipe-eco2,bench_one_queue_dequeues_per_cycle,0.246
 qm_pipe-eco2,bench_one_slice_grants_per_cycle,0.999
+qm_pipe-eco2,bench_refill_load_wait_max,264
 qm_pipe-eco2,bench_wdrr_share_error_max,0.144
 qm_pipe-eco2,bench_zero_weight_grants_per_cycle,1
-qm_pipe-eco2,cell_area_um2,4229.94
-qm_pipe-eco2,core_area_um2,17957
-qm_pipe-eco2,die_area_um2,19138.3
-qm_pipe-eco2,eco_cells_changed,284
+qm_pipe-eco2,cell_area_um2,4456.1
+qm_pipe-eco2,core_area_um2,18020.4
+qm_pipe-eco2,die_area_um2,19203.6
+qm_pipe-eco2,eco_cells_changed,278
 qm_pipe-eco2,excepted_endpoints,344
 qm_pipe-eco2,exceptions,6
-qm_pipe-eco2,hold_slack_ns,0.009033
+qm_pipe-eco2,hold_slack_ns,0.005303
 qm_pipe-eco2,max_delays_ns,1.1764
 qm_pipe-eco2,period_ns,1.1764
-qm_pipe-eco2,power_mw,71.0684
-qm_pipe-eco2,setup_slack_ns,0.010177
-qm_pipe-eco2,synth_cells,28057
-qm_pipe-eco2,timed_endpoints,17766
-qm_pipe-eco2,wire_length_um,260049
+qm_pipe-eco2,power_mw,71.6655
+qm_pipe-eco2,setup_slack_ns,0.007161
+qm_pipe-eco2,synth_cells,29035
+qm_pipe-eco2,timed_endpoints,17786
+qm_pipe-eco2,wire_length_um,272112
 qm_top,bench_bucket_rate_ratio,1.001
 qm_top,bench_collide_dequeues_per_cycle,0.6133
 qm_top,bench_desc_to_enq_max_cycles,7
@@ -74,18 +75,19 @@ qm_top,bench_descriptors_per_cycle,1
 qm_top,bench_grants_per_cycle,1
 qm_top,bench_one_queue_dequeues_per_cycle,0.246
 qm_top,bench_one_slice_grants_per_cycle,0.999
+qm_top,bench_refill_load_wait_max,264
 qm_top,bench_wdrr_share_error_max,0.144
 qm_top,bench_zero_weight_grants_per_cycle,1
-qm_top,cell_area_um2,6357.05
-qm_top,core_area_um2,110515
-qm_top,die_area_um2,111327
+qm_top,cell_area_um2,6338.9
+qm_top,core_area_um2,110601
+qm_top,die_area_um2,111414
 qm_top,excepted_endpoints,5292
 qm_top,exceptions,10
-qm_top,hold_slack_ns,0.001267
+qm_top,hold_slack_ns,-0.003741
 qm_top,max_delays_ns,1.1764
 qm_top,period_ns,1.1764
-qm_top,power_mw,329.455
-qm_top,setup_slack_ns,0.000518
+qm_top,power_mw,332.461
+qm_top,setup_slack_ns,0.004239
 qm_top,synth_cells,41824
 qm_top,timed_endpoints,25092
-qm_top,wire_length_um,469755
+qm_top,wire_length_um,460512

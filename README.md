@@ -18,7 +18,7 @@ in the east.
 
 ![qm_top routed, cells coloured by unit](runs/qm_top_routed.png)
 
-The routed top of run top 10: the four partitions (grey) on the south
+The routed top of run top 11: the four partitions (grey) on the south
 strip, the shaper's buckets, charge pipe, wheel and queues in the spine
 above them, with the wheel's register files west of the centre cluster and
 the node tables' east of it.
@@ -32,9 +32,9 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | **SIGNOFF PASS**, 28 passed | not signed off: rebuilt on run pipe 13 (run top 11), no verdict yet; run top 10 on the earlier partition was SIGNOFF OPEN with ir and clocks open | none | pipe 13, top 11 | 6d7aa6c (pipe sign-off) |
+| frozen | **SIGNOFF PASS**, 28 passed | not signed off: SIGNOFF FAIL, 26 passed; failed: slack (hold -3.7 ps at 16 partition inputs at FF); open: ir, clocks (in `signoff/pending`) | none | pipe 13, top 11 | 6d7aa6c (pipe), 41aa471 (top) |
 | `eco1` | on run pipe 13: its stage stopped at its own endpoint comparison (run eco 07); with the points fixed (commit fac5f8c) all 5,142 endpoints match and the stage reaches GDS, sign-off running. SIGNOFF PASS, 29 passed, on the earlier partition (run eco 04) | not run | 350 added, 53 moved, 0 removed (run eco 04) | eco 04, eco 07 | abeec1a, fac5f8c |
-| `eco2` | on run pipe 13: routed to GDS (run eco 08), sign-off running. SIGNOFF PASS, 30 passed, on the earlier partition (run eco 06) | not run | run eco 08: 274 added (272 by the stage, 2 slew buffers), 4 moved, 5 resized, 62 removed; run eco 06: 286 added, 1 moved, 60 removed | eco 06, eco 08 | ea52b58, 6d7aa6c |
+| `eco2` | **SIGNOFF PASS**, 29 passed; setup +7.2 ps, hold +5.3 ps (run eco 08, with `--record`) | sign-off of the frozen top on this partition running at this commit | 274 added (272 by the stage, 2 slew buffers), 4 moved, 62 removed, 125 resized | eco 08 | 41aa471 |
 
 The late changes are stages on the routed partition and rerun on whatever
 database `make gds-pipe` leaves. The top of a revision is the frozen top's
@@ -81,19 +81,19 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Partition die | at most 19,760 um2 (goal) | 127.008 x 151.200 um = 19,204 um2 | pipe 13 | 6d7aa6c |
 | Spare gates in the partition | stated | 38 groups, 304 gates and 38 ties, 0.19% of the core | pipe 12 | 0312f24 |
 | Partition scan shift and four-state run (own gate-level checks) | pass; damaged copies fail | pass; both damaged copies fail | pipe 13 | 1e148d0 |
-| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF OPEN**, 27 passed; open: ir, clocks | top 10 | 2a68c64 |
-| Top die | at most 115,800 um2 (goal) | 551.232 x 201.960 um = 111,327 um2 | top 10 | 2a68c64 |
-| Routed setup slack, `qm_top` | not negative | +0.5 ps SS `func`, +8.1 ps SS `shift` (signoff) | top 10 | 2a68c64 |
-| Routed hold slack, `qm_top` | not negative | +1.3 ps FF, +15.2 ps TT, +23.7 ps SS (signoff) | top 10 | 2a68c64 |
-| Slew, capacitance, fanout, `qm_top` | within Liberty and 0.32 ns | none over (signoff electrical) | top 10 | 2a68c64 |
-| Static IR drop, `qm_top` | at most 1.0% | 2.15% VDD, 1.38% VSS with the bump array (signoff); three grids missed it | top 10 | 2a68c64 |
+| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF FAIL**, 26 passed; failed: slack; open: ir, clocks | top 11 | 41aa471 |
+| Top die | at most 115,800 um2 (goal) | 551.664 x 201.960 um = 111,414 um2 | top 11 | 41aa471 |
+| Routed setup slack, `qm_top` | not negative | +4.2 ps SS `func` and `shift` (signoff) | top 11 | 41aa471 |
+| Routed hold slack, `qm_top` | not negative | **-3.7 ps FF** at 16 partition inputs (15.9 ps in all), +6.9 ps TT (signoff) | top 11 | 41aa471 |
+| Slew, capacitance, fanout, `qm_top` | within Liberty and 0.32 ns | none over (signoff electrical) | top 11 | 41aa471 |
+| Static IR drop, `qm_top` | at most 1.0% | 2.08% VDD, 1.39% VSS with the bump array (signoff); three grids missed it | top 11 | 41aa471 |
 | IR drop of both levels added (own check) | at most 3.0% | 2.93% VDD, 2.13% VSS | top 10 | 2a68c64 |
-| Top clock (its own registers) | slew at most 60 ps at TT | skew 70.1 ps, insertion 467 ps; slew 75.6 ps at 13 pins of one gated leaf (signoff) | top 10 | 2a68c64 |
+| Top clock (its own registers) | slew at most 60 ps at TT | skew 69.0 ps, insertion 448.7 ps; slew 90.2 ps at 20 pins of one gated leaf (signoff); three attempts missed it | top 11 | 41aa471 |
 | Flat clock insertion / skew over all `clk` flops (own check, SS) | at most 595 ps / 100 ps | 475.5 to 573.3 ps, skew 97.8 ps | top 10 | 2a68c64 |
 | Flat timing, both levels in sta (own check) | not negative | setup +0.5 ps (SS func), +8.1 ps (SS shift); hold +3.9 ps (FF func), +6.7 ps (FF shift) | top 10 | 2a68c64 |
 | SLVT share (own check) | at most 35% | worst level 8.68% | top 10 | 2a68c64 |
 | Utilization, channels, strip (own check) | 46% within 2 points; channels at most 12 um | pass | top 10 | 2a68c64 |
-| Top routing | clean | router 0, deck 0, lvs pass (signoff) | top 10 | 2a68c64 |
+| Top routing | clean | router 0, deck 0, lvs pass (signoff) | top 11 | 41aa471 |
 | Cells of all levels | plan about 131,000 | 142,029 (signoff) | top 06 | 67a8a2c |
 | Top routing | clean | router and lvs clean; 4 deck markers of rule M5.W.3, since traced to the partition's 48 nm clock pin | top 06 | 67a8a2c |
 | Descriptor to enqueue command | at most 10 cycles | 7 | signoff bench | 6d7aa6c |
@@ -110,52 +110,59 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 
 ## Status
 
-The partition's figures above are from run pipe 13 (commit 6d7aa6c); the
-top's are from run top 10 (commit 2a68c64), which was built on the earlier
-partition of run pipe 12. The top is being rebuilt on run pipe 13 (run top
-11); until it has a verdict, the top's rows describe run top 10.
+The partition's figures above are from run pipe 13 (commit 6d7aa6c) and
+the top's from run top 11 on that partition (sign-off at commit 41aa471),
+both rebuilt from RTL in an empty build folder. Rows that still name run
+top 10 (commit 2a68c64, on the partition of run pipe 12) are own checks
+not yet repeated on run top 11.
 
 Closed:
 - `qm_pipe` is signed off: SIGNOFF PASS, 28 passed, with `--record`, on
-  the final database and GDS of run pipe 13, rebuilt from RTL in an empty
-  build folder with refills in rotation. Its scan chains shift through and
-  its four-state run passes at gate level; both checks fail on their
-  damaged copies.
+  the final database and GDS of run pipe 13 (refills in rotation). Its
+  scan chains shift through and its four-state run passes at gate level;
+  both checks fail on their damaged copies.
+- `eco2` is signed off at the partition on run pipe 13: SIGNOFF PASS, 29
+  passed (run eco 08), 274 cells added and 4 moved.
 - Review case C7 is fixed: the refill unit takes the waiting slices in
   rotation. The steady refill load, which starved the highest slices of
   each pipe for 20,000 cycles, now waits at most 250 to 268 cycles (seeds 1
   to 3) and runs in sign-off's bench inside the `workload` run (run func
   06). Both levels keep their mutant and coverage scores.
-- Run top 10 passed every check but ir and clocks (SIGNOFF OPEN, 27
-  passed), and the project's own checks on it.
-- Hand-off views of both levels (`make views`) and the integration notes.
+- `qm_top` on run pipe 13 passes setup, electrical, equivalence, RTL,
+  crossings, lvs, drc, the bench on its netlists, mutants and coverage
+  (run top 11).
+- The top of each revision is the frozen top streamed with the revised
+  partition and judged on its views (`make eco1-top`, `make eco2-top`);
+  the configurations are generated from the frozen one.
 
 Open:
-- `qm_top` is not signed off. Run top 10 left two rows in
-  `signoff/pending`:
-  - IR drop 2.15% VDD, 1.38% VSS against the top's 1.0%, at the north edge
-    beside the register files, whose current runs 11 um on the 1.6 um M8
-    and M9 straps to the nearest bump row. Three grids missed it (runs top
-    06, 09 and 10); both levels together are within 3.0%.
-  - Clock slew 75.6 ps against 60 ps at TT at the 13 registers of one gated
-    leaf of the buckets (run top 09 missed at another leaf). Run top 11
-    adds a third attempt: after routing, each clock leaf buffer whose sinks
-    see more than 66 ps at SS takes the SLVT flavour of its cell.
+- `qm_top` is not signed off: SIGNOFF FAIL, 26 passed (run top 11).
+  - Hold misses by up to 3.7 ps at FF at 16 partition inputs, each the port
+    and its strip buffer, which the routed stage had already swapped to the
+    slowest flavour. A delay cell ahead of each partition pin, as a
+    scripted change on the routed top, is the next step.
+  - IR drop 2.08% VDD, 1.39% VSS against the top's 1.0% (in
+    `signoff/pending`), at the north edge beside the register files; three
+    grids missed it, and both levels together were within 3.0% on run top
+    10.
+  - Clock slew 90.2 ps against 60 ps at TT at 20 registers of one gated
+    leaf of the buckets (in `signoff/pending`). Three attempts missed it
+    (runs top 09, 10 and 11); the routed wire sets the slew, so the next
+    step is to split the long gated leaves after routing.
 - The partition's utilization is 48.8% against the specified 46% within
   two points (own floorplan check, run pipe 13); the cell area grew 5.4%
   over run pipe 12. Closing it needs a larger core and a rebuild of both
   levels.
-- `eco1` did not rerun on run pipe 13 at first (run eco 07): on this
-  netlist synthesis folded the pick's two upper bits into the response
-  register's load enable, so rewiring the nets that carry the frozen pick
-  left `response_queue[1:2]` different from the revised netlist, and the
-  stage's own comparison stopped it before routing. The points script now
-  joins such a register bit at its D pin (commit fac5f8c): every endpoint
-  matches and the stage reaches GDS; its sign-off was running at this
-  commit.
-- `eco2` reruns on run pipe 13 (run eco 08, 2 slew buffers); its sign-off
-  was running at this commit.
-- Neither revision has a top verdict yet.
+- `eco1` on run pipe 13: its stage first stopped at its own endpoint
+  comparison (run eco 07), because synthesis folded the pick's two upper
+  bits into the response register's load enable. The points script now
+  joins such a register bit at its D pin (commit fac5f8c), and every
+  endpoint matches the revised netlist; its sign-off on run pipe 13 had not
+  passed at this commit (its first routed attempt missed setup by 91 ps
+  at 93 endpoints). Its SIGNOFF PASS (run eco 04) holds for the earlier
+  partition only.
+- No revision has a top verdict; the frozen top fails hold, so both
+  revisions' tops will too until that is fixed.
 - `qm_top` mutants: survivors 2, 23 and 97 change no checked output; the
   `qm_pipe` read-enable survivor changes no output (specification,
   verification section).
@@ -163,13 +170,12 @@ Open:
   late changes' benches.
 - One `make signoff` from a clean checkout has not been run. The levels of
   this session were built by its targets from an empty build folder, side
-  by side, not as one command.
+  by side, not as one command. Release 1.0 is not tagged.
 - CI (`.ci/run`) passed on a clean clone of commit ea52b58 in 2,686 s,
-  with other runs beside it, over the 20-minute aim; later commits have
-  not been through it.
+  with other runs beside it, over the 20-minute aim; the commits of this
+  session have not been through it.
 
-Only `qm_pipe` is signed off, and each late change's partition on the
-earlier partition of run pipe 12.
+Only `qm_pipe` and the `eco2` partition on run pipe 13 are signed off.
 
 ## Documents
 
