@@ -23,10 +23,10 @@ Every figure below names the run that made it. The records are kept in
 ``runs/``.
 
 ``qm_pipe`` is signed off: ``signoff`` gives SIGNOFF PASS on the final
-database of run pipe 10. ``qm_top`` is not signed off as of run top 06
-(SIGNOFF FAIL, with setup, IR drop, clock skew and slew among the misses
-listed in section 13). Its views are written from that run's database and
-carry those misses.
+database of run pipe 13. ``qm_top`` is not signed off as of run top 11
+(SIGNOFF FAIL, with hold at 16 partition inputs, IR drop and clock slew
+among the misses). Its views are written from that run's database and
+carry those misses. Figures of earlier runs below name their run.
 
 2. Outline and layers
 =====================
@@ -404,29 +404,30 @@ they are. The revisions are listed below.
 Revision    Change                                       Status
 ==========  ===========================================  =====================================
 frozen      None                                         Built and delivered. ``qm_pipe``
-                                                         signed off (run pipe 12), ``qm_top``
-                                                         not signed off, SIGNOFF OPEN with
-                                                         ir and clocks open (run top 10)
+                                                         signed off (run pipe 13), ``qm_top``
+                                                         not signed off: hold at 16 partition
+                                                         inputs fails, ir and clocks open
+                                                         (run top 11)
 ``eco1``    Strict priority: a backlogged queue of       Awaits the launch customer's
-            weight 0 goes ahead of its slice's           approval. ``qm_pipe`` signed off
-            rotation and still charges the shaper        (run eco 04, commit abeec1a), 350
-                                                         cells added and 53 moved. ``qm_top``
-                                                         not run
+            weight 0 goes ahead of its slice's           approval. Signed off on the
+            rotation and still charges the shaper        partition of run pipe 12 (run eco
+                                                         04); not yet on run pipe 13.
+                                                         ``qm_top`` not judged
 ``eco2``    Inner traffic class: with the descriptor's   Awaits the parser owner's approval.
-            ``decap`` flag and the new enable (bit 8     ``qm_pipe`` signed off (run eco 06,
-            of the pipe's word 0x0A00) both set, the     flow of commit ea52b58), 286 cells
-            slice map is read with ``inner_tclass``      added and 1 moved. ``qm_top`` not
-                                                         run
+            ``decap`` flag and the new enable (bit 8     ``qm_pipe`` signed off on run pipe
+            of the pipe's word 0x0A00) both set, the     13 (run eco 08), 274 cells added
+            slice map is read with ``inner_tclass``      and 4 moved. ``qm_top`` not judged
 ==========  ===========================================  =====================================
 
-Neither revision changes a port. Both ran on the routed partition of run
-pipe 12. The stage of ``eco2`` buffers the new loads of nets over the slew
-limit after the route (commit 2d8e87d, three buffers in run eco 06). The
+Neither revision changes a port. Each reruns on whatever routed partition
+``make gds-pipe`` leaves; the figures above are from runs pipe 12 and
+13. The stage of ``eco2`` buffers the new loads of nets over the slew
+limit after the route (three buffers in run eco 06, two in run eco 08). The
 views of a revision come from
 ``build/qm_pipe_eco1/views`` or ``build/qm_pipe_eco2/views`` (``make
-eco1-views``, ``make eco2-views``). The top of a revision is the frozen top
-with that revision's partition views and stream, and has not been signed
-off on either.
+eco1-views``, ``make eco2-views``). The top of a revision is the frozen top's
+database and netlist, streamed with that revision's partition stream
+(``make eco1-top``, ``make eco2-top``), and judged on its views.
 
 12. Views and rebuilding
 ========================
