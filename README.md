@@ -87,12 +87,13 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Routed hold slack, `qm_top` | not negative | **-3.7 ps FF** at 16 partition inputs (15.9 ps in all), +6.9 ps TT (signoff) | top 11 | 41aa471 |
 | Slew, capacitance, fanout, `qm_top` | within Liberty and 0.32 ns | none over (signoff electrical) | top 11 | 41aa471 |
 | Static IR drop, `qm_top` | at most 1.0% | 2.08% VDD, 1.39% VSS with the bump array (signoff); three grids missed it | top 11 | 41aa471 |
-| IR drop of both levels added (own check) | at most 3.0% | 2.93% VDD, 2.13% VSS | top 10 | 2a68c64 |
+| IR drop of both levels added (own check) | at most 3.0% | 2.88% VDD, 2.15% VSS (pass) | top 11 | 00f5b42 |
 | Top clock (its own registers) | slew at most 60 ps at TT | skew 69.0 ps, insertion 448.7 ps; slew 90.2 ps at 20 pins of one gated leaf (signoff); three attempts missed it | top 11 | 41aa471 |
-| Flat clock insertion / skew over all `clk` flops (own check, SS) | at most 595 ps / 100 ps | 475.5 to 573.3 ps, skew 97.8 ps | top 10 | 2a68c64 |
-| Flat timing, both levels in sta (own check) | not negative | setup +0.5 ps (SS func), +8.1 ps (SS shift); hold +3.9 ps (FF func), +6.7 ps (FF shift) | top 10 | 2a68c64 |
-| SLVT share (own check) | at most 35% | worst level 8.68% | top 10 | 2a68c64 |
-| Utilization, channels, strip (own check) | 46% within 2 points; channels at most 12 um | pass | top 10 | 2a68c64 |
+| Flat clock insertion / skew over all `clk` flops (own check, SS) | at most 595 ps / 100 ps | insertion 561.5 ps; skew **101.9 ps (FAIL)** | top 11 | 00f5b42 |
+| Flat timing, both levels in sta (own check) | not negative | setup +4.2 ps (SS func and shift); hold +3.8 ps (FF func), +6.1 ps (FF shift) (pass) | top 11 | 00f5b42 |
+| Top scan shift and four-state run (own gate-level checks) | pass | pass | top 11 | 00f5b42 |
+| SLVT share (own check) | at most 35% | worst level 8.24% (pass) | top 11 | 00f5b42 |
+| Utilization, channels, strip (own check) | 46% within 2 points; channels at most 12 um | **FAIL**: partition 48.8%; channels 9.072 um and empty, strip pass | pipe 13, top 11 | 00f5b42 |
 | Top routing | clean | router 0, deck 0, lvs pass (signoff) | top 11 | 41aa471 |
 | Cells of all levels | plan about 131,000 | 142,029 (signoff) | top 06 | 67a8a2c |
 | Top routing | clean | router and lvs clean; 4 deck markers of rule M5.W.3, since traced to the partition's 48 nm clock pin | top 06 | 67a8a2c |
@@ -112,9 +113,8 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 
 The partition's figures above are from run pipe 13 (commit 6d7aa6c) and
 the top's from run top 11 on that partition (sign-off at commit 41aa471),
-both rebuilt from RTL in an empty build folder. Rows that still name run
-top 10 (commit 2a68c64, on the partition of run pipe 12) are own checks
-not yet repeated on run top 11.
+both rebuilt from RTL in an empty build folder. The own checks ran on
+run top 11 at commit 00f5b42.
 
 Closed:
 - `qm_pipe` is signed off: SIGNOFF PASS, 28 passed, with `--record`, on
@@ -131,6 +131,10 @@ Closed:
 - `qm_top` on run pipe 13 passes setup, electrical, equivalence, RTL,
   crossings, lvs, drc, the bench on its netlists, mutants and coverage
   (run top 11).
+- Own checks on run top 11: flat timing passes at SS and FF in both modes
+  (hold +3.8 ps flat, where sign-off's budgeted partition inputs miss),
+  insertion 561.5 ps, SLVT share 8.24%, channels and strip, the IR sum
+  (2.88% VDD) and the top's scan shift and four-state runs.
 - The top of each revision is the frozen top streamed with the revised
   partition and judged on its views (`make eco1-top`, `make eco2-top`);
   the configurations are generated from the frozen one.
@@ -149,6 +153,8 @@ Open:
     leaf of the buckets (in `signoff/pending`). Three attempts missed it
     (runs top 09, 10 and 11); the routed wire sets the slew, so the next
     step is to split the long gated leaves after routing.
+- Flat skew over all 20,391 `clk` flops is 101.9 ps against 100 ps (own
+  check, run top 11; 97.8 ps on run top 10).
 - The partition's utilization is 48.8% against the specified 46% within
   two points (own floorplan check, run pipe 13); the cell area grew 5.4%
   over run pipe 12. Closing it needs a larger core and a rebuild of both
