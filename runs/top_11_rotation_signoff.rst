@@ -74,11 +74,25 @@ IR
 
 The IR drop is that of run top 10 within 0.07 points, on the same grid.
 
-Not checked in this run
-=======================
+Own checks
+==========
 
-The own checks and the top's gate-level runs on this layout were started
-after the sign-off; their results are recorded in the README only where
-they finished. No change was made to close the hold misses.
+``make -k own-checks`` and the top's gate-level runs at commit 00f5b42 on
+this layout and sign-off's parasitics of both levels:
+
+=================================  ==========================================  =======
+Check                              Figure                                      Verdict
+=================================  ==========================================  =======
+Flat timing, SS and FF, two modes  setup +4.2 ps; hold +3.8 ps (FF func)       PASS
+Flat insertion / skew (SS)         561.5 ps / 101.9 ps (limits 595 / 100)      FAIL
+SLVT share                         worst level 8.24%                           PASS
+Utilization, channels, strip       partition 48.8% (46 +- 2); channels 9.072   FAIL
+IR sum                             2.88% VDD, 2.15% VSS (limit 3.0%)           PASS
+Scan shift and four-state, top     every chain shifts; no unknown output       PASS
+=================================  ==========================================  =======
+
+Flat hold passes where sign-off's hold misses, because the flat check
+times the partitions' own flops, not the budget of their input pins. No
+change was made to close the hold misses or the skew.
 
 .. image:: qm_top_routed.png
