@@ -245,7 +245,8 @@ foreach net [$block getNets] {
 # ==============================================================================
 
 # The routed parasitics of the frozen partition serve the nets that keep
-# their wires; new nets are timed without wire until they are routed
+# their wires. New nets are timed on placement estimates once they are
+# placed.
 foreach corner {SS FF} {
     read_spef -corner $corner $::env(QM_START_SPEF)
 }
@@ -1092,6 +1093,15 @@ foreach key [array names ::new_flops] {
 # Repair
 # ==============================================================================
 
+# Every net is estimated from the placement, and the routed parasitics are
+# read again for the nets that keep their wires. Timed without wire, eco1's
+# new pick showed a hold miss at the queue-state read address that its
+# routed wires do not have, and the hold buffers put on it cost the grant
+# loop 125 ps at SS (run eco 07).
+estimate_parasitics -placement
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(QM_START_SPEF)
+}
 puts "qm: slack with the new cells placed"
 report_worst_slack -max
 report_worst_slack -min
