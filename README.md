@@ -33,8 +33,8 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
 | frozen | **SIGNOFF PASS**, 28 passed | not signed off: SIGNOFF FAIL, 26 passed; failed: slack (hold -3.7 ps at 16 partition inputs at FF); open: ir, clocks (in `signoff/pending`) | none | pipe 13, top 11 | 6d7aa6c (pipe), 41aa471 (top) |
-| `eco1` | on run pipe 13: its stage stopped at its own endpoint comparison (run eco 07); with the points fixed (commit fac5f8c) all 5,142 endpoints match and the stage reaches GDS, sign-off running. SIGNOFF PASS, 29 passed, on the earlier partition (run eco 04) | not run | 350 added, 53 moved, 0 removed (run eco 04) | eco 04, eco 07 | abeec1a, fac5f8c |
-| `eco2` | **SIGNOFF PASS**, 29 passed; setup +7.2 ps, hold +5.3 ps (run eco 08, with `--record`) | sign-off of the frozen top on this partition running at this commit | 274 added (272 by the stage, 2 slew buffers), 4 moved, 62 removed, 125 resized | eco 08 | 41aa471 |
+| `eco1` | not signed off on run pipe 13: with the points fixed (fac5f8c) and the ECO stage's nets timed from the start's routed parasitics (c4c433d), sign-off passes every check but `record`, whose figures were recorded from run eco 04 on the earlier partition (setup +2.7 ps, hold +9.5 ps, run eco 07); the run with `--record` had not finished at this commit. SIGNOFF PASS, 29 passed, on the earlier partition (run eco 04) | not judged | run eco 07: 332 added, 63 moved, 0 removed | eco 04, eco 07 | abeec1a, c4c433d |
+| `eco2` | **SIGNOFF PASS**, 29 passed; setup +7.2 ps, hold +5.3 ps (run eco 08, with `--record`, ECO stage before c4c433d) | not signed off: the frozen top on this partition fails lvs (2 shorts, VDD to VSS inside `u_pipe0` and `u_pipe2`, and one top net), macros (the revised abstract's obstructions differ from the frozen one that the top was routed with) and hold (-12.7 ps at FF at 24 partition inputs); the run had not ended at this commit | 274 added (272 by the stage, 2 slew buffers), 4 moved, 62 removed, 125 resized | eco 08 | 41aa471 |
 
 The late changes are stages on the routed partition and rerun on whatever
 database `make gds-pipe` leaves. The top of a revision is the frozen top's
@@ -160,15 +160,23 @@ Open:
   over run pipe 12. Closing it needs a larger core and a rebuild of both
   levels.
 - `eco1` on run pipe 13: its stage first stopped at its own endpoint
-  comparison (run eco 07), because synthesis folded the pick's two upper
-  bits into the response register's load enable. The points script now
-  joins such a register bit at its D pin (commit fac5f8c), and every
-  endpoint matches the revised netlist; its sign-off on run pipe 13 had not
-  passed at this commit (its first routed attempt missed setup by 91 ps
-  at 93 endpoints). Its SIGNOFF PASS (run eco 04) holds for the earlier
-  partition only.
-- No revision has a top verdict; the frozen top fails hold, so both
-  revisions' tops will too until that is fixed.
+  comparison, because synthesis folded the pick's two upper bits into the
+  response register's load enable; the points script now joins such a
+  register bit at its D pin (commit fac5f8c). Its first routed attempt then
+  missed setup by 91 ps at 93 endpoints, because the stage timed its new
+  nets without wires and its hold repair padded the zero-weight tree; the
+  stage now reads the start's routed parasitics for the nets that keep
+  their wires (commit c4c433d). Sign-off then passed every check but
+  `record` (run eco 07); it must be run again with `--record`. Run eco 08
+  (`eco2`) was made before c4c433d.
+- The top of a revision cannot simply reuse the frozen top's routes: the
+  revised partition's abstract obstructs other places than the frozen one,
+  and the frozen top's wires short against it (run eco 08's top: lvs 2
+  shorts, macros 9 differences). Either the late change's routes stay
+  within the frozen abstract's obstructions, or each revision's top is
+  rerouted as a scripted change on the routed top.
+- No revision has a top verdict; the frozen top fails hold at its
+  partition inputs, and the revisions' tops miss it by more.
 - `qm_top` mutants: survivors 2, 23 and 97 change no checked output; the
   `qm_pipe` read-enable survivor changes no output (specification,
   verification section).
