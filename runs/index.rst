@@ -46,6 +46,7 @@ E4     qm_pipe     eco1 at its points; SIGNOFF PASS       +1.7      0           
 E5     qm_pipe     eco2 with the source test; slew fails  +10.2     0           +9.0        0       0          4,230        eco_05_inner_class_sources
 E6     qm_pipe     eco2 with the slew stage; PASS (30)    +4.8      0           +9.2        0       0          4,230        eco_06_inner_class_slew
 P13    qm_pipe     Refills in rotation, rebuilt; PASS     +7.2      0           +3.8        0       pass       4,436        pipe_13_rotation_rebuild
+E7     qm_pipe     eco1 rebuilt partition; record (29)    +2.7      0           +9.5        0       0          4,490        eco_07_strict_priority_rebuilt
 E8     qm_pipe     eco2 on pipe 13; PASS (29)             +7.2      0           +5.3        0       0          4,456        eco_08_inner_class_pipe13
 T11    qm_top      On pipe 13, leaf SLVT; FAIL (26)       +4.2      0           -3.7        0       pass       6,339        top_11_rotation_signoff
 =====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
