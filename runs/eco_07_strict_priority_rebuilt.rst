@@ -52,7 +52,7 @@ bit's D cone. Where it does not reach the moved pick net, the D pin takes
 an AO22 that loads the zero-weight pick on a grant that finds a
 zero-weight queue and the frozen D otherwise, with one AND2 and one NAND2
 of the grant valid and the zero-weight found shared by the bits (commit
-3729ade). Where the cone does reach it, as it did on pipe 12, nothing is
+fac5f8c). Where the cone does reach it, as it did on pipe 12, nothing is
 added::
 
     qm: 2 response queue bits joined at their D pins
@@ -91,7 +91,7 @@ Second route
 
 ``eco.tcl`` now estimates every net from the placement once the new cells
 are placed and reads the routed parasitics again for the nets that keep
-their wires (commit d76e7cf). Setup repair then started from -234.13 ps
+their wires (commit c4c433d). Setup repair then started from -234.13 ps
 and ended at +1.37 ps, and hold repair found only 12 scan inputs, none on
 the new pick. The route was clean after eight passes (6,692, 2,440, 2,159,
 187, 7, 1, 1 and 0) in 84 minutes::
