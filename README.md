@@ -33,7 +33,7 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
 | frozen | **SIGNOFF PASS**, 28 passed | not signed off: SIGNOFF FAIL, 26 passed; failed: slack (hold -3.7 ps at 16 partition inputs at FF); open: ir, clocks (in `signoff/pending`) | none | pipe 13, top 11 | 6d7aa6c (pipe), 41aa471 (top) |
-| `eco1` | not signed off on run pipe 13: with the points fixed (fac5f8c) and the ECO stage's nets timed from the start's routed parasitics (c4c433d), sign-off passes every check but `record`, whose figures were recorded from run eco 04 on the earlier partition (setup +2.7 ps, hold +9.5 ps, run eco 07); the run with `--record` had not finished at this commit. SIGNOFF PASS, 29 passed, on the earlier partition (run eco 04) | not judged | run eco 07: 332 added, 63 moved, 0 removed | eco 04, eco 07 | abeec1a, c4c433d |
+| `eco1` | **SIGNOFF PASS**, 29 passed, with `--record` on run pipe 13 (run eco 07; points fixed in fac5f8c, kept nets timed from the start's routed wires in c4c433d): setup +2.7 ps, hold +9.5 ps | not judged | 332 added, 63 moved, 0 removed | eco 07 | c97e056 |
 | `eco2` | **SIGNOFF PASS**, 29 passed; setup +7.2 ps, hold +5.3 ps (run eco 08, with `--record`, ECO stage before c4c433d) | not signed off: the frozen top on this partition fails lvs (2 shorts, VDD to VSS inside `u_pipe0` and `u_pipe2`, and one top net), macros (the revised abstract's obstructions differ from the frozen one that the top was routed with) and hold (-12.7 ps at FF at 24 partition inputs); the run had not ended at this commit | 274 added (272 by the stage, 2 slew buffers), 4 moved, 62 removed, 125 resized | eco 08 | 41aa471 |
 
 The late changes are stages on the routed partition and rerun on whatever
@@ -121,8 +121,9 @@ Closed:
   the final database and GDS of run pipe 13 (refills in rotation). Its
   scan chains shift through and its four-state run passes at gate level;
   both checks fail on their damaged copies.
-- `eco2` is signed off at the partition on run pipe 13: SIGNOFF PASS, 29
-  passed (run eco 08), 274 cells added and 4 moved.
+- Both late changes are signed off at the partition on run pipe 13:
+  `eco1` SIGNOFF PASS, 29 passed (run eco 07, 332 added, 63 moved) and
+  `eco2` SIGNOFF PASS, 29 passed (run eco 08, 274 added, 4 moved).
 - Review case C7 is fixed: the refill unit takes the waiting slices in
   rotation. The steady refill load, which starved the highest slices of
   each pipe for 20,000 cycles, now waits at most 250 to 268 cycles (seeds 1
@@ -167,7 +168,8 @@ Open:
   nets without wires and its hold repair padded the zero-weight tree; the
   stage now reads the start's routed parasitics for the nets that keep
   their wires (commit c4c433d). Sign-off then passed every check but
-  `record` (run eco 07); it must be run again with `--record`. Run eco 08
+  `record`, and with `--record` it gives SIGNOFF PASS, 29 passed (run eco
+  07). Run eco 08
   (`eco2`) was made before c4c433d.
 - The top of a revision cannot simply reuse the frozen top's routes: the
   revised partition's abstract obstructs other places than the frozen one,
@@ -189,7 +191,7 @@ Open:
   with other runs beside it, over the 20-minute aim; the commits of this
   session have not been through it.
 
-Only `qm_pipe` and the `eco2` partition on run pipe 13 are signed off.
+Only `qm_pipe` and both late changes' partitions on run pipe 13 are signed off.
 
 ## Documents
 
