@@ -136,3 +136,8 @@ more than its tolerance (4,436.2 um2, 267,445 um). No run was made with
 ``--record``, so the revision is not signed off until one is. Not run on
 this database: the scan shift, the directed runs, the views and the top's
 sign-off of the revision.
+
+Run again with ``--record`` on the same database at commit c97e056, which
+writes this partition's figures in place of run eco 04's::
+
+    SIGNOFF PASS qm_pipe-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
