@@ -299,8 +299,12 @@ $(eval $(call top_stage,5_2_setup,$(TOP)/5_1_grt.odb,top_global_route_setup,cons
 $(eval $(call top_stage,5_3_hold,$(TOP)/5_2_setup.odb,top_global_route_hold,constraints/qm_top.sdc))
 $(eval $(call top_stage,5_4_drt,$(TOP)/5_3_hold.odb,top_detail_route,flow/qm_top/config.mk))
 $(eval $(call top_stage,5_5_swap,$(TOP)/5_4_drt.odb,top_routed_repair,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP)/5_4_drt.spef flow/qm_top/config.mk))
-$(eval $(call top_stage,5_6_eco,$(TOP)/5_5_swap.odb,top_routed_eco,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP)/5_4_drt.spef flow/qm_top/routed.mk))
+$(eval $(call top_stage,5_6_eco,$(TOP)/5_5_swap.odb,top_routed_eco,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP_SCRIPTS)/held_wires.tcl $(TOP)/5_4_drt.spef flow/qm_top/routed.mk))
 $(TOP)/5_6_eco.odb: export TOP_ECO_SPEF = $(TOP)/5_4_drt.spef
+# Decap gives way only around the new cells and the gaps take filler, so the
+# wires that stay meet no new decap (named here too, since a second pass's
+# settings would otherwise reach this stage whenever make builds it for one)
+$(TOP)/5_6_eco.odb: export TOP_ECO_LOCAL_DECAP = 1
 
 # Vt swaps take up what the splits cost setup: one bucket register missed
 # by 5.5 ps after the change (run top 12)
@@ -310,9 +314,10 @@ TOP_FILL_INPUT   := $(TOP)/5_9_supply.odb
 
 # A second pass on the first one's wires splits the leaves that still miss
 # (one half of the buckets' level 0 leaf kept 76 ps at SS, run top 12). It
-# is not in the chain yet: its route stopped once on a pin without access
-# (DRT-1231) and ended at its 20-pass limit with 211 markers.
-$(eval $(call top_stage,5_7_eco,$(TOP)/5_6_eco.odb,top_routed_eco,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP)/5_6_eco.spef flow/qm_top/routed.mk))
+# is not in the chain: routed on the whole die it took over 90 minutes and
+# ended with 211 markers (run top 12), and with unchanged nets held it has
+# not been run.
+$(eval $(call top_stage,5_7_eco,$(TOP)/5_6_eco.odb,top_routed_eco,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP_SCRIPTS)/held_wires.tcl $(TOP)/5_6_eco.spef flow/qm_top/routed.mk))
 $(TOP)/5_7_eco.odb: export TOP_ECO_SPEF = $(TOP)/5_6_eco.spef
 $(TOP)/5_7_eco.odb: export TOP_ECO_LOCAL_DECAP = 1
 
@@ -336,7 +341,7 @@ $(TOP)/5_5_start.odb: $(TOP_FROZEN)/6_final.def $(TOP)/stamps/5_5_start
 	mkdir -p $(TOP)/logs $(TOP)/reports
 	TOP_STAGE=5_5_start TOP_INPUT=$< $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_revision_start.tcl 2>&1 | tee $(TOP)/logs/5_5_start.log
 
-$(eval $(call top_stage,5_6_eco,$(TOP)/5_5_start.odb,top_routed_eco,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP_PIPE_LIBS) flow/qm_top/routed.mk))
+$(eval $(call top_stage,5_6_eco,$(TOP)/5_5_start.odb,top_routed_eco,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP_SCRIPTS)/held_wires.tcl $(TOP_PIPE_LIBS) flow/qm_top/routed.mk))
 $(TOP)/5_6_eco.odb: $(TOP_FROZEN)/6_final.spef
 $(TOP)/5_6_eco.odb: export TOP_ECO_SPEF = $(TOP_FROZEN)/6_final.spef
 $(TOP)/5_6_eco.odb: export TOP_ECO_LOCAL_DECAP = 1

@@ -4,9 +4,16 @@
 
 source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
+source [file join [file dirname [info script]] held_wires.tcl]
 
+# Every library is read before the constraints: OpenSTA links the netlist at
+# the first constraint, and a cell whose library comes later stays untimed.
+# Read after them, the SRAM flavour left the port buffers and the hold cells
+# of that flavour out of this stage's timing, so it missed hold at partition
+# inputs that sign-off found 3.5 ps short (run top 12).
 set ::clock_tree_built 1
-open_stage {SS FF}
+read_db $::env(TOP_INPUT)
+read_timing_libraries {SS FF}
 read_sram_vt_libraries $platform {SS FF}
 
 set block   [current_block]
@@ -262,16 +269,16 @@ puts [format "qm_top: %d of %d clock leaves over %.1f ps at SS split, %d buffers
 # New cells keep one site free on each side, so that they do not take the
 # pin access of a neighbour whose wires stay (DRT-1231). Every other cell is
 # held.
-# Decap within two microns and a row of a new cell, by rows
-proc clear_decap {cells} {
+# Decap within reach microns and rows rows of a new cell
+proc clear_decap {cells microns rows} {
     set row_height [dbu 0.27]
-    set reach [dbu 2.0]
+    set reach [dbu $microns]
     set windows [dict create]
     foreach inst $cells {
         set box [$inst getBBox]
-        for {set row [expr {[$box yMin] / $row_height - 2}]} {$row <= [$box yMax] / $row_height + 2} {incr row} {
-            dict lappend windows $row [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - 2 * $row_height}] \
-                                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + 2 * $row_height}]]
+        for {set row [expr {[$box yMin] / $row_height - $rows}]} {$row <= [$box yMax] / $row_height + $rows} {incr row} {
+            dict lappend windows $row [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows * $row_height}] \
+                                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $rows * $row_height}]]
         }
     }
     set cleared 0
@@ -293,13 +300,29 @@ proc clear_decap {cells} {
             }
         }
     }
-    puts "qm_top: $cleared decap cells cleared around [llength $cells] new cells"
+    puts "qm_top: $cleared decap cells cleared within $microns um and $rows rows of [llength $cells] new cells"
 }
 
+# Hold cells crowd at the partitions' pins: where the cleared windows leave
+# them no room (DPL-0036, 280 of 322 cells at 2 um and 2 rows), the windows
+# grow and the placement runs again.
 proc place_new_cells {} {
-    if {$::local_decap} {
-        clear_decap $::new_cells
+    set windows {{2.0 2} {6.0 6} {18.0 18}}
+    for {set attempt 0} {1} {incr attempt} {
+        if {$::local_decap} {
+            clear_decap $::new_cells {*}[lindex $windows $attempt]
+        }
+        if {![catch {place_new_cells_once} message]} {
+            return
+        }
+        if {!$::local_decap || ![string match *DPL-0036* $message] || $attempt + 1 >= [llength $windows]} {
+            error $message
+        }
+        puts "qm_top: placement of the new cells failed, decap cleared further"
     }
+}
+
+proc place_new_cells_once {} {
     set held {}
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $::new_cells} {
@@ -311,9 +334,12 @@ proc place_new_cells {} {
     if {[llength $moving]} {
         set_placement_padding -left 1 -right 1 -instances [get_cells $moving]
     }
-    detailed_placement
+    set failed [catch {detailed_placement} message]
     foreach inst $held {
         $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        error $message
     }
 }
 
@@ -436,52 +462,215 @@ foreach net [$block getNets] {
 }
 puts "qm_top: $rerouted nets routed again"
 
-set decaps {}
-foreach flavour {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
-        lappend decaps ${cell}_ASAP7_75t_$flavour
+# With decap cleared only around the new cells, the gaps take filler, which
+# has no metal: the wires that stay were routed beside the old decap's M1,
+# and new decap in those gaps would meet them.
+if {$local_decap} {
+    set fillers {}
+    foreach flavour {R L SL} {
+        lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
     }
+    filler_placement -prefix FILLER_ $fillers
+} else {
+    set decaps {}
+    foreach flavour {R L SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+            lappend decaps ${cell}_ASAP7_75t_$flavour
+        }
+    }
+    filler_placement -prefix DECAP_ $decaps
 }
-filler_placement -prefix DECAP_ $decaps
 global_connect
 check_supplies
 check_placement -verbose
 
-# A route that stops on a pin without access (DRT-1231) is run again with
-# the wires of every net of that cell and its neighbours freed
-set attempts 0
-while {[catch {detailed_route -output_drc $reports/$stage.drc.rpt -save_guide_updates -verbose 1 \
-                   -droute_end_iter $::env(TOP_DRT_END_ITER)} message]} {
-    if {![string match *DRT-1231* $message] || [incr attempts] > 3} {
-        error "qm_top: detailed route failed: $message"
-    }
-    set log [open $build/logs/$stage.log]
-    set pin ""
-    while {[gets $log line] >= 0} {
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-    }
-    close $log
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-        error "qm_top: detailed route stopped at pin '$pin', which names no cell"
-    }
-    lassign [$inst getLocation] x y
-    set freed 0
-    foreach other [$block getInsts] {
-        lassign [$other getLocation] other_x other_y
-        if {abs($other_x - $x) > [dbu 2.0] || abs($other_y - $y) > [dbu 0.54]} {
-            continue
+# Only the changed nets are routed: every other net is held (held_wires.tcl).
+# The pin access that the last route stored in the database is cleared, since
+# the router, writing its own back, stopped on it with held nets (signal 11 in
+# odb::dbITerm::setAccessPoint); it computes access for the changed nets' pins.
+set access_indices {}
+foreach inst [$block getInsts] {
+    dict set access_indices [$inst getPinAccessIdx] 1
+    $inst setPinAccessIdx 0
+}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        foreach index [dict keys $access_indices] {
+            $master clearPinAccess $index
         }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr freed
+    }
+}
+held_wires::hold $block
+
+# A held wire that crosses a new cell's pins on M1 to M3 leaves the cell
+# without access: the first route of this stage stalled at 97 markers after
+# seven passes, between new wires and held ones. Such nets are freed first.
+proc free_near_new_cells {} {
+    set bucket [dbu 2.0]
+    set margin [dbu 0.2]
+    set cells [dict create]
+    foreach inst $::new_cells {
+        set box [$inst getBBox]
+        set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        lassign $area x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+            for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+                dict lappend cells $bx,$by $area
             }
         }
     }
-    puts "qm_top: detailed route stopped at $pin, $freed nets around it freed"
+    set low {M1 M2 M3}
+    set freed 0
+    set nets {}
+    foreach {net wire} $held_wires::held {
+        set near 0
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$box getTechLayer] getName]
+                }
+                if {$layer ni $low} {
+                    continue
+                }
+                set x0 [$box xMin]
+                set y0 [$box yMin]
+                set x1 [$box xMax]
+                set y1 [$box yMax]
+                for {set bx [expr {$x0 / $bucket}]} {!$near && $bx <= $x1 / $bucket} {incr bx} {
+                    for {set by [expr {$y0 / $bucket}]} {!$near && $by <= $y1 / $bucket} {incr by} {
+                        if {![dict exists $cells $bx,$by]} {
+                            continue
+                        }
+                        foreach area [dict get $cells $bx,$by] {
+                            lassign $area cx0 cy0 cx1 cy1
+                            if {$x1 > $cx0 && $x0 < $cx1 && $y1 > $cy0 && $y0 < $cy1} {
+                                set near 1
+                                break
+                            }
+                        }
+                    }
+                }
+                if {$near} {
+                    break
+                }
+            }
+            if {$near} {
+                break
+            }
+        }
+        if {$near} {
+            lappend nets $net
+        }
+    }
+    foreach net $nets {
+        held_wires::free $net
+        incr ::rerouted
+        incr freed
+    }
+    puts "qm_top: $freed held nets with wires over new cells freed"
 }
+free_near_new_cells
+
+# Nets named by the route's markers
+proc marker_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    dict set names $name 1
+                }
+            }
+        }
+    }
+    close $file
+    return [dict keys $names]
+}
+
+# Rounds: a route whose markers name held nets frees them and routes again.
+# The rounds that can still free nets stop at eight passes.
+set round 0
+set rounds 3
+while {1} {
+    set last [expr {$round + 1 == $rounds}]
+    set end_iter [expr {$last ? $::env(TOP_DRT_END_ITER) : min(8, $::env(TOP_DRT_END_ITER))}]
+    file delete $reports/$stage.drc.rpt
+
+    # A route that stops on a pin without access (DRT-1231) is run again with
+    # the wires of every net of that cell and its neighbours freed
+    set attempts 0
+    while {[catch {detailed_route -output_drc $reports/$stage.drc.rpt -save_guide_updates -verbose 1 \
+                       -droute_end_iter $end_iter} message]} {
+        if {![string match *DRT-1231* $message] || [incr attempts] > 3} {
+            error "qm_top: detailed route failed: $message"
+        }
+        set log [open $build/logs/$stage.log]
+        set pin ""
+        while {[gets $log line] >= 0} {
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+        }
+        close $log
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} {
+            error "qm_top: detailed route stopped at pin '$pin', which names no cell"
+        }
+        lassign [$inst getLocation] x y
+        set freed 0
+        foreach other [$block getInsts] {
+            lassign [$other getLocation] other_x other_y
+            if {abs($other_x - $x) > [dbu 2.0] || abs($other_y - $y) > [dbu 0.54]} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                if {[held_wires::free $net]} {
+                    incr rerouted
+                    incr freed
+                } elseif {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr freed
+                }
+            }
+        }
+        puts "qm_top: detailed route stopped at $pin, $freed nets around it freed"
+    }
+
+    set names [marker_nets $reports/$stage.drc.rpt]
+    if {[llength $names] == 0 || $last} {
+        break
+    }
+    set freed 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && [held_wires::free $net]} {
+            incr rerouted
+            incr freed
+        }
+    }
+    puts "qm_top: route round $round ended with markers on [llength $names] nets, $freed held nets freed"
+    if {$freed == 0} {
+        break
+    }
+    incr round
+}
+held_wires::release
 
 # ==============================================================================
 # Counts
@@ -491,7 +680,7 @@ set added 0
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match DECAP_* $name]} {
+    if {[string match DECAP_* $name] || [string match FILLER_* $name]} {
         continue
     }
     if {![info exists start_cell($name)]} {

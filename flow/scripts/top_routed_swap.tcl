@@ -5,8 +5,11 @@
 source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 
+# Every library before the constraints, or cells of a late one stay
+# untimed (top_routed_eco.tcl)
 set ::clock_tree_built 1
-open_stage {SS FF}
+read_db $::env(TOP_INPUT)
+read_timing_libraries {SS FF}
 read_sram_vt_libraries $platform {SS FF}
 
 # Extracted in a session of its own, which keeps the router's patches here
