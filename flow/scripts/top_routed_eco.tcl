@@ -599,7 +599,9 @@ proc marker_nets {report} {
 }
 
 # Rounds: a route whose markers name held nets frees them and routes again.
-# The rounds that can still free nets stop at eight passes.
+# The rounds that can still free nets stop at eight passes. The router does
+# not write its guides back: a second round read the first one's updated
+# guides of a net as unconnected and stopped (DRT-0218).
 set round 0
 set rounds 3
 while {1} {
@@ -610,7 +612,7 @@ while {1} {
     # A route that stops on a pin without access (DRT-1231) is run again with
     # the wires of every net of that cell and its neighbours freed
     set attempts 0
-    while {[catch {detailed_route -output_drc $reports/$stage.drc.rpt -save_guide_updates -verbose 1 \
+    while {[catch {detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1 \
                        -droute_end_iter $end_iter} message]} {
         if {![string match *DRT-1231* $message] || [incr attempts] > 3} {
             error "qm_top: detailed route failed: $message"
