@@ -102,9 +102,63 @@ proc held_wires::hold {block} {
     puts "held wires: [expr {[llength $held] / 2}] nets held as $shapes fixed shapes"
 }
 
-# Give one held net back to the router: its shapes and its old wire go
+# Guides along a wire's own shapes, half a micron wider on each side, with
+# both layers of each via: they reach every pin that the wire reached. A
+# net's stored guides can miss its own driver (DRT-0218 on a freed net whose
+# guides the last route had written back).
+proc held_wires::guides_along {net wire} {
+    set margin [expr {[[[ord::get_db] getTech] getDbUnitsPerMicron] / 2}]
+    # Guides lie on the global router's cells, as the stored ones do
+    set grid [[$net getBlock] getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set x_origin [lindex $xs 0]
+    set y_origin [lindex $ys 0]
+    set x_pitch [expr {[lindex $xs 1] - $x_origin}]
+    set y_pitch [expr {[lindex $ys 1] - $y_origin}]
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $itr begin $wire
+    set boxes {}
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [$via getBottomLayer] [$via getTopLayer]]
+            } else {
+                set layers [list [$shape getTechLayer]]
+            }
+            set box [$shape getBox]
+            set x0 [expr {$x_origin + (([$box xMin] - $margin - $x_origin) / $x_pitch) * $x_pitch}]
+            set y0 [expr {$y_origin + (([$box yMin] - $margin - $y_origin) / $y_pitch) * $y_pitch}]
+            set x1 [expr {$x_origin + (([$box xMax] + $margin - $x_origin + $x_pitch - 1) / $x_pitch) * $x_pitch}]
+            set y1 [expr {$y_origin + (([$box yMax] + $margin - $y_origin + $y_pitch - 1) / $y_pitch) * $y_pitch}]
+            foreach layer $layers {
+                dict set boxes [list $layer $x0 $y0 $x1 $y1] 1
+            }
+        }
+    }
+    odb::delete_dbWirePathShape $path_shape
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathItr $itr
+    $net clearGuides
+    foreach key [dict keys $boxes] {
+        lassign $key layer x0 y0 x1 y1
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    return [dict size $boxes]
+}
+
+# Give one held net back to the router: its shapes and its old wire go, and
+# it is guided along that wire
 proc held_wires::free {net} {
     variable held
+    variable guides
     set index [lsearch -exact $held $net]
     if {$index < 0 || $index % 2} {
         return 0
@@ -113,8 +167,9 @@ proc held_wires::free {net} {
     $net destroySWires
     $net clearSpecial
     $wire attach $net
+    dict unset guides $net
+    guides_along $net $wire
     odb::dbWire_destroy $wire
-    give_guides $net
     set held [lreplace $held $index [expr {$index + 1}]]
     return 1
 }
