@@ -502,8 +502,11 @@ the final database, its stream, the view scripts or the constraints change.
 
 - Hold misses by up to 3.5 ps at FF at 7 partition inputs, after the routed
   change added 227 hold cells at the inputs that the flow timed under 8 ps.
-  The flow and sign-off find the port budgets' reference register again on
-  each timing, and they disagree by more than 8 ps at these inputs.
+  The change had read the SRAM-flavour library after its constraints, so
+  its timing left the port buffers of that flavour, and its own hold cells,
+  out. Read in order, the flow times the worst input at -3.0 ps against
+  sign-off's -3.5 ps, and the change now adds 307 hold cells (run top 13,
+  being built and not yet judged).
 - Clock slew is 73.7 ps at TT at 4 pins of one half of the buckets' level 0
   leaf, against 60 ps. A second pass of the routed change splits it, but
   its route did not end clean.

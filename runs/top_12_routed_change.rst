@@ -69,6 +69,15 @@ split leaves moved the mean, and the two timings disagree by more than the
 3.7 ps seen on run top 11. A target of at least 15 ps at the partition
 inputs is the next step.
 
+Correction (found after this run, commit dea3f34): the reference register
+was not the cause. The stage read the SRAM-flavour library after its first
+constraints, when OpenSTA had linked the netlist, so the port buffers of
+that flavour and the stage's own hold cells were untimed in its hold
+search; ``p0_desc_data[144]`` had no timed path there at all. Read in
+order on this run's layout, the flow times that input at -3.0 ps against
+sign-off's -3.5 ps. Run top 13 repeats the change with the reads in
+order.
+
 Clock slew
 ==========
 

@@ -145,10 +145,14 @@ Open:
 - `qm_top` is not signed off: SIGNOFF FAIL, 26 passed (run top 12).
   - Hold misses by up to 3.5 ps at FF at 7 partition inputs (16 on run top
     11). The routed change added 227 hold cells at partition inputs that
-    the flow timed under 8 ps, but the flow and sign-off find the port
-    budgets' reference register again on each timing, and they disagree by
-    more than that at these seven. A target of 15 ps or more is the next
-    step.
+    the flow timed under 8 ps. The cause is the order of the stage's reads:
+    it read the SRAM-flavour library after its first constraints, when
+    OpenSTA had already linked the netlist, so the port buffers of that
+    flavour and the hold cells themselves were untimed there. Read in
+    order, the flow times `p0_desc_data[144]` at -3.0 ps against
+    sign-off's -3.5 ps (commit dea3f34). Run top 13 repeats the change with
+    that order (307 hold cells, the worst partition input among them); it
+    is being built and has no verdict yet.
   - Clock slew 73.7 ps against 60 ps at TT at 4 pins (in
     `signoff/pending`, four attempts). 19 leaves were split; the half of
     the level 0 leaf kept by its own buffer still spans 25 x 19 um. A
@@ -166,9 +170,19 @@ Open:
 - No revision has a top verdict. The revision tops now take a routed change
   of their own on the revised abstract and views (`make eco1-top`,
   `make eco2-top`), which has not been run.
-- Every incremental route of the top works the whole die (71 minutes for
-  the first pass, 22.7 GB), so a change on the routed top costs about as
-  much as an hour of sign-off.
+- The routed change's route now holds every unchanged net as fixed wiring
+  and routes only the changed ones (commits dea3f34 to cc7613c). An
+  attempt of run top 13 routed 1,821 nets in 8 passes, from 3,599 markers
+  to 6, in about half an hour at a peak of 16.2 GB, against 71 minutes and 22.7 GB for the
+  whole die on run top 12; its second round stopped on a freed net's
+  stored guides (DRT-0218), so a freed net now takes guides along its own
+  old wire, and the run was started again. Whether the final layout is
+  clean is for run top 13's sign-off to show.
+- The same read order (SRAM-flavour library after the first constraints)
+  stands in the top's `5_5_swap` stage and the partition's routed repair
+  stage, so their own timing would leave out any cell of that flavour
+  already in their input database; sign-off times every cell, and neither
+  stage has been changed or rerun.
 - `qm_top` mutants: survivors 2, 23 and 97 change no checked output; the
   `qm_pipe` read-enable survivor changes no output (specification,
   verification section).
