@@ -598,15 +598,18 @@ proc marker_nets {report} {
     return [dict keys $names]
 }
 
-# Rounds: a route whose markers name held nets frees them and routes again.
-# The rounds that can still free nets stop at eight passes. The router does
-# not write its guides back: a second round read the first one's updated
-# guides of a net as unconnected and stopped (DRT-0218).
+# Rounds: a route whose markers name held nets would free them and route
+# again, but the router stopped inside a second round twice on run top 13
+# (DRT-0218 on a freed net's stored guides, then DRT-0053 with guides along
+# the old wire), so one round is run. Its markers had fallen to 6 and 9 by
+# the eighth pass and moved little after the fifth, so it stops there; what
+# it leaves is for sign-off's drc to judge. The router does not write its
+# guides back (the updated guides of one net read as unconnected).
 set round 0
-set rounds 3
+set rounds 1
 while {1} {
     set last [expr {$round + 1 == $rounds}]
-    set end_iter [expr {$last ? $::env(TOP_DRT_END_ITER) : min(8, $::env(TOP_DRT_END_ITER))}]
+    set end_iter [expr {min(8, $::env(TOP_DRT_END_ITER))}]
     file delete $reports/$stage.drc.rpt
 
     # A route that stops on a pin without access (DRT-1231) is run again with
