@@ -176,8 +176,10 @@ Open:
   to 6, in about half an hour at a peak of 16.2 GB, against 71 minutes and 22.7 GB for the
   whole die on run top 12; its second round stopped on a freed net's
   stored guides (DRT-0218), so a freed net now takes guides along its own
-  old wire, and the run was started again. Whether the final layout is
-  clean is for run top 13's sign-off to show.
+  old wire. A second attempt ended its first round at 9 markers and
+  stopped inside the router in its second (DRT-0053), so the change now
+  runs one round of eight passes (commit a803a82) and leaves what markers
+  remain to sign-off's drc. Run top 13 is being built with it.
 - The same read order (SRAM-flavour library after the first constraints)
   stands in the top's `5_5_swap` stage and the partition's routed repair
   stage, so their own timing would leave out any cell of that flavour
