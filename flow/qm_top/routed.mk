@@ -16,3 +16,10 @@ export TOP_ECO_HOLD_TARGET       = 1
 
 # Setup slack at SS that an endpoint keeps before it takes a hold cell (ps)
 export TOP_ECO_SETUP_GUARD       = 50
+
+# Route only the changed nets, holding every other net as fixed wiring (1),
+# or let the router work the whole die (0). Held, run top 13 routed in 47
+# minutes at 18.8 GB but left 3 shorts and 578 spacing and end-of-line
+# violations against held clock wires at sign-off; the whole die took 71
+# minutes at 22.7 GB and routed clean on run top 12.
+export TOP_ECO_HELD_WIRES        = 0

@@ -484,23 +484,31 @@ global_connect
 check_supplies
 check_placement -verbose
 
-# Only the changed nets are routed: every other net is held (held_wires.tcl).
-# The pin access that the last route stored in the database is cleared, since
-# the router, writing its own back, stopped on it with held nets (signal 11 in
-# odb::dbITerm::setAccessPoint); it computes access for the changed nets' pins.
-set access_indices {}
-foreach inst [$block getInsts] {
-    dict set access_indices [$inst getPinAccessIdx] 1
-    $inst setPinAccessIdx 0
-}
-foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-        foreach index [dict keys $access_indices] {
-            $master clearPinAccess $index
+# With TOP_ECO_HELD_WIRES set, only the changed nets are routed and every
+# other net is held (held_wires.tcl). Run top 13 so routed 1,821 nets to 9
+# markers, but sign-off then found 3 shorts and 578 spacing
+# and end-of-line violations between new wires and held clock wires, which
+# the router does not check against held wiring as it does against its
+# own. Without it the router works the whole die, as on run top 12 (clean).
+set held_mode [expr {[info exists ::env(TOP_ECO_HELD_WIRES)] && $::env(TOP_ECO_HELD_WIRES)}]
+if {$held_mode} {
+    # The pin access that the last route stored in the database is cleared, since
+    # the router, writing its own back, stopped on it with held nets (signal 11 in
+    # odb::dbITerm::setAccessPoint); it computes access for the changed nets' pins.
+    set access_indices {}
+    foreach inst [$block getInsts] {
+        dict set access_indices [$inst getPinAccessIdx] 1
+        $inst setPinAccessIdx 0
+    }
+    foreach lib [$db getLibs] {
+        foreach master [$lib getMasters] {
+            foreach index [dict keys $access_indices] {
+                $master clearPinAccess $index
+            }
         }
     }
+    held_wires::hold $block
 }
-held_wires::hold $block
 
 # A held wire that crosses a new cell's pins on M1 to M3 leaves the cell
 # without access: the first route of this stage stalled at 97 markers after
@@ -576,7 +584,9 @@ proc free_near_new_cells {} {
     }
     puts "qm_top: $freed held nets with wires over new cells freed"
 }
-free_near_new_cells
+if {$held_mode} {
+    free_near_new_cells
+}
 
 # Nets named by the route's markers
 proc marker_nets {report} {
@@ -609,7 +619,7 @@ set round 0
 set rounds 1
 while {1} {
     set last [expr {$round + 1 == $rounds}]
-    set end_iter [expr {min(8, $::env(TOP_DRT_END_ITER))}]
+    set end_iter [expr {$held_mode ? min(8, $::env(TOP_DRT_END_ITER)) : $::env(TOP_DRT_END_ITER)}]
     file delete $reports/$stage.drc.rpt
 
     # A route that stops on a pin without access (DRT-1231) is run again with
@@ -675,7 +685,9 @@ while {1} {
     }
     incr round
 }
-held_wires::release
+if {$held_mode} {
+    held_wires::release
+}
 
 # ==============================================================================
 # Counts
