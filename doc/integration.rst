@@ -505,8 +505,12 @@ the final database, its stream, the view scripts or the constraints change.
   The change had read the SRAM-flavour library after its constraints, so
   its timing left the port buffers of that flavour, and its own hold cells,
   out. Read in order, the flow times the worst input at -3.0 ps against
-  sign-off's -3.5 ps, and the change now adds 307 hold cells (run top 13,
-  being built and not yet judged).
+  sign-off's -3.5 ps. Run top 13 repeated the change so, with 307 hold
+  cells: every partition input met hold at sign-off, and one scan input of
+  the buckets missed by 3.1 ps; its route, which held the unchanged wires,
+  failed lvs (3 shorts) and routing (578 violations), so holding wires is
+  now off and the whole-die route of run top 12 is the default again, not
+  yet run with the libraries in order.
 - Clock slew is 73.7 ps at TT at 4 pins of one half of the buckets' level 0
   leaf, against 60 ps. A second pass of the routed change splits it, but
   its route did not end clean.

@@ -1078,10 +1078,12 @@ the same number of stages. The same pass puts a slow buffer (BUFx2 in the
 SRAM flavour) ahead of every partition input under 8 ps of hold at FF and
 every other endpoint under 1 ps, where setup leaves 50 ps, and routes the
 touched nets again. Decap gives way only around the new cells, and the gaps
-take filler, which has no metal. During that route every net that keeps its
-wires is held as fixed wiring, so the router works only the changed nets and
-those whose wires cross a new cell's pins; nets that its markers name are
-freed for up to two more rounds. Vt swaps then take up the setup that the
+take filler, which has no metal. The route works the whole die. As an
+option, every net that keeps its wires is held as fixed wiring, so the
+router works only the changed nets and those whose wires cross a new cell's
+pins; it is off, because the router checks new wires against held ones less
+strictly than sign-off does (run top 13: 3 shorts and 578 rule violations
+against held clock wires). Vt swaps then take up the setup that the
 earlier clock of a split leaf costs. A second pass of the same change on the
 first one's wires is defined but not in the build.
 

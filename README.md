@@ -18,7 +18,7 @@ in the east.
 
 ![qm_top routed, cells coloured by unit](runs/qm_top_routed.png)
 
-The routed top of run top 12: the four partitions (grey) on the south
+The routed top of run top 13: the four partitions (grey) on the south
 strip, the shaper's buckets, charge pipe, wheel and queues in the spine
 above them, with the wheel's register files west of the centre cluster and
 the node tables' east of it.
@@ -84,9 +84,11 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Partition die | at most 19,760 um2 (goal) | 127.008 x 151.200 um = 19,204 um2 | pipe 13 | 6d7aa6c |
 | Spare gates in the partition | stated | 38 groups, 304 gates and 38 ties, 0.19% of the core | pipe 12 | 0312f24 |
 | Partition scan shift and four-state run (own gate-level checks) | pass; damaged copies fail | pass; both damaged copies fail | pipe 13 | 1e148d0 |
-| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF FAIL**, 26 passed; failed: slack, ir (stale pending row only); open: clocks | top 12 | 9563e29 |
+| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF FAIL**, 24 passed; failed: routing, drc, lvs (route against held wires), slack; open: clocks | top 13 | f597535 |
+| `signoff run signoff/qm_top.toml` (cleaner layout) | SIGNOFF PASS | **SIGNOFF FAIL**, 26 passed; failed: slack, ir (stale pending row only); open: clocks | top 12 | 9563e29 |
 | Top die | at most 115,800 um2 (goal) | 551.664 x 201.960 um = 111,414 um2 | top 11 | 41aa471 |
 | Routed setup slack, `qm_top` | not negative | +4.2 ps SS `func` and `shift` (signoff) | top 12 | 9563e29 |
+| Routed hold slack, `qm_top` | not negative | **-3.1 ps FF** at one scan input of the buckets; every partition input met (signoff) | top 13 | f597535 |
 | Routed hold slack, `qm_top` | not negative | **-3.5 ps FF** at 7 partition inputs (13.4 ps in all; 16 inputs and -3.7 ps on run top 11) (signoff) | top 12 | 9563e29 |
 | Slew, capacitance, fanout, `qm_top` | within Liberty and 0.32 ns | none over (signoff electrical) | top 12 | 9563e29 |
 | Static IR drop, `qm_top` | at most 1.0% | 0.81% VDD, 0.82% VSS with the bump array and the reinforced spine supply (signoff; 2.08% / 1.39% on run top 11) | top 12 | 9563e29 |
@@ -97,6 +99,7 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Top scan shift and four-state run (own gate-level checks) | pass | pass; both damaged copies fail | top 12 | 9563e29 |
 | SLVT share (own check) | at most 35% | worst level 8.22% (pass) | top 12 | 9cbdb97 |
 | Utilization, channels, strip (own check) | 46% within 2 points; channels at most 12 um | **FAIL**: partition 48.8%; channels 9.072 um and empty, strip pass | pipe 13, top 12 | 9cbdb97 |
+| Top routing | clean | **FAIL**: 578 rule violations, 412 deck markers, 3 shorts, against held clock wires (signoff) | top 13 | f597535 |
 | Top routing | clean | router 0, deck 0, lvs pass (signoff) | top 12 | 9563e29 |
 | Cells of all levels | plan about 131,000 | 142,029 (signoff) | top 06 | 67a8a2c |
 | Top routing | clean | router and lvs clean; 4 deck markers of rule M5.W.3, since traced to the partition's 48 nm clock pin | top 06 | 67a8a2c |
@@ -142,19 +145,29 @@ Closed:
 - Review case C7 is fixed (refills in rotation, run func 06).
 
 Open:
-- `qm_top` is not signed off: SIGNOFF FAIL, 26 passed (run top 12).
-  - Hold misses by up to 3.5 ps at FF at 7 partition inputs (16 on run top
-    11). The routed change added 227 hold cells at partition inputs that
-    the flow timed under 8 ps. The cause is the order of the stage's reads:
-    it read the SRAM-flavour library after its first constraints, when
-    OpenSTA had already linked the netlist, so the port buffers of that
-    flavour and the hold cells themselves were untimed there. Read in
-    order, the flow times `p0_desc_data[144]` at -3.0 ps against
-    sign-off's -3.5 ps (commit dea3f34). Run top 13 repeats the change with
-    that order (307 hold cells, the worst partition input among them); it
-    is being built and has no verdict yet.
-  - Clock slew 73.7 ps against 60 ps at TT at 4 pins (in
-    `signoff/pending`, four attempts). 19 leaves were split; the half of
+- `qm_top` is not signed off. Run top 12 (SIGNOFF FAIL, 26 passed) is the
+  cleaner layout; run top 13 (SIGNOFF FAIL, 24 passed; failed: routing,
+  drc, lvs, slack; open: clocks) is the last and is in `build/`.
+  - Hold: run top 12 missed by up to 3.5 ps at FF at 7 partition inputs.
+    The cause was the order of the routed change's reads: it read the
+    SRAM-flavour library after its first constraints, when OpenSTA had
+    already linked the netlist, so the port buffers of that flavour and the
+    hold cells themselves were untimed there (commit dea3f34 reads them in
+    order). Run top 13 repeated the change so, with 307 hold cells: every
+    partition input meets hold at sign-off, and one scan input of the
+    buckets misses by 3.1 ps at FF
+    (`g_lane[5].operand_level[1]/SI`), which the change timed above its
+    1 ps target on estimated wires.
+  - Routing of run top 13: its route held every unchanged net as fixed
+    wiring and routed only the 1,821 changed nets (47 minutes at 18.8 GB,
+    9 router markers left), but sign-off found 3 shorts (lvs) and 578
+    violations of the router's rules (routing), nearly all between new
+    wires and held clock wires. Holding wires is now an option, off by
+    default (commit af5e70a); the default route works the whole die as on
+    run top 12, which routed clean. That default with the libraries in
+    order has not been run.
+  - Clock slew 73.7 ps (run top 12) and 71.2 ps (run top 13) against
+    60 ps at TT at 4 pins (in `signoff/pending`, four attempts). 19 leaves were split; the half of
     the level 0 leaf kept by its own buffer still spans 25 x 19 um. A
     second pass of the change split it (49.4 ps at SS in the flow's
     timing), but its route ended with 211 markers after 20 passes, so it
@@ -170,16 +183,6 @@ Open:
 - No revision has a top verdict. The revision tops now take a routed change
   of their own on the revised abstract and views (`make eco1-top`,
   `make eco2-top`), which has not been run.
-- The routed change's route now holds every unchanged net as fixed wiring
-  and routes only the changed ones (commits dea3f34 to cc7613c). An
-  attempt of run top 13 routed 1,821 nets in 8 passes, from 3,599 markers
-  to 6, in about half an hour at a peak of 16.2 GB, against 71 minutes and 22.7 GB for the
-  whole die on run top 12; its second round stopped on a freed net's
-  stored guides (DRT-0218), so a freed net now takes guides along its own
-  old wire. A second attempt ended its first round at 9 markers and
-  stopped inside the router in its second (DRT-0053), so the change now
-  runs one round of eight passes (commit a803a82) and leaves what markers
-  remain to sign-off's drc. Run top 13 is being built with it.
 - The same read order (SRAM-flavour library after the first constraints)
   stands in the top's `5_5_swap` stage and the partition's routed repair
   stage, so their own timing would leave out any cell of that flavour
