@@ -13,6 +13,9 @@ export TOP_ECO_LEAF_SLEW         = 50
 # sign-off than in the flow (run top 11), other endpoints within 1 ps.
 export TOP_ECO_HOLD_TARGET_PIPE  = 8
 export TOP_ECO_HOLD_TARGET       = 1
+# Scan inputs: the split leaves' skew is all their margin, and the estimate
+# missed it by 4.3 ps at one of them (run top 13)
+export TOP_ECO_HOLD_TARGET_SCAN  = 8
 
 # Setup slack at SS that an endpoint keeps before it takes a hold cell (ps)
 export TOP_ECO_SETUP_GUARD       = 50

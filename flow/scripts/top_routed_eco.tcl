@@ -254,7 +254,11 @@ foreach inst [$block getInsts] {
 }
 foreach split $splits {
     lassign $split inst sinks slew
-    set parts [expr {$slew > 2 * $limit ? 3 : 2}]
+    # A half keeps about the whole leaf's span on one axis: the buckets'
+    # level 0 leaf, 73.3 ps at SS split in two, kept 71.2 ps at TT in the
+    # half left to its own buffer (run top 13), so a leaf over 1.4 times the
+    # limit is cut in three
+    set parts [expr {$slew > 1.4 * $limit ? 3 : 2}]
     set clones [split_leaf $inst $sinks $parts]
     puts [format "qm_top: clock leaf %s, %d sinks at %.1f ps at SS, split in %d: %s" \
         [$inst getName] [llength $sinks] $slew $parts [join [lmap clone $clones {$clone getName}] ", "]]
@@ -362,10 +366,16 @@ if {[llength $new_cells]} {
 # under TOP_ECO_HOLD_TARGET, gets a slow buffer ahead of its pin where its
 # setup slack at SS is at least TOP_ECO_SETUP_GUARD. At the partitions'
 # inputs sign-off read hold 3.7 ps below this flow's figure (run top 11),
-# where port buffers were already at the slowest flavour.
+# where port buffers were already at the slowest flavour. A scan input
+# takes TOP_ECO_HOLD_TARGET_SCAN: its path has no logic, so the split
+# leaves' skew, which the estimate gets wrong, is all of its margin (one
+# read 1.0 ps here and -3.25 ps routed on run top 13, and 18 scan inputs fell
+# under 8 ps after that change against 2 before it), and a shift path has
+# setup to spare.
 set hold_cell   BUFx2_ASAP7_75t_SRAM
 set target      $::env(TOP_ECO_HOLD_TARGET)
 set pipe_target $::env(TOP_ECO_HOLD_TARGET_PIPE)
+set scan_target $::env(TOP_ECO_HOLD_TARGET_SCAN)
 set guard       $::env(TOP_ECO_SETUP_GUARD)
 set hold_count  0
 set skipped     {}
@@ -373,14 +383,21 @@ set skipped     {}
 proc hold_misses {} {
     set misses {}
     foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                      -slack_max [expr {max($::target, $::pipe_target)}] -sort_by_slack] {
+                      -slack_max [expr {max($::target, $::pipe_target, $::scan_target)}] -sort_by_slack] {
         set pin [get_property $path endpoint]
         if {[llength [get_ports -quiet [get_full_name $pin]]]} {
             continue
         }
         set slack [get_property $path slack]
-        set master [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]
-        if {$slack < ($master eq "qm_pipe" ? $::pipe_target : $::target)} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] getName] eq "qm_pipe"} {
+            set wanted $::pipe_target
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+            set wanted $::scan_target
+        } else {
+            set wanted $::target
+        }
+        if {$slack < $wanted} {
             lappend misses [list $pin $slack]
         }
     }
