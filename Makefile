@@ -214,14 +214,23 @@ clean-pipe:
 CI           := build/ci
 SIGNOFF_JOBS := 8
 CI_CHECKS    := lock,design,bench,mutants,coverage
+# The function checks are most of CI's time (the top's mutants took 41
+# minutes at eight jobs in run top 13's sign-off), so CI gives them ten jobs
+CI_JOBS      := 10
 
-.PHONY: ci ci-model ci-function ci-early
-# The sign-off checks run beside the partition's placement, which uses
-# NUM_CORES threads to their SIGNOFF_JOBS
+.PHONY: ci ci-model ci-function ci-early ci-flow-early ci-node-state
+# The function checks run beside the node-state check and beside the
+# partition's placement (NUM_CORES threads) and the early checks after it,
+# which need few cores, so that the function checks set CI's length
 ci:
 	$(MAKE) --no-print-directory ci-model
+	$(MAKE) --no-print-directory -j 3 ci-function ci-flow-early ci-node-state
+
+ci-node-state:
 	$(MAKE) --no-print-directory -j 2 check-node-state check-node-state-fails
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+ci-flow-early:
+	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-early
 
 ci-model:
@@ -266,9 +275,9 @@ check-node-state-fails:
 ci-function:
 	mkdir -p $(CI)
 	top=0; pipe=0; \
-	signoff run signoff/qm_top.toml --only $(CI_CHECKS) -j $$(( $(SIGNOFF_JOBS) / 2 )) --out $(CI)/qm_top_function \
+	signoff run signoff/qm_top.toml --only $(CI_CHECKS) -j $$(( $(CI_JOBS) / 2 )) --out $(CI)/qm_top_function \
 	    > $(CI)/qm_top_function.log 2>&1 & top_job=$$!; \
-	signoff run signoff/qm_pipe.toml --only $(CI_CHECKS) -j $$(( $(SIGNOFF_JOBS) / 2 )) --out $(CI)/qm_pipe_function \
+	signoff run signoff/qm_pipe.toml --only $(CI_CHECKS) -j $$(( $(CI_JOBS) / 2 )) --out $(CI)/qm_pipe_function \
 	    > $(CI)/qm_pipe_function.log 2>&1 || pipe=$$?; \
 	wait $$top_job || top=$$?; \
 	cat $(CI)/qm_top_function.log $(CI)/qm_pipe_function.log; \
