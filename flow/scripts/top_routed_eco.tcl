@@ -634,7 +634,13 @@ proc marker_nets {report} {
 # guides back (the updated guides of one net read as unconnected).
 set round 0
 set rounds 1
-while {1} {
+# A revision whose partition views ask for no cell keeps the route it
+# started from: the router would otherwise work the whole die for nothing
+if {[llength $new_cells] == 0 && $rerouted == 0} {
+    puts "qm_top: no cell added and no net touched, the route is kept"
+    set rounds 0
+}
+while {$round < $rounds} {
     set last [expr {$round + 1 == $rounds}]
     set end_iter [expr {$held_mode ? min(8, $::env(TOP_DRT_END_ITER)) : $::env(TOP_DRT_END_ITER)}]
     file delete $reports/$stage.drc.rpt
