@@ -8,6 +8,13 @@
 # Routed slew at SS above which a clock leaf is split (ps). Sign-off's limit
 # is 60 ps at TT, which read 3.5% below SS on run top 11's leaves.
 export TOP_ECO_LEAF_SLEW         = 50
+# Split such leaves (1) or only report them (0). Split, they moved the
+# buckets' scan paths by their skew: run top 13 missed hold at one scan input
+# by 3.1 ps, and run top 14, which gave 122 scan inputs hold cells for it,
+# stuck in routing at 500 markers among those cells. Whole, the worst leaf
+# keeps its routed slew (90.2 ps at TT on run top 11), which the clock slew
+# limit's pending entry carries.
+export TOP_ECO_LEAF_SPLIT        = 0
 
 # Hold targets at FF (ps). The partitions' inputs read 3.7 ps worse at
 # sign-off than in the flow (run top 11), other endpoints within 1 ps.

@@ -252,6 +252,18 @@ foreach inst [$block getInsts] {
         lappend splits [list $inst $sinks $slew]
     }
 }
+# With TOP_ECO_LEAF_SPLIT at 0 the leaves are only reported: the splits of
+# run top 14 moved the buckets' scan paths by their skew, 122 scan inputs
+# took hold cells in the buckets' crowded rows, and the route stuck at 500
+# markers there
+set split_leaves [expr {$::env(TOP_ECO_LEAF_SPLIT) != 0}]
+if {!$split_leaves} {
+    foreach split $splits {
+        lassign $split inst sinks slew
+        puts [format "qm_top: clock leaf %s, %d sinks at %.1f ps at SS, left whole" [$inst getName] [llength $sinks] $slew]
+    }
+    set splits {}
+}
 foreach split $splits {
     lassign $split inst sinks slew
     # A half keeps about the whole leaf's span on one axis: the buckets'
