@@ -52,6 +52,7 @@ T11    qm_top      On pipe 13, leaf SLVT; FAIL (26)       +4.2      0           
 E9     qm_pipe     eco2 rerun, kept nets routed; PASS     +7.2      0           +5.3        0       0          4,455        eco_09_inner_class_rerun
 T12    qm_top      Leaf splits, hold cells, supply; FAIL  +4.2      0           -3.5        0       pass       6,362        top_12_routed_change
 T13    qm_top      Libraries in order, held wires; FAIL   +0.3      0           -3.1        0       FAIL       6,366        top_13_routed_change
+T14    qm_top      Scan hold cells; route stuck           -20.9     -55         +1.4        0       500 route  not read     top_14_routed_change
 =====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each

@@ -101,6 +101,7 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Utilization, channels, strip (own check) | 46% within 2 points; channels at most 12 um | **FAIL**: partition 48.8%; channels 9.072 um and empty, strip pass | pipe 13, top 12 | 9cbdb97 |
 | Top routing | clean | **FAIL**: 578 rule violations, 412 deck markers, 3 shorts, against held clock wires (signoff) | top 13 | f597535 |
 | Top routing | clean | router 0, deck 0, lvs pass (signoff) | top 12 | 9563e29 |
+| Top routing, change with scan-input hold cells | clean | **FAIL**: router stuck at 500 markers (84 shorts) in the buckets' rows; not signed off | top 14 | a4f1b3e |
 | Cells of all levels | plan about 131,000 | 142,029 (signoff) | top 06 | 67a8a2c |
 | Top routing | clean | router and lvs clean; 4 deck markers of rule M5.W.3, since traced to the partition's 48 nm clock pin | top 06 | 67a8a2c |
 | Descriptor to enqueue command | at most 10 cycles | 7 | signoff bench | 6d7aa6c |
@@ -164,14 +165,23 @@ Open:
     violations of the router's rules (routing), nearly all between new
     wires and held clock wires. Holding wires is now an option, off by
     default (commit af5e70a); the default route works the whole die as on
-    run top 12, which routed clean. That default with the libraries in
-    order has not been run.
+    run top 12, which routed clean.
+  - Run top 14 took that default with a hold target of 8 ps at scan inputs
+    and three-way cuts of the slowest leaves (commit a4f1b3e): the splits
+    moved the buckets' scan paths by their skew, 122 scan inputs took hold
+    cells in the buckets' rows, and the route stuck there at 500 markers
+    (84 shorts) from its fourth pass to its twentieth. It was not taken to
+    sign-off. The routed change now leaves clock leaves whole (commit
+    63bc745), so that hold cells go mainly ahead of partition inputs; that
+    run (top 15) is not judged at this commit.
   - Clock slew 73.7 ps (run top 12) and 71.2 ps (run top 13) against
     60 ps at TT at 4 pins (in `signoff/pending`, four attempts). 19 leaves were split; the half of
     the level 0 leaf kept by its own buffer still spans 25 x 19 um. A
     second pass of the change split it (49.4 ps at SS in the flow's
     timing), but its route ended with 211 markers after 20 passes, so it
-    is not in the chain.
+    is not in the chain. With leaves left whole (from commit 63bc745) the
+    worst leaf keeps its routed slew, 90.2 ps at TT at 20 pins on run
+    top 11; the pending entry keeps run top 13's best figure.
   - The ir check failed only on its pending row, which had no miss left
     under it; the row is removed, and the next run reads ir as passed.
 - Flat skew over all 20,391 `clk` flops is 101.3 ps against 100 ps (own
