@@ -143,11 +143,11 @@ $(1)-signoff: build/qm_pipe_$(1)/6_final.gds
 
 # The frozen top's layout with the routed change on the revised partition,
 # streamed with the revised partition's stream, and the top's views written
-# on the revised partition's. The change is timed on the frozen top's
-# parasitics. The views target reads which final files exist as make
+# on the revised partition's. The change is timed on parasitics extracted
+# from that layout. The views target reads which final files exist as make
 # starts, so the stream is made by a make of its own first.
 $(1)-top: $(1)-views
-	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 build/qm_top/6_final.def build/qm_top/6_final.spef
+	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 build/qm_top/6_final.def
 	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 REVISION=$(1) gds-top
 	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 REVISION=$(1) views-top
 

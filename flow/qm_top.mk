@@ -282,6 +282,13 @@ $(TOP)/$(1).odb: $(2) $(TOP)/stamps/$(1)
 	TOP_STAGE=$(1) TOP_INPUT=$(2) $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/$(3).tcl 2>&1 | tee $(TOP)/logs/$(1).log
 endef
 
+# Extracted parasitics of any stage's database
+$(TOP)/stamps/extract: FORCE
+	@$(STAMP) $@ $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_common.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_SCRIPTS)/netlist.tcl
+
+$(TOP)/%.spef: $(TOP)/%.odb $(TOP)/stamps/extract
+	TOP_STAGE=$*_spef TOP_INPUT=$< TOP_SPEF=$@ $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_extract.tcl 2>&1 | tee $(TOP)/logs/$*_spef.log
+
 ifeq ($(REVISION),frozen)
 $(eval $(call top_stage,2_1_floorplan,$(TOP)/1_synth.v,top_floorplan,$(TOP_PIPE_LEF)))
 $(eval $(call top_stage,2_2_pins,$(TOP)/2_1_floorplan.odb,top_pins))
@@ -321,18 +328,12 @@ $(eval $(call top_stage,5_7_eco,$(TOP)/5_6_eco.odb,top_routed_eco,$(TOP_SCRIPTS)
 $(TOP)/5_7_eco.odb: export TOP_ECO_SPEF = $(TOP)/5_6_eco.spef
 $(TOP)/5_7_eco.odb: export TOP_ECO_LOCAL_DECAP = 1
 
-$(TOP)/stamps/extract: FORCE
-	@$(STAMP) $@ $(TOP_SCRIPTS)/top_extract.tcl $(TOP_SCRIPTS)/top_common.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_SCRIPTS)/netlist.tcl
-
-$(TOP)/%.spef: $(TOP)/%.odb $(TOP)/stamps/extract
-	TOP_STAGE=$*_spef TOP_INPUT=$< TOP_SPEF=$@ $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_extract.tcl 2>&1 | tee $(TOP)/logs/$*_spef.log
 else
 
 # A revision starts from the frozen top's final layout, read from its DEF
 # with the revised partition's abstract, and takes the routed change on the
 # revised partition's views: hold cells where the revised partition asks for
-# them, and routes clear of its new obstructions. Its parasitics are those
-# of the frozen top's final layout.
+# them, and routes clear of its new obstructions.
 TOP_FROZEN       := build/qm_top
 $(TOP)/stamps/5_5_start: FORCE
 	@$(STAMP) $@ $(TOP_SCRIPTS)/top_revision_start.tcl $(TOP_SCRIPTS)/top_common.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_PIPE_LEF)
@@ -342,8 +343,12 @@ $(TOP)/5_5_start.odb: $(TOP_FROZEN)/6_final.def $(TOP)/stamps/5_5_start
 	TOP_STAGE=5_5_start TOP_INPUT=$< $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_revision_start.tcl 2>&1 | tee $(TOP)/logs/5_5_start.log
 
 $(eval $(call top_stage,5_6_eco,$(TOP)/5_5_start.odb,top_routed_eco,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP_SCRIPTS)/held_wires.tcl $(TOP_PIPE_LIBS) flow/qm_top/routed.mk))
-$(TOP)/5_6_eco.odb: $(TOP_FROZEN)/6_final.spef
-$(TOP)/5_6_eco.odb: export TOP_ECO_SPEF = $(TOP_FROZEN)/6_final.spef
+# Its parasitics are extracted from its own start. The frozen top's SPEF,
+# read over the database from the DEF, left nets whose escaped names differ
+# there unannotated (STA-1650), and the change then timed a scan input at
+# -23.4 ps where the frozen top's own timing read no endpoint under +6.1 ps
+$(TOP)/5_6_eco.odb: $(TOP)/5_5_start.spef
+$(TOP)/5_6_eco.odb: export TOP_ECO_SPEF = $(TOP)/5_5_start.spef
 $(TOP)/5_6_eco.odb: export TOP_ECO_LOCAL_DECAP = 1
 TOP_FILL_INPUT   := $(TOP)/5_6_eco.odb
 
