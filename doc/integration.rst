@@ -23,10 +23,10 @@ Every figure below names the run that made it. The records are kept in
 ``runs/``.
 
 ``qm_pipe`` is signed off: ``signoff`` gives SIGNOFF PASS on the final
-database of run pipe 13. ``qm_top`` is not signed off as of run top 11
-(SIGNOFF FAIL, with hold at 16 partition inputs, IR drop and clock slew
-among the misses). Its views are written from that run's database and
-carry those misses. Figures of earlier runs below name their run.
+database of run pipe 13. ``qm_top`` is not signed off as of run top 15
+(SIGNOFF OPEN: every check passes but the clock slew at TT, section 13).
+Views written from a final database carry its figures. Figures of earlier
+runs below name their run.
 
 2. Outline and layers
 =====================
@@ -407,9 +407,9 @@ Revision    Change                                       Status
 ==========  ===========================================  =====================================
 frozen      None                                         Built and delivered. ``qm_pipe``
                                                          signed off (run pipe 13), ``qm_top``
-                                                         not signed off: hold at 7 partition
-                                                         inputs fails, clock slew open
-                                                         (run top 12)
+                                                         not signed off: clock slew open,
+                                                         every other check passes
+                                                         (run top 15)
 ``eco1``    Strict priority: a backlogged queue of       Awaits the launch customer's
             weight 0 goes ahead of its slice's           approval. ``qm_pipe`` signed off
             rotation and still charges the shaper        on run pipe 13 (run eco 07), 332
@@ -498,25 +498,23 @@ the final database, its stream, the view scripts or the constraints change.
 13. Open items
 ==============
 
-``qm_top`` is not signed off (run top 12, SIGNOFF FAIL, 26 passed):
+``qm_top`` is not signed off (run top 15, SIGNOFF OPEN, 28 passed): every
+check passes but clocks.
 
-- Hold misses by up to 3.5 ps at FF at 7 partition inputs, after the routed
-  change added 227 hold cells at the inputs that the flow timed under 8 ps.
-  The change had read the SRAM-flavour library after its constraints, so
-  its timing left the port buffers of that flavour, and its own hold cells,
-  out. Read in order, the flow times the worst input at -3.0 ps against
-  sign-off's -3.5 ps. Run top 13 repeated the change so, with 307 hold
-  cells: every partition input met hold at sign-off, and one scan input of
-  the buckets missed by 3.1 ps; its route, which held the unchanged wires,
-  failed lvs (3 shorts) and routing (578 violations), so holding wires is
-  now off and the whole-die route of run top 12 is the default again, not
-  yet run with the libraries in order.
-- Clock slew is 73.7 ps at TT at 4 pins of one half of the buckets' level 0
-  leaf, against 60 ps. A second pass of the routed change splits it, but
-  its route did not end clean.
+- Clock slew is 91.9 ps at TT at 20 pins of the buckets' level 16 leaf,
+  against 60 ps. The router takes leaf nets down to M2 and M3 in the
+  buckets' crowded rows. Splitting leaves after routing brought the worst
+  to 71.2 ps (run top 13), but the halves' skew moved the buckets' scan
+  paths, and the hold cells those then needed left the route stuck (run
+  top 14), so the leaves are left whole. Slew at TT feeds the clock pins'
+  timing arcs, which sign-off reads from the Liberty tables at that slew;
+  setup and hold pass with it.
 - Skew over all core-clock flops, and the partition's utilization (48.8%
   against 46%), are open.
 
-The tops of the late changes have not been judged (section 11). No view has
+The tops of the late changes have not been judged (section 11): the
+revision top's start, the frozen top's DEF read over the revised abstract,
+leaves nets unannotated in timing, and needs a start that keeps the frozen
+database's names. No view has
 been read by a chip-level tool, and ``signoff`` judges the partition's
 views only as the top's macro.

@@ -1070,22 +1070,29 @@ The global router keeps only the nets between clock buffers on M5 to M7,
 and routes the leaf nets like signal nets, down to M2 and M3. One leaf of
 the buckets so had 3.7 kohm of wire and 93.5 ps of slew at SS, against
 60 ps at TT (run top 11), however strong its buffer. After routing, the top
-therefore takes a change on its routed database. The change splits every
-clock leaf whose sinks see more than 50 ps at SS. Its sinks are cut in two along the longer side of their box,
-and the part farther from the leaf buffer gets a copy of that buffer, fed
-from the same net and placed at the part's centre, so that every sink keeps
-the same number of stages. The same pass puts a slow buffer (BUFx2 in the
-SRAM flavour) ahead of every partition input under 8 ps of hold at FF and
-every other endpoint under 1 ps, where setup leaves 50 ps, and routes the
-touched nets again. Decap gives way only around the new cells, and the gaps
-take filler, which has no metal. The route works the whole die. As an
-option, every net that keeps its wires is held as fixed wiring, so the
-router works only the changed nets and those whose wires cross a new cell's
-pins; it is off, because the router checks new wires against held ones less
-strictly than sign-off does (run top 13: 3 shorts and 578 rule violations
-against held clock wires). Vt swaps then take up the setup that the
-earlier clock of a split leaf costs. A second pass of the same change on the
-first one's wires is defined but not in the build.
+therefore takes a change on its routed database. The change reports every
+clock leaf whose sinks see more than 50 ps at SS. As an option it splits
+them: the sinks are cut in two along the longer side of their box (in three
+above 70 ps), and each part farther from the leaf buffer gets a copy of that
+buffer, fed from the same net and placed at the part's centre, so that every
+sink keeps the same number of stages. Split so (runs top 12 to 14), the
+worst leaf read 71.2 ps at TT, but the halves' skew moved the buckets' scan
+paths, which have no logic between flops: scan inputs then needed hold cells
+in the buckets' crowded rows, and with 122 of them there the route stuck at
+500 markers (run top 14). The leaves are therefore left whole, and their
+slew is an open item. The same pass puts a slow buffer (BUFx2 in the SRAM
+flavour) ahead of every partition input and every scan input under 8 ps of
+hold at FF and every other endpoint under 1 ps, where setup leaves 50 ps,
+and routes the touched nets again. Decap gives way only around the new
+cells, and the gaps take filler, which has no metal. The route works the
+whole die; where nothing changed, the route is kept. As an option, every
+net that keeps its wires is held as fixed wiring, so the router works only
+the changed nets and those whose wires cross a new cell's pins; it is off,
+because the router checks new wires against held ones less strictly than
+sign-off does (run top 13: 3 shorts and 578 rule violations against held
+clock wires). Vt swaps then take up setup where the change cost it. A
+second pass of the same change on the first one's wires is defined but not
+in the build.
 
 ``ring_clk`` enters on the west edge and reaches the top's ring node and each
 partition's north ``ring_clk`` pin. It has no insertion limit. Its ring hops

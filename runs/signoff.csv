@@ -79,16 +79,16 @@ qm_top,bench_one_slice_grants_per_cycle,0.999
 qm_top,bench_refill_load_wait_max,264
 qm_top,bench_wdrr_share_error_max,0.144
 qm_top,bench_zero_weight_grants_per_cycle,1
-qm_top,cell_area_um2,6366.27
+qm_top,cell_area_um2,6357.35
 qm_top,core_area_um2,110601
 qm_top,die_area_um2,111414
 qm_top,excepted_endpoints,5292
 qm_top,exceptions,10
-qm_top,hold_slack_ns,-0.003078
+qm_top,hold_slack_ns,0.005981
 qm_top,max_delays_ns,1.1764
 qm_top,period_ns,1.1764
-qm_top,power_mw,332.554
-qm_top,setup_slack_ns,0.000299
+qm_top,power_mw,332.473
+qm_top,setup_slack_ns,0.004163
 qm_top,synth_cells,41824
 qm_top,timed_endpoints,25092
-qm_top,wire_length_um,464821
+qm_top,wire_length_um,463033

@@ -18,7 +18,7 @@ in the east.
 
 ![qm_top routed, cells coloured by unit](runs/qm_top_routed.png)
 
-The routed top of run top 13: the four partitions (grey) on the south
+The routed top of run top 15: the four partitions (grey) on the south
 strip, the shaper's buckets, charge pipe, wheel and queues in the spine
 above them, with the wheel's register files west of the centre cluster and
 the node tables' east of it.
@@ -32,9 +32,9 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | **SIGNOFF PASS**, 28 passed | not signed off: SIGNOFF FAIL, 26 passed; failed: slack (hold -3.5 ps at 7 partition inputs at FF) and ir (only its stale pending row, since removed: 0.81% / 0.82% pass); open: clocks (73.7 ps at 4 pins, in `signoff/pending`) | none | pipe 13, top 12 | 6d7aa6c (pipe), 9563e29 (top) |
-| `eco1` | **SIGNOFF PASS**, 29 passed, with `--record` on run pipe 13 (run eco 07; points fixed in fac5f8c, kept nets timed from the start's routed wires in c4c433d): setup +2.7 ps, hold +9.5 ps | not judged | 332 added, 63 moved, 0 removed | eco 07 | c97e056 |
-| `eco2` | **SIGNOFF PASS**, 29 passed, with `--record`; setup +7.2 ps, hold +5.3 ps (run eco 09, the ECO stage of c4c433d on run pipe 13); directed runs and scan shift pass | not judged on the current top: the frozen top on eco 08's partition failed lvs, macros and hold; the top of a revision now takes its own routed change (see below) | 249 added, 2 moved, 62 removed, 123 resized | eco 09 | 42d2e4f |
+| frozen | **SIGNOFF PASS**, 28 passed | not signed off: **SIGNOFF OPEN**, 28 passed; open: clocks only (clock slew 91.9 ps at TT at 20 pins against 60, in `signoff/pending`) | none | pipe 13, top 15 | 6d7aa6c (pipe), 63bc745 (top) |
+| `eco1` | **SIGNOFF PASS**, 29 passed, with `--record` on run pipe 13 (run eco 07; points fixed in fac5f8c, kept nets timed from the start's routed wires in c4c433d): setup +2.7 ps, hold +9.5 ps | not judged: the revision top's start is not yet timed correctly (see Open) | 332 added, 63 moved, 0 removed | eco 07 | c97e056 |
+| `eco2` | **SIGNOFF PASS**, 29 passed, with `--record`; setup +7.2 ps, hold +5.3 ps (run eco 09, the ECO stage of c4c433d on run pipe 13); directed runs and scan shift pass | not judged: the revision top's start is not yet timed correctly (see Open); the frozen top on eco 08's partition had failed lvs, macros and hold | 249 added, 2 moved, 62 removed, 123 resized | eco 09 | 42d2e4f |
 
 The late changes are stages on the routed partition and rerun on whatever
 database `make gds-pipe` leaves. The top of a revision is the frozen top's
@@ -84,26 +84,22 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Partition die | at most 19,760 um2 (goal) | 127.008 x 151.200 um = 19,204 um2 | pipe 13 | 6d7aa6c |
 | Spare gates in the partition | stated | 38 groups, 304 gates and 38 ties, 0.19% of the core | pipe 12 | 0312f24 |
 | Partition scan shift and four-state run (own gate-level checks) | pass; damaged copies fail | pass; both damaged copies fail | pipe 13 | 1e148d0 |
-| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF FAIL**, 24 passed; failed: routing, drc, lvs (route against held wires), slack; open: clocks | top 13 | f597535 |
-| `signoff run signoff/qm_top.toml` (cleaner layout) | SIGNOFF PASS | **SIGNOFF FAIL**, 26 passed; failed: slack, ir (stale pending row only); open: clocks | top 12 | 9563e29 |
+| `signoff run signoff/qm_top.toml` | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed (`--record`); open: clocks (clock slew, pending entry); not signed off | top 15 | 63bc745 |
 | Top die | at most 115,800 um2 (goal) | 551.664 x 201.960 um = 111,414 um2 | top 11 | 41aa471 |
-| Routed setup slack, `qm_top` | not negative | +4.2 ps SS `func` and `shift` (signoff) | top 12 | 9563e29 |
-| Routed hold slack, `qm_top` | not negative | **-3.1 ps FF** at one scan input of the buckets; every partition input met (signoff) | top 13 | f597535 |
-| Routed hold slack, `qm_top` | not negative | **-3.5 ps FF** at 7 partition inputs (13.4 ps in all; 16 inputs and -3.7 ps on run top 11) (signoff) | top 12 | 9563e29 |
-| Slew, capacitance, fanout, `qm_top` | within Liberty and 0.32 ns | none over (signoff electrical) | top 12 | 9563e29 |
-| Static IR drop, `qm_top` | at most 1.0% | 0.81% VDD, 0.82% VSS with the bump array and the reinforced spine supply (signoff; 2.08% / 1.39% on run top 11) | top 12 | 9563e29 |
+| Routed setup slack, `qm_top` | not negative | +4.2 ps SS `func` and `shift` (signoff) | top 15 | 63bc745 |
+| Routed hold slack, `qm_top` | not negative | +6.0 ps FF `func` and `shift`, at an SRAM read enable; every partition and scan input met (signoff) | top 15 | 63bc745 |
+| Slew, capacitance, fanout, `qm_top` | within Liberty and 0.32 ns | none over, worst data slew 0.302 ns at SS (signoff electrical) | top 15 | 63bc745 |
+| Static IR drop, `qm_top` | at most 1.0% | 0.81% VDD, 0.82% VSS with the bump array and the reinforced spine supply (signoff; 2.08% / 1.39% on run top 11) | top 15 | 63bc745 |
 | IR drop of both levels added (own check) | at most 3.0% | 1.61% VDD, 1.57% VSS (pass) | top 12 | 9cbdb97 |
-| Top clock (its own registers) | slew at most 60 ps at TT | slew **73.7 ps** at 4 pins of one gated leaf after 19 leaves were split (90.2 ps at 20 pins on run top 11) (signoff); four attempts missed it | top 12 | 9563e29 |
+| Top clock (its own registers) | slew at most 60 ps at TT | slew **91.9 ps** at 20 pins of the buckets' level 16 leaf, leaves left whole (signoff); best 71.2 ps at 4 pins with 19 leaves split (run top 13), five attempts in all | top 15 | 63bc745 |
 | Flat clock insertion / skew over all `clk` flops (own check, SS) | at most 595 ps / 100 ps | insertion 561.5 ps; skew **101.3 ps (FAIL)** over 20,391 flops | top 12 | 9cbdb97 |
 | Flat timing, both levels in sta (own check) | not negative | setup +4.2 ps (SS func and shift); hold +1.6 ps (FF func), +4.5 ps (FF shift) (pass) | top 12 | 9cbdb97 |
 | Top scan shift and four-state run (own gate-level checks) | pass | pass; both damaged copies fail | top 12 | 9563e29 |
 | SLVT share (own check) | at most 35% | worst level 8.22% (pass) | top 12 | 9cbdb97 |
 | Utilization, channels, strip (own check) | 46% within 2 points; channels at most 12 um | **FAIL**: partition 48.8%; channels 9.072 um and empty, strip pass | pipe 13, top 12 | 9cbdb97 |
-| Top routing | clean | **FAIL**: 578 rule violations, 412 deck markers, 3 shorts, against held clock wires (signoff) | top 13 | f597535 |
-| Top routing | clean | router 0, deck 0, lvs pass (signoff) | top 12 | 9563e29 |
+| Top routing | clean | router 0 (sign-off's rules), deck 0 of 258 rules, lvs pass (signoff) | top 15 | 63bc745 |
 | Top routing, change with scan-input hold cells | clean | **FAIL**: router stuck at 500 markers (84 shorts) in the buckets' rows; not signed off | top 14 | a4f1b3e |
 | Cells of all levels | plan about 131,000 | 142,029 (signoff) | top 06 | 67a8a2c |
-| Top routing | clean | router and lvs clean; 4 deck markers of rule M5.W.3, since traced to the partition's 48 nm clock pin | top 06 | 67a8a2c |
 | Descriptor to enqueue command | at most 10 cycles | 7 | signoff bench | 6d7aa6c |
 | Longest wait of a backlogged slice, steady refill load | at most 400 cycles | 264 cycles (`bench_refill_load_wait_max`) | func 06, pipe 13 | 6d7aa6c |
 | `bench_grants_per_cycle` / `bench_descriptors_per_cycle` | at least 1.0 | 1 / 1 | signoff bench | 6d7aa6c |
@@ -119,9 +115,9 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 ## Status
 
 The partition's figures above are from run pipe 13 (commit 6d7aa6c), the
-top's from run top 12 (the routed top of run top 11 with its routed
-change, sign-off at commit 9563e29), and eco2's from run eco 09 (commit
-42d2e4f). Own checks name their run and commit in the table.
+top's from run top 15 (the routed top of run top 11 with its routed
+change, files and sign-off at commit 63bc745), and eco2's from run eco 09
+(commit 42d2e4f). Own checks name their run and commit in the table.
 
 Closed:
 - `qm_pipe` is signed off: SIGNOFF PASS, 28 passed, with `--record`, on
@@ -134,76 +130,60 @@ Closed:
   directed runs of both fail on the frozen RTL and pass on the patched one,
   and both revised netlists shift through every chain (runs eco 07 and
   eco 09, repeated on commit 0ba8eb0's files).
-- The top's IR drop is within its 1.0% share: 0.81% VDD and 0.82% VSS
-  (run top 12), after a stage that widens and adds M8 and M9 straps over
-  the spine, adds an M7 pair over each register file and via stacks at
-  their clock buffers, all clear of the routed wires. Its pending row is
-  removed.
-- `qm_top` passes setup, electrical, equivalence, RTL, crossings, lvs,
-  drc, routing, macros, the bench on its netlists, gate-level simulation,
-  mutants and coverage (run top 12), and its scan shift and four-state runs
-  pass with their damaged copies failing.
+- `qm_top` passes every check but clocks (run top 15, SIGNOFF OPEN, 28
+  passed): setup +4.2 ps at SS and hold +6.0 ps at FF in both modes,
+  every partition and scan input included; routing, drc and lvs clean;
+  IR drop 0.81% VDD and 0.82% VSS; electrical, equivalence, RTL,
+  crossings, macros, the bench on its netlists, gate-level simulation,
+  mutants and coverage. The hold misses of runs top 12 and 13 are closed:
+  the routed change read the SRAM-flavour library after its constraints
+  (fixed in commit dea3f34), and splitting clock leaves moved the buckets'
+  scan paths (leaves are now left whole, commit 63bc745).
 - Review case C7 is fixed (refills in rotation, run func 06).
 
 Open:
-- `qm_top` is not signed off. Run top 12 (SIGNOFF FAIL, 26 passed) is the
-  cleaner layout; run top 13 (SIGNOFF FAIL, 24 passed; failed: routing,
-  drc, lvs, slack; open: clocks) is the last and is in `build/`.
-  - Hold: run top 12 missed by up to 3.5 ps at FF at 7 partition inputs.
-    The cause was the order of the routed change's reads: it read the
-    SRAM-flavour library after its first constraints, when OpenSTA had
-    already linked the netlist, so the port buffers of that flavour and the
-    hold cells themselves were untimed there (commit dea3f34 reads them in
-    order). Run top 13 repeated the change so, with 307 hold cells: every
-    partition input meets hold at sign-off, and one scan input of the
-    buckets misses by 3.1 ps at FF
-    (`g_lane[5].operand_level[1]/SI`), which the change timed above its
-    1 ps target on estimated wires.
-  - Routing of run top 13: its route held every unchanged net as fixed
-    wiring and routed only the 1,821 changed nets (47 minutes at 18.8 GB,
-    9 router markers left), but sign-off found 3 shorts (lvs) and 578
-    violations of the router's rules (routing), nearly all between new
-    wires and held clock wires. Holding wires is now an option, off by
-    default (commit af5e70a); the default route works the whole die as on
-    run top 12, which routed clean.
-  - Run top 14 took that default with a hold target of 8 ps at scan inputs
-    and three-way cuts of the slowest leaves (commit a4f1b3e): the splits
-    moved the buckets' scan paths by their skew, 122 scan inputs took hold
-    cells in the buckets' rows, and the route stuck there at 500 markers
-    (84 shorts) from its fourth pass to its twentieth. It was not taken to
-    sign-off. The routed change now leaves clock leaves whole (commit
-    63bc745), so that hold cells go mainly ahead of partition inputs; that
-    run (top 15) is not judged at this commit.
-  - Clock slew 73.7 ps (run top 12) and 71.2 ps (run top 13) against
-    60 ps at TT at 4 pins (in `signoff/pending`, four attempts). 19 leaves were split; the half of
-    the level 0 leaf kept by its own buffer still spans 25 x 19 um. A
-    second pass of the change split it (49.4 ps at SS in the flow's
-    timing), but its route ended with 211 markers after 20 passes, so it
-    is not in the chain. With leaves left whole (from commit 63bc745) the
-    worst leaf keeps its routed slew, 90.2 ps at TT at 20 pins on run
-    top 11; the pending entry keeps run top 13's best figure.
-  - The ir check failed only on its pending row, which had no miss left
-    under it; the row is removed, and the next run reads ir as passed.
+- `qm_top` is not signed off: its clock slew is 91.9 ps at TT at 20 pins of
+  the buckets' level 16 leaf against 60 ps (run top 15, in
+  `signoff/pending`). The router takes leaf nets down to M2 and M3 in the
+  buckets' crowded rows, and the wire sets the slew. Five attempts missed:
+  smaller leaf clusters (runs top 09, 10), faster leaf buffers (run top
+  11), leaf splits after routing (runs top 12, 13: best 71.2 ps, but the
+  halves' skew cost 3.1 ps of hold at a scan input) and three-way cuts with
+  hold cells at the scan inputs (run top 14: the route stuck at 500
+  markers in those rows). A fix needs room for the leaf wires in the
+  buckets' rows, that is a lower placement density there and a rebuild of
+  the top from placement.
+- No revision has a top verdict. The top of a revision starts from the
+  frozen top's DEF read over the revised partition's abstract; timed on
+  that database, parasitics extracted from it leave at least 1,000 pins
+  and 1,000 nets unannotated (STA-1648 and STA-1650, 1,000 reports each,
+  on names with `$`; the same names annotate on the frozen database, and
+  the database's own names are equal), so its routed change timed
+  scan inputs at -23.4 ps and asked for 321 hold cells. That run was
+  stopped before its route. Its start also lacked global supply
+  connections (fixed in commit 66c9b88). The revision tops need a start
+  that keeps the frozen database's names, such as the frozen database
+  with the partition's obstructions replaced.
 - Flat skew over all 20,391 `clk` flops is 101.3 ps against 100 ps (own
   check, run top 12), and the partition's utilization is 48.8% against 46%
   within two points (own floorplan check); the latter needs a larger core
-  and a rebuild of both levels. The other own checks pass on run top 12:
+  and a rebuild of both levels. The other own checks passed on run top 12:
   flat timing (hold +1.6 ps at FF), insertion 561.5 ps, SLVT 8.22%, IR sum
   1.61% VDD and 1.57% VSS.
-- No revision has a top verdict. The revision tops now take a routed change
-  of their own on the revised abstract and views (`make eco1-top`,
-  `make eco2-top`), which has not been run.
 - The same read order (SRAM-flavour library after the first constraints)
   stands in the top's `5_5_swap` stage and the partition's routed repair
   stage, so their own timing would leave out any cell of that flavour
   already in their input database; sign-off times every cell, and neither
   stage has been changed or rerun.
+- `flow/scripts/held_wires.tcl` repeats its wire-path walk in two
+  procedures; the held-wire route is an option that is off.
 - `qm_top` mutants: survivors 2, 23 and 97 change no checked output; the
   `qm_pipe` read-enable survivor changes no output (specification,
   verification section).
 - The node-state check does not run on the partition's bench or in the
   late changes' benches.
-- One `make signoff` from a clean checkout has not been run, and release
+- One `make signoff` from a clean checkout has not been run (its stages
+  add up to more than a working session on this machine), and release
   1.0 is not tagged: the top is not signed off.
 
 Only `qm_pipe` and both late changes' partitions on run pipe 13 are signed off.
