@@ -90,13 +90,13 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Routed hold slack, `qm_top` | not negative | +6.0 ps FF `func` and `shift`, at an SRAM read enable; every partition and scan input met (signoff) | top 15 | 63bc745 |
 | Slew, capacitance, fanout, `qm_top` | within Liberty and 0.32 ns | none over, worst data slew 0.302 ns at SS (signoff electrical) | top 15 | 63bc745 |
 | Static IR drop, `qm_top` | at most 1.0% | 0.81% VDD, 0.82% VSS with the bump array and the reinforced spine supply (signoff; 2.08% / 1.39% on run top 11) | top 15 | 63bc745 |
-| IR drop of both levels added (own check) | at most 3.0% | 1.61% VDD, 1.57% VSS (pass) | top 12 | 9cbdb97 |
+| IR drop of both levels added (own check) | at most 3.0% | 1.61% VDD, 1.57% VSS (pass) | pipe 13, top 15 | 66c9b88 |
 | Top clock (its own registers) | slew at most 60 ps at TT | slew **91.9 ps** at 20 pins of the buckets' level 16 leaf, leaves left whole (signoff); best 71.2 ps at 4 pins with 19 leaves split (run top 13), five attempts in all | top 15 | 63bc745 |
-| Flat clock insertion / skew over all `clk` flops (own check, SS) | at most 595 ps / 100 ps | insertion 561.5 ps; skew **101.3 ps (FAIL)** over 20,391 flops | top 12 | 9cbdb97 |
-| Flat timing, both levels in sta (own check) | not negative | setup +4.2 ps (SS func and shift); hold +1.6 ps (FF func), +4.5 ps (FF shift) (pass) | top 12 | 9cbdb97 |
-| Top scan shift and four-state run (own gate-level checks) | pass | pass; both damaged copies fail | top 12 | 9563e29 |
-| SLVT share (own check) | at most 35% | worst level 8.22% (pass) | top 12 | 9cbdb97 |
-| Utilization, channels, strip (own check) | 46% within 2 points; channels at most 12 um | **FAIL**: partition 48.8%; channels 9.072 um and empty, strip pass | pipe 13, top 12 | 9cbdb97 |
+| Flat clock insertion / skew over all `clk` flops (own check, SS) | at most 595 ps / 100 ps | insertion 561.5 ps; skew **101.2 ps (FAIL)** over 20,391 flops | pipe 13, top 15 | 66c9b88 |
+| Flat timing, both levels in sta (own check) | not negative | setup +4.2 ps (SS func and shift); hold +3.8 ps (FF func), +6.0 ps (FF shift) (pass) | pipe 13, top 15 | 66c9b88 |
+| Top scan shift and four-state run (own gate-level checks) | pass | pass on the top 15 netlist; both damaged copies fail | top 15 | 66c9b88 |
+| SLVT share (own check) | at most 35% | worst level 8.20% (pass) | pipe 13, top 15 | 66c9b88 |
+| Utilization, channels, strip (own check) | 46% within 2 points; channels at most 12 um | **FAIL**: partition 48.8%; channels 9.072 um and empty, strip pass | pipe 13, top 15 | 66c9b88 |
 | Top routing | clean | router 0 (sign-off's rules), deck 0 of 258 rules, lvs pass (signoff) | top 15 | 63bc745 |
 | Top routing, change with scan-input hold cells | clean | **FAIL**: router stuck at 500 markers (84 shorts) in the buckets' rows; not signed off | top 14 | a4f1b3e |
 | Cells of all levels | plan about 131,000 | 142,029 (signoff) | top 06 | 67a8a2c |
@@ -164,12 +164,12 @@ Open:
   connections (fixed in commit 66c9b88). The revision tops need a start
   that keeps the frozen database's names, such as the frozen database
   with the partition's obstructions replaced.
-- Flat skew over all 20,391 `clk` flops is 101.3 ps against 100 ps (own
-  check, run top 12), and the partition's utilization is 48.8% against 46%
-  within two points (own floorplan check); the latter needs a larger core
-  and a rebuild of both levels. The other own checks passed on run top 12:
-  flat timing (hold +1.6 ps at FF), insertion 561.5 ps, SLVT 8.22%, IR sum
-  1.61% VDD and 1.57% VSS.
+- Flat skew over all 20,391 `clk` flops is 101.2 ps against 100 ps (own
+  check on run top 15), and the partition's utilization is 48.8% against
+  46% within two points (own floorplan check); the latter needs a larger
+  core and a rebuild of both levels. The other own checks pass on run
+  top 15: flat timing (setup +4.2 ps at SS, hold +3.8 ps at FF), insertion
+  561.5 ps, SLVT 8.20%, IR sum 1.61% VDD and 1.57% VSS.
 - The same read order (SRAM-flavour library after the first constraints)
   stands in the top's `5_5_swap` stage and the partition's routed repair
   stage, so their own timing would leave out any cell of that flavour
