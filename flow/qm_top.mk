@@ -330,23 +330,23 @@ $(TOP)/5_7_eco.odb: export TOP_ECO_LOCAL_DECAP = 1
 
 else
 
-# A revision starts from the frozen top's final layout, read from its DEF
-# with the revised partition's abstract, and takes the routed change on the
-# revised partition's views: hold cells where the revised partition asks for
-# them, and routes clear of its new obstructions.
+# A revision starts from the frozen top's final database, with the revised
+# partition's obstructions added, and takes the routed change on the revised
+# partition's views: hold cells where the revised partition asks for them,
+# and routes clear of its new obstructions.
 TOP_FROZEN       := build/qm_top
+TOP_FROZEN_PIPE_LEF := build/qm_pipe/views/qm_pipe.lef
 $(TOP)/stamps/5_5_start: FORCE
-	@$(STAMP) $@ $(TOP_SCRIPTS)/top_revision_start.tcl $(TOP_SCRIPTS)/top_common.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_PIPE_LEF)
+	@$(STAMP) $@ $(TOP_SCRIPTS)/top_revision_start.tcl $(TOP_SCRIPTS)/top_common.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_PIPE_LEF) $(TOP_FROZEN_PIPE_LEF)
 
-$(TOP)/5_5_start.odb: $(TOP_FROZEN)/6_final.def $(TOP)/stamps/5_5_start
+$(TOP)/5_5_start.odb: $(TOP_FROZEN)/6_final.odb $(TOP)/stamps/5_5_start
 	mkdir -p $(TOP)/logs $(TOP)/reports
-	TOP_STAGE=5_5_start TOP_INPUT=$< $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_revision_start.tcl 2>&1 | tee $(TOP)/logs/5_5_start.log
+	TOP_STAGE=5_5_start TOP_INPUT=$< TOP_FROZEN_PIPE_LEF=$(TOP_FROZEN_PIPE_LEF) \
+	    $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_revision_start.tcl 2>&1 | tee $(TOP)/logs/5_5_start.log
 
 $(eval $(call top_stage,5_6_eco,$(TOP)/5_5_start.odb,top_routed_eco,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP_SCRIPTS)/held_wires.tcl $(TOP_PIPE_LIBS) flow/qm_top/routed.mk))
-# Its parasitics are extracted from its own start. The frozen top's SPEF,
-# read over the database from the DEF, left nets whose escaped names differ
-# there unannotated (STA-1650), and the change then timed a scan input at
-# -23.4 ps where the frozen top's own timing read no endpoint under +6.1 ps
+# Its parasitics are extracted from its own start, whose wires are the
+# frozen top's
 $(TOP)/5_6_eco.odb: $(TOP)/5_5_start.spef
 $(TOP)/5_6_eco.odb: export TOP_ECO_SPEF = $(TOP)/5_5_start.spef
 $(TOP)/5_6_eco.odb: export TOP_ECO_LOCAL_DECAP = 1
