@@ -430,16 +430,22 @@ views of a revision come from
 eco1-views``, ``make eco2-views``).
 
 The top of a revision keeps the frozen top's netlist, cells, clock tree,
-pins and outline. Its layout is the frozen top's final DEF read over the
-revised partition's abstract, and it takes the routed change of the frozen
-top (section 4) on the revised partition's timing views: hold cells where
-the revised partition asks for more hold at its inputs, and routes moved
-clear of the revised partition's obstructions, which the frozen top's wires
-met at two places (run eco 08). It is streamed with that revision's
-partition stream (``make eco1-top``, ``make eco2-top``) and judged on its
-views, with a ``[frozen]`` table that keeps the frozen top's logic,
-placement, clock tree, pins and outline and lets only decap and fill give
-way to the hold cells.
+pins and outline. Its start is the frozen top's final database, whose four
+partition instances move onto a master read from the revised abstract (the
+start stops unless the revised abstract equals the frozen one ahead of its
+obstructions, that is in outline and pins). The top's supply stripes run
+into the partitions' outline wherever the frozen abstract left a layer
+open, and a revision's new wires inside the partition may take that room:
+the start cuts those stripes back clear of every obstruction that the
+frozen abstract lacked, removes the supply vias on such obstructions, and
+takes the wires off the signal nets that meet them. The revision then takes
+the routed change of the frozen top on the revised partition's timing
+views: hold cells where the revised partition asks for more hold at its
+inputs, with a whole-die route. A revision whose change adds no cell keeps
+its route, and a route stage of its own routes the freed nets. It is
+streamed with that revision's partition stream (``make eco1-top``,
+``make eco2-top``) and judged on its views, with a ``[frozen]`` table that
+keeps the frozen top's logic, placement, clock tree, pins and outline.
 
 12. Views and rebuilding
 ========================

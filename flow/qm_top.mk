@@ -350,7 +350,10 @@ $(eval $(call top_stage,5_6_eco,$(TOP)/5_5_start.odb,top_routed_eco,$(TOP_SCRIPT
 $(TOP)/5_6_eco.odb: $(TOP)/5_5_start.spef
 $(TOP)/5_6_eco.odb: export TOP_ECO_SPEF = $(TOP)/5_5_start.spef
 $(TOP)/5_6_eco.odb: export TOP_ECO_LOCAL_DECAP = 1
-TOP_FILL_INPUT   := $(TOP)/5_6_eco.odb
+# Nets whose wires the start took off are routed here where the change
+# kept its route
+$(eval $(call top_stage,5_7_route,$(TOP)/5_6_eco.odb,top_revision_route,flow/qm_top/config.mk))
+TOP_FILL_INPUT   := $(TOP)/5_7_route.odb
 
 endif
 

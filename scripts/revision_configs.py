@@ -86,12 +86,13 @@ def top_config(revision):
         "\n# ============================================================================\n"
         "# Frozen top\n"
         "# ============================================================================\n\n"
-        "# The routed change adds hold cells and places decap and fill again\n"
+        "# The routed change adds hold cells, which sign-off counts as cells\n"
+        "# added and not as changes of logic, placement or tree; decap and fill\n"
+        "# are not counted, so nothing needs an exception\n"
         "[frozen]\n"
         'start  = "build/qm_top/6_final.odb"\n'
         'keep   = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]\n'
-        'except = ["DECAP_*", "FILLER_*"]\n'
-        'reason = "the revision changes the partition; the top keeps its cells, tree, pins and outline and adds hold cells, and decap and fill give way to them"\n'
+        'reason = "the revision changes the partition; the top keeps its cells, tree, pins and outline and adds hold cells where the revised partition asks for them"\n'
     )
     return header + body.rstrip("\n") + "\n" + frozen
 
