@@ -343,6 +343,9 @@ $(TOP)/5_5_start.odb: $(TOP_FROZEN)/6_final.odb $(TOP)/stamps/5_5_start
 	mkdir -p $(TOP)/logs $(TOP)/reports
 	TOP_STAGE=5_5_start TOP_INPUT=$< TOP_FROZEN_PIPE_LEF=$(TOP_FROZEN_PIPE_LEF) \
 	    $(TIME) $(OPENROAD) $(TOP_SCRIPTS)/top_revision_start.tcl 2>&1 | tee $(TOP)/logs/5_5_start.log
+	# KLayout reads every LEF beside the DEF that it streams, and the start's
+	# copy of the abstract would give it qm_pipe twice
+	rm -f $(TOP)/qm_pipe_revised.lef
 
 $(eval $(call top_stage,5_6_eco,$(TOP)/5_5_start.odb,top_routed_eco,$(TOP_SCRIPTS)/vt_swap.tcl $(TOP_SCRIPTS)/held_wires.tcl $(TOP_PIPE_LIBS) flow/qm_top/routed.mk))
 # Its parasitics are extracted from its own start, whose wires are the
