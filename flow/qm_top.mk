@@ -356,7 +356,12 @@ $(TOP)/5_6_eco.odb: export TOP_ECO_LOCAL_DECAP = 1
 # Nets whose wires the start took off are routed here where the change
 # kept its route
 $(eval $(call top_stage,5_7_route,$(TOP)/5_6_eco.odb,top_revision_route,flow/qm_top/config.mk))
-TOP_FILL_INPUT   := $(TOP)/5_7_route.odb
+# Supply ends are cut back to two routing pitches from the revised
+# obstructions, which the deck asks on M6 where the start's cut at the
+# minimum spacing left 32 nm
+$(eval $(call top_stage,5_8_clear,$(TOP)/5_7_route.odb,top_revision_clear,$(TOP_FROZEN_PIPE_LEF)))
+$(TOP)/5_8_clear.odb: export TOP_FROZEN_PIPE_LEF := $(TOP_FROZEN_PIPE_LEF)
+TOP_FILL_INPUT   := $(TOP)/5_8_clear.odb
 
 endif
 

@@ -92,3 +92,48 @@ qm_top,setup_slack_ns,0.004163
 qm_top,synth_cells,41824
 qm_top,timed_endpoints,25092
 qm_top,wire_length_um,463033
+qm_top-eco1,bench_bucket_rate_ratio,1.001
+qm_top-eco1,bench_collide_dequeues_per_cycle,0.6133
+qm_top-eco1,bench_desc_to_enq_max_cycles,7
+qm_top-eco1,bench_descriptors_per_cycle,1
+qm_top-eco1,bench_grants_per_cycle,1
+qm_top-eco1,bench_one_queue_dequeues_per_cycle,0.246
+qm_top-eco1,bench_one_slice_grants_per_cycle,0.999
+qm_top-eco1,bench_refill_load_wait_max,264
+qm_top-eco1,bench_wdrr_share_error_max,0.238
+qm_top-eco1,cell_area_um2,6357.35
+qm_top-eco1,core_area_um2,110601
+qm_top-eco1,die_area_um2,111414
+qm_top-eco1,excepted_endpoints,5292
+qm_top-eco1,exceptions,10
+qm_top-eco1,hold_slack_ns,0.005979
+qm_top-eco1,max_delays_ns,1.1764
+qm_top-eco1,period_ns,1.1764
+qm_top-eco1,power_mw,45.8484
+qm_top-eco1,setup_slack_ns,0.003927
+qm_top-eco1,synth_cells,41824
+qm_top-eco1,timed_endpoints,25092
+qm_top-eco1,wire_length_um,462973
+qm_top-eco2,bench_bucket_rate_ratio,1.001
+qm_top-eco2,bench_collide_dequeues_per_cycle,0.6133
+qm_top-eco2,bench_desc_to_enq_max_cycles,7
+qm_top-eco2,bench_descriptors_per_cycle,1
+qm_top-eco2,bench_grants_per_cycle,1
+qm_top-eco2,bench_one_queue_dequeues_per_cycle,0.246
+qm_top-eco2,bench_one_slice_grants_per_cycle,0.999
+qm_top-eco2,bench_refill_load_wait_max,264
+qm_top-eco2,bench_wdrr_share_error_max,0.144
+qm_top-eco2,bench_zero_weight_grants_per_cycle,1
+qm_top-eco2,cell_area_um2,6358.66
+qm_top-eco2,core_area_um2,110601
+qm_top-eco2,die_area_um2,111414
+qm_top-eco2,excepted_endpoints,5292
+qm_top-eco2,exceptions,10
+qm_top-eco2,hold_slack_ns,0.005982
+qm_top-eco2,max_delays_ns,1.1764
+qm_top-eco2,period_ns,1.1764
+qm_top-eco2,power_mw,332.51
+qm_top-eco2,setup_slack_ns,0.003926
+qm_top-eco2,synth_cells,41824
+qm_top-eco2,timed_endpoints,25116
+qm_top-eco2,wire_length_um,463110

@@ -34,14 +34,16 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 |---|---|---|---|---|---|
 | frozen | **SIGNOFF PASS**, 28 passed | not signed off: **SIGNOFF OPEN**, 28 passed; open: clocks only (clock slew 91.9 ps at TT at 20 pins against 60, in `signoff/pending`) | none | pipe 13, top 15 | 6d7aa6c (pipe), 63bc745 (top) |
 | `eco1` | **SIGNOFF PASS**, 29 passed, with `--record` on run pipe 13 (run eco 07; points fixed in fac5f8c, kept nets timed from the start's routed wires in c4c433d): setup +2.7 ps, hold +9.5 ps | not judged: the revision top's start is not yet timed correctly (see Open) | 332 added, 63 moved, 0 removed | eco 07 | c97e056 |
-| `eco2` | **SIGNOFF PASS**, 29 passed, with `--record`; setup +7.2 ps, hold +5.3 ps (run eco 09, the ECO stage of c4c433d on run pipe 13); directed runs and scan shift pass | not judged: the revision top's start is not yet timed correctly (see Open); the frozen top on eco 08's partition had failed lvs, macros and hold | 249 added, 2 moved, 62 removed, 123 resized | eco 09 | 42d2e4f |
+| `eco2` | **SIGNOFF PASS**, 29 passed, with `--record`; setup +7.2 ps, hold +5.3 ps (run eco 09, the ECO stage of c4c433d on run pipe 13); directed runs and scan shift pass | not signed off: **SIGNOFF OPEN**, 29 passed, with `--record` (run eco 10); open: clocks only (the frozen top's clock slew, in `signoff/pending`); setup +3.9 ps, hold +6.0 ps, IR 0.82% | partition: 249 added, 2 moved, 62 removed, 123 resized; top: 18 hold cells added, 0 moved | eco 09, eco 10 | 42d2e4f (partition), f4c72c4 (top) |
 
 The late changes are stages on the routed partition and rerun on whatever
 database `make gds-pipe` leaves. The top of a revision is the frozen top's
-final layout read over the revised partition's abstract, with a routed
-change of its own on the revised partition's views (hold cells, routes
-clear of the revised obstructions), streamed with the revised partition's
-stream and judged on its views (`make eco1-top`,
+final database with its partitions moved onto the revised abstract, its
+supply stripes cut back and its wires taken off where they meet the
+revised obstructions, and a routed change of its own on the revised
+partition's views (hold cells, routes clear of the revised obstructions),
+streamed with the revised partition's stream and judged on its views
+(`make eco1-top`,
 `signoff/qm_top_eco1.toml`, the same for `eco2`). Those configurations and
 the revisions' design files are written by `scripts/revision_configs.py`
 from the frozen ones.
@@ -153,17 +155,37 @@ Open:
   markers in those rows). A fix needs room for the leaf wires in the
   buckets' rows, that is a lower placement density there and a rebuild of
   the top from placement.
-- No revision has a top verdict. The top of a revision starts from the
-  frozen top's DEF read over the revised partition's abstract; timed on
-  that database, parasitics extracted from it leave at least 1,000 pins
-  and 1,000 nets unannotated (STA-1648 and STA-1650, 1,000 reports each,
-  on names with `$`; the same names annotate on the frozen database, and
-  the database's own names are equal), so its routed change timed
-  scan inputs at -23.4 ps and asked for 321 hold cells. That run was
-  stopped before its route. Its start also lacked global supply
-  connections (fixed in commit 66c9b88). The revision tops need a start
-  that keeps the frozen database's names, such as the frozen database
-  with the partition's obstructions replaced.
+- The revision tops are not signed off, for the frozen top's clock slew
+  alone, which they keep with its placement and tree (pending entries
+  `qm_top-eco1:clocks:slew/*/TT` and `qm_top-eco2:clocks:slew/*/TT`).
+  eco2's top: SIGNOFF OPEN, 29 passed, with `--record` (run eco 10, files
+  of commit f4c72c4, its first run): 18 hold cells ahead of `desc_data[163..165]`, route
+  clean, setup +3.9 ps, hold +6.0 ps, IR 0.82%; own checks: flat timing
+  pass (setup +3.9 ps, hold +5.3 ps at FF), insertion 562.9 ps, SLVT 8.19%
+  and IR sum 1.61% / 1.57% pass, flat skew 102.8 ps FAIL, utilization FAIL
+  (48.9%, and eco2's 10 new flops make one partition chain 545 long
+  against 536 to 537, spread 9); scan shift and four-state runs pass at
+  both levels, damaged copies fail. These figures are from its run
+  before the supply ends were cut back to two pitches (below); it is
+  being judged again.
+- eco1's top (run eco 10): no hold cell was needed and the route was
+  kept; the 8 signal nets that the start freed were routed by the
+  revision's route stage (57 minutes on the whole die). Its first
+  sign-off run failed on drc: six M6.S.2 markers (40 nm) at two supply
+  stripe ends that the start had cut to M6's minimum spacing of 32 nm
+  from the revised obstructions, and on levels, since this build had no
+  sign-off run of eco1's partition GDS. A stage after the route now cuts
+  every supply shape to two routing pitches from those obstructions (36
+  shapes for eco1, 21 for eco2, metal only), and both revision tops are
+  being judged again.
+- The revision tops' first starts failed and are recorded in run eco 10:
+  the frozen DEF over the revised abstract left nets unannotated in
+  timing; the frozen database with both sets of obstructions failed the
+  abstract comparison, and its supply stripes, which run into the
+  partitions wherever the frozen abstract left M6 open, shorted with
+  eco2's new partition wires (4 routing shorts, one VDD-to-VSS short in
+  lvs). The start now moves the partitions onto the revised abstract and
+  cuts those stripes back.
 - Flat skew over all 20,391 `clk` flops is 101.2 ps against 100 ps (own
   check on run top 15), and the partition's utilization is 48.8% against
   46% within two points (own floorplan check); the latter needs a larger
@@ -182,11 +204,19 @@ Open:
   verification section).
 - The node-state check does not run on the partition's bench or in the
   late changes' benches.
-- One `make signoff` from a clean checkout has not been run (its stages
-  add up to more than a working session on this machine), and release
-  1.0 is not tagged: the top is not signed off.
+- One `make signoff` from a clean checkout is under way and has not
+  ended: started on a clean clone at commit af0b78f (pulled to f4c72c4,
+  which changes only the revision stages), it rebuilt `qm_pipe` to GDS and
+  its views and the top through global route, and was stopped at the
+  top's detailed route while the revision tops routed (each route needs
+  about 22 GB of the machine's 47), then resumed there. Its partition is
+  not bit-identical with run pipe 13: from identical placed databases at
+  six threads, the clock-tree stage's hold repair and legalisation ended
+  at an HPWL of 226,929.9 um against 226,929.6 um, so a clean rebuild
+  gives figures of its own, which no document quotes yet. Release 1.0 is
+  not tagged: the top is not signed off, and the clean run has not ended.
 
-Only `qm_pipe` and both late changes' partitions on run pipe 13 are signed off.
+Only `qm_pipe` and both late changes' partitions on run pipe 13 are signed off; every top, frozen and revised, is open on clock slew alone.
 
 ## Documents
 
