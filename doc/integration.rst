@@ -414,11 +414,14 @@ frozen      None                                         Built and delivered. ``
             weight 0 goes ahead of its slice's           approval. ``qm_pipe`` signed off
             rotation and still charges the shaper        on run pipe 13 (run eco 07), 332
                                                          cells added and 63 moved.
-                                                         ``qm_top`` not judged
+                                                         ``qm_top`` not signed off
+                                                         (run eco 10)
 ``eco2``    Inner traffic class: with the descriptor's   Awaits the parser owner's approval.
             ``decap`` flag and the new enable (bit 8     ``qm_pipe`` signed off on run pipe
             of the pipe's word 0x0A00) both set, the     13 (run eco 09), 249 cells added
-            slice map is read with ``inner_tclass``      and 2 moved. ``qm_top`` not judged
+            slice map is read with ``inner_tclass``      and 2 moved. ``qm_top`` SIGNOFF
+                                                         OPEN on clock slew alone, 18 hold
+                                                         cells added (run eco 10)
 ==========  ===========================================  =====================================
 
 Neither revision changes a port. Each reruns on whatever routed partition
@@ -442,7 +445,10 @@ takes the wires off the signal nets that meet them. The revision then takes
 the routed change of the frozen top on the revised partition's timing
 views: hold cells where the revised partition asks for more hold at its
 inputs, with a whole-die route. A revision whose change adds no cell keeps
-its route, and a route stage of its own routes the freed nets. It is
+its route, and a route stage of its own routes the freed nets. A last
+stage cuts the supply shapes to two routing pitches from those
+obstructions, since the minimum spacing left stripe ends that the deck's
+M6.S.2 (40 nm) refuses. It is
 streamed with that revision's partition stream (``make eco1-top``,
 ``make eco2-top``) and judged on its views, with a ``[frozen]`` table that
 keeps the frozen top's logic, placement, clock tree, pins and outline.
@@ -518,9 +524,10 @@ check passes but clocks.
 - Skew over all core-clock flops, and the partition's utilization (48.8%
   against 46%), are open.
 
-The tops of the late changes have not been judged (section 11): the
-revision top's start, the frozen top's DEF read over the revised abstract,
-leaves nets unannotated in timing, and needs a start that keeps the frozen
-database's names. No view has
+The tops of the late changes keep the frozen top's placement and clock
+tree, and with them its clock slew (run eco 10): eco2's top is SIGNOFF
+OPEN on that entry alone; eco1's first run also failed drc at two supply
+stripe ends, which a stage after the route now cuts back, and both are
+judged again. No view has
 been read by a chip-level tool, and ``signoff`` judges the partition's
 views only as the top's macro.
