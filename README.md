@@ -197,6 +197,13 @@ Open:
   stage, so their own timing would leave out any cell of that flavour
   already in their input database; sign-off times every cell, and neither
   stage has been changed or rerun.
+- `flow/scripts/top_revision_start.tcl` and `top_revision_clear.tcl`
+  each build the index of the obstructions that the frozen abstract lacks
+  and cut supply shapes along it (the start to the minimum spacing, the
+  later stage to two pitches); folding both into one file changes the
+  start and reruns each revision's whole-die route, which has not been
+  done. Their via-of-box lines repeat a passage of
+  `top_routed_eco.tcl`, a frozen stage's script.
 - `flow/scripts/held_wires.tcl` repeats its wire-path walk in two
   procedures; the held-wire route is an option that is off.
 - `qm_top` mutants: survivors 2, 23 and 97 change no checked output; the
