@@ -414,8 +414,9 @@ frozen      None                                         Built and delivered. ``
             weight 0 goes ahead of its slice's           approval. ``qm_pipe`` signed off
             rotation and still charges the shaper        on run pipe 13 (run eco 07), 332
                                                          cells added and 63 moved.
-                                                         ``qm_top`` not signed off
-                                                         (run eco 10)
+                                                         ``qm_top`` SIGNOFF OPEN on clock
+                                                         slew alone, no cell added (run
+                                                         eco 10)
 ``eco2``    Inner traffic class: with the descriptor's   Awaits the parser owner's approval.
             ``decap`` flag and the new enable (bit 8     ``qm_pipe`` signed off on run pipe
             of the pipe's word 0x0A00) both set, the     13 (run eco 09), 249 cells added
@@ -525,9 +526,7 @@ check passes but clocks.
   against 46%), are open.
 
 The tops of the late changes keep the frozen top's placement and clock
-tree, and with them its clock slew (run eco 10): eco2's top is SIGNOFF
-OPEN on that entry alone; eco1's first run also failed drc at two supply
-stripe ends, which a stage after the route now cuts back, and both are
-judged again. No view has
+tree, and with them its clock slew: both are SIGNOFF OPEN on that entry
+alone (run eco 10). No view has
 been read by a chip-level tool, and ``signoff`` judges the partition's
 views only as the top's macro.

@@ -129,3 +129,39 @@ frozen abstract lacks; it removes metal only::
            qm_top: 36 supply shapes cut to two pitches from the revised obstructions (7 pieces left out), 5 supply vias removed
     eco2:  qm_top: 946 obstructions on routing layers that the frozen abstract lacks
            qm_top: 21 supply shapes cut to two pitches from the revised obstructions (2 pieces left out), 1 supply vias removed
+
+Sign-off after the clearance stage
+==================================
+
+Both tops were streamed again from ``5_8_clear`` (files of commit 9087b81;
+the flow files are those of commit ae65f71). eco1's partition GDS was
+judged on this build first (``make eco1-signoff``)::
+
+    SIGNOFF PASS qm_pipe-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff run signoff/qm_top_eco2.toml --record -j 4``
+(runs/eco_10_eco2_top_signoff.txt) and
+``signoff run signoff/qm_top_eco1.toml --record -j 5``
+(runs/eco_10_eco1_top_signoff.txt)::
+
+    SIGNOFF OPEN qm_top-eco2 (not signed off): 29 passed; open: clocks; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF OPEN qm_top-eco1 (not signed off): 29 passed; open: clocks; not applicable: antenna, rebuilt, faults, record
+
+=========================  ==================  ==================
+Figure                     eco1 top            eco2 top
+=========================  ==================  ==================
+Setup slack, SS            +3.9 ps             +3.9 ps
+Hold slack, FF             +6.0 ps             +6.0 ps
+IR drop                    0.82%               0.82%
+Cells added / moved        0 / 0               18 / 0
+Clock slew at TT           91.995 ps           91.972 ps
+Routing, lvs, drc          pass                pass
+=========================  ==================  ==================
+
+The only open entry is the clock slew, which both keep from the frozen
+top. Gate-level scan shift and four-state runs passed at both levels of
+both revisions on the final netlists (``make eco1-gate-checks``,
+``make eco2-gate-checks``), and their damaged copies failed. eco2's own
+checks were read on its first run's parasitics (flat timing, skew,
+Vt share, utilization, IR sum; see the README); the own checks on these
+runs were started last and are not quoted here.

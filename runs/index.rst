@@ -55,6 +55,7 @@ T13    qm_top      Libraries in order, held wires; FAIL   +0.3      0           
 T14    qm_top      Scan hold cells; route stuck           -20.9     -55         +1.4        0       500 route  not read     top_14_routed_change
 T15    qm_top      Leaves whole; OPEN (28), clocks        +4.2      0           +6.0        0       pass       6,357        top_15_routed_change
 E10    qm_top      eco2 top, 18 hold cells; OPEN (29)     +3.9      0           +6.0        0       pass       6,359        eco_10_revision_tops
+E10    qm_top      eco1 top, route kept; OPEN (29)        +3.9      0           +6.0        0       pass       6,357        eco_10_revision_tops
 =====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each

@@ -109,7 +109,7 @@ qm_top-eco1,exceptions,10
 qm_top-eco1,hold_slack_ns,0.005979
 qm_top-eco1,max_delays_ns,1.1764
 qm_top-eco1,period_ns,1.1764
-qm_top-eco1,power_mw,45.8484
+qm_top-eco1,power_mw,332.52
 qm_top-eco1,setup_slack_ns,0.003927
 qm_top-eco1,synth_cells,41824
 qm_top-eco1,timed_endpoints,25092

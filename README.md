@@ -33,8 +33,8 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
 | frozen | **SIGNOFF PASS**, 28 passed | not signed off: **SIGNOFF OPEN**, 28 passed; open: clocks only (clock slew 91.9 ps at TT at 20 pins against 60, in `signoff/pending`) | none | pipe 13, top 15 | 6d7aa6c (pipe), 63bc745 (top) |
-| `eco1` | **SIGNOFF PASS**, 29 passed, with `--record` on run pipe 13 (run eco 07; points fixed in fac5f8c, kept nets timed from the start's routed wires in c4c433d): setup +2.7 ps, hold +9.5 ps | not judged: the revision top's start is not yet timed correctly (see Open) | 332 added, 63 moved, 0 removed | eco 07 | c97e056 |
-| `eco2` | **SIGNOFF PASS**, 29 passed, with `--record`; setup +7.2 ps, hold +5.3 ps (run eco 09, the ECO stage of c4c433d on run pipe 13); directed runs and scan shift pass | not signed off: **SIGNOFF OPEN**, 29 passed, with `--record` (run eco 10); open: clocks only (the frozen top's clock slew, in `signoff/pending`); setup +3.9 ps, hold +6.0 ps, IR 0.82% | partition: 249 added, 2 moved, 62 removed, 123 resized; top: 18 hold cells added, 0 moved | eco 09, eco 10 | 42d2e4f (partition), f4c72c4 (top) |
+| `eco1` | **SIGNOFF PASS**, 29 passed, with `--record` on run pipe 13 (run eco 07; points fixed in fac5f8c, kept nets timed from the start's routed wires in c4c433d): setup +2.7 ps, hold +9.5 ps; 30 passed again on this build's GDS | not signed off: **SIGNOFF OPEN**, 29 passed, with `--record` (run eco 10); open: clocks only (the frozen top's clock slew, in `signoff/pending`); setup +3.9 ps, hold +6.0 ps, IR 0.82%, drc clean | partition: 332 added, 63 moved, 0 removed; top: none added or moved (route kept, 8 freed nets routed again) | eco 07, eco 10 | c97e056 (partition), 9087b81 (top) |
+| `eco2` | **SIGNOFF PASS**, 29 passed, with `--record`; setup +7.2 ps, hold +5.3 ps (run eco 09, the ECO stage of c4c433d on run pipe 13); directed runs and scan shift pass | not signed off: **SIGNOFF OPEN**, 29 passed, with `--record` (run eco 10); open: clocks only (the frozen top's clock slew, in `signoff/pending`); setup +3.9 ps, hold +6.0 ps, IR 0.82%, drc clean | partition: 249 added, 2 moved, 62 removed, 123 resized; top: 18 hold cells added, 0 moved | eco 09, eco 10 | 42d2e4f (partition), 9087b81 (top) |
 
 The late changes are stages on the routed partition and rerun on whatever
 database `make gds-pipe` leaves. The top of a revision is the frozen top's
@@ -158,34 +158,30 @@ Open:
 - The revision tops are not signed off, for the frozen top's clock slew
   alone, which they keep with its placement and tree (pending entries
   `qm_top-eco1:clocks:slew/*/TT` and `qm_top-eco2:clocks:slew/*/TT`).
-  eco2's top: SIGNOFF OPEN, 29 passed, with `--record` (run eco 10, files
-  of commit f4c72c4, its first run): 18 hold cells ahead of `desc_data[163..165]`, route
-  clean, setup +3.9 ps, hold +6.0 ps, IR 0.82%; own checks: flat timing
-  pass (setup +3.9 ps, hold +5.3 ps at FF), insertion 562.9 ps, SLVT 8.19%
-  and IR sum 1.61% / 1.57% pass, flat skew 102.8 ps FAIL, utilization FAIL
-  (48.9%, and eco2's 10 new flops make one partition chain 545 long
-  against 536 to 537, spread 9); scan shift and four-state runs pass at
-  both levels, damaged copies fail. These figures are from its run
-  before the supply ends were cut back to two pitches (below); it is
-  being judged again.
-- eco1's top (run eco 10): no hold cell was needed and the route was
-  kept; the 8 signal nets that the start freed were routed by the
-  revision's route stage (57 minutes on the whole die). Its first
-  sign-off run failed on drc: six M6.S.2 markers (40 nm) at two supply
-  stripe ends that the start had cut to M6's minimum spacing of 32 nm
-  from the revised obstructions, and on levels, since this build had no
-  sign-off run of eco1's partition GDS. A stage after the route now cuts
-  every supply shape to two routing pitches from those obstructions (36
-  shapes for eco1, 21 for eco2, metal only), and both revision tops are
-  being judged again.
+  Both are SIGNOFF OPEN with 29 passed and `--record` (run eco 10, files
+  of commit 9087b81, supply ends cut to two pitches): eco2's top with 18
+  hold cells ahead of `desc_data[163..165]`, eco1's with its route kept
+  and the 8 nets that its start freed routed again; setup +3.9 ps, hold
+  +6.0 ps, IR 0.82%, routing, lvs and drc clean for both. eco1's
+  partition GDS passed again on this build (30 passed). Own checks of
+  eco2 on its run before the supply cut (metal only): flat timing pass
+  (setup +3.9 ps, hold +5.3 ps at FF), insertion 562.9 ps, SLVT 8.19%
+  and IR sum 1.61% / 1.57% pass, flat skew 102.8 ps FAIL, utilization
+  FAIL (48.9%, and eco2's 10 new flops make one partition chain 545 long
+  against 536 to 537, spread 9). Scan shift and four-state runs pass at
+  both levels of both revisions on their final netlists, and their
+  damaged copies fail. The own checks on the final revision tops were
+  started at the end of the session and are not quoted.
 - The revision tops' first starts failed and are recorded in run eco 10:
   the frozen DEF over the revised abstract left nets unannotated in
   timing; the frozen database with both sets of obstructions failed the
   abstract comparison, and its supply stripes, which run into the
   partitions wherever the frozen abstract left M6 open, shorted with
   eco2's new partition wires (4 routing shorts, one VDD-to-VSS short in
-  lvs). The start now moves the partitions onto the revised abstract and
-  cuts those stripes back.
+  lvs); cut to M6's minimum spacing, two stripe ends in eco1's top then
+  broke M6.S.2 (six drc markers). The start now moves the partitions onto
+  the revised abstract and cuts those stripes back, and a stage after the
+  route cuts them to two routing pitches.
 - Flat skew over all 20,391 `clk` flops is 101.2 ps against 100 ps (own
   check on run top 15), and the partition's utilization is 48.8% against
   46% within two points (own floorplan check); the latter needs a larger
@@ -223,7 +219,7 @@ Open:
   gives figures of its own, which no document quotes yet. Release 1.0 is
   not tagged: the top is not signed off, and the clean run has not ended.
 
-Only `qm_pipe` and both late changes' partitions on run pipe 13 are signed off; every top, frozen and revised, is open on clock slew alone.
+Only `qm_pipe` and both late changes' partitions on run pipe 13 are signed off; every top, frozen and revised, is SIGNOFF OPEN on clock slew alone.
 
 ## Documents
 
