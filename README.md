@@ -118,8 +118,9 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 
 The partition's figures above are from run pipe 13 (commit 6d7aa6c), the
 top's from run top 15 (the routed top of run top 11 with its routed
-change, files and sign-off at commit 63bc745), and eco2's from run eco 09
-(commit 42d2e4f). Own checks name their run and commit in the table.
+change, files and sign-off at commit 63bc745), eco2's partition's from run
+eco 09 (commit 42d2e4f), and both revision tops' from run eco 10 (files of
+commit 9087b81). Own checks name their run and commit in the table.
 
 Closed:
 - `qm_pipe` is signed off: SIGNOFF PASS, 28 passed, with `--record`, on
