@@ -213,7 +213,11 @@ Open:
   which changes only the revision stages), it rebuilt `qm_pipe` to GDS and
   its views and the top through global route, and was stopped at the
   top's detailed route while the revision tops routed (each route needs
-  about 22 GB of the machine's 47), then resumed there. Its partition is
+  about 22 GB of the machine's 47), then resumed there. Its top routed
+  clean in detailed route; in the top's routed change the kernel's
+  out-of-memory killer stopped it (signal 9, 19.7 GB) while both revision
+  tops' sign-off runs and own checks ran beside it, and it was not
+  started again in this session. Its partition is
   not bit-identical with run pipe 13: from identical placed databases at
   six threads, the clock-tree stage's hold repair and legalisation ended
   at an HPWL of 226,929.9 um against 226,929.6 um, so a clean rebuild
