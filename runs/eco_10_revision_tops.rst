@@ -161,7 +161,24 @@ Routing, lvs, drc          pass                pass
 The only open entry is the clock slew, which both keep from the frozen
 top. Gate-level scan shift and four-state runs passed at both levels of
 both revisions on the final netlists (``make eco1-gate-checks``,
-``make eco2-gate-checks``), and their damaged copies failed. eco2's own
-checks were read on its first run's parasitics (flat timing, skew,
-Vt share, utilization, IR sum; see the README); the own checks on these
-runs were started last and are not quoted here.
+``make eco2-gate-checks``), and their damaged copies failed.
+``make -k eco2-own-checks`` on these runs' parasitics::
+
+    flat timing  setup +3.9 ps (SS func and shift), hold +5.3 ps (FF func), +6.0 ps (FF shift)   PASS
+    insertion    562.9 ps at u_pipe2/u_config/gen_short[6].entry[45]$_DFF_P_/CLK, limit 595 ps
+    skew         102.8 ps over 20431 clk flops, limit 100 ps                                      FAIL
+    SLVT         worst level 8.19%                                                                PASS
+    utilization  48.9% within 46 +- 2                                                             FAIL
+    scan         7 chains on clk balanced (537 536 545 536 536 536 537): spread 9                 FAIL
+    IR sum       1.608% VDD, 1.571% VSS, limit 3.0%                                               PASS
+
+eco2's ten new flops joined one chain, which the floorplan check's
+balance item refuses.
+``make -k eco1-own-checks`` on eco1's runs::
+
+    flat timing  setup +2.7 ps (SS func), +3.9 ps (SS shift), hold +6.0 ps (FF func and shift)   PASS
+    insertion    562.4 ps, limit 595 ps
+    skew         102.3 ps over 20391 clk flops, limit 100 ps                                      FAIL
+    SLVT         worst level 8.20%                                                                PASS
+    utilization  49.1% within 46 +- 2                                                             FAIL
+    IR sum       1.610% VDD, 1.571% VSS, limit 3.0%                                               PASS
