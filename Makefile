@@ -212,7 +212,7 @@ clean-pipe:
 # ==============================================================================
 
 CI           := build/ci
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS := 5
 CI_CHECKS    := lock,design,bench,mutants,coverage
 # The function checks are most of CI's time (the top's mutants took 41
 # minutes at eight jobs in run top 13's sign-off), so CI gives them ten jobs
@@ -311,24 +311,67 @@ include flow/eco.mk
 # ==============================================================================
 
 # Every level from RTL to GDS and its hand-off views, both late changes on
-# the partition and the frozen top on each revised partition, then sign-off
-# and the project's own checks of every level of every revision.
-# Each step runs even when an earlier check fails, and any failure fails the
-# target. The own checks read sign-off's parasitics and reports.
-.PHONY: signoff
+# the partition and the frozen top on each revision's partition, then
+# sign-off and the project's own checks of every level of every revision.
+#
+# The steps form a graph that runs SIGNOFF_PARALLEL at a time: the partition's
+# sign-off and late changes beside the top's build, each revision's checks
+# beside the next revision's top. A top's whole-die route takes about 20 GB,
+# and a top's sign-off or the flat checks (four timing sessions of 4 GB) up
+# to 16 GB, on a 47 GB machine: routes run one at a time, and so do the
+# top-wide analyses (flock on a file in build/ for each kind). Each verdict step
+# records PASS or FAIL in build/signoff/status and goes on; the last step
+# prints them and fails if any failed. A build step that fails stops the
+# steps after it and fails the target.
+SIGNOFF_PARALLEL := 3
+SIGNOFF_STATUS   := build/signoff/status
+ROUTE_LOCK       := flock build/.top_route.lock
+ANALYSIS_LOCK    := flock build/.top_analysis.lock
+# verdict(name, command): run it, keep its verdict
+verdict = mkdir -p $(SIGNOFF_STATUS); if $(2); then echo PASS > $(SIGNOFF_STATUS)/$(1); \
+          else echo FAIL > $(SIGNOFF_STATUS)/$(1); fi
+
+.PHONY: signoff signoff-all so-built-pipe so-built-top so-pipe so-top so-own \
+        $(foreach r,$(ECO_REVISIONS),so-$(r)-pipe so-$(r)-top so-$(r))
 signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-all
+	@echo "sign-off steps:"; status=0; \
+	for step in qm_pipe qm_top own $(foreach r,$(ECO_REVISIONS),qm_pipe_$(r) qm_top_$(r) $(r)_checks); do \
+	    verdict=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo MISSING); \
+	    echo "  $$step: $$verdict"; test "$$verdict" = PASS || status=1; \
+	done; exit $$status
+
+signoff-all: so-pipe so-top so-own $(foreach r,$(ECO_REVISIONS),so-$(r))
+
+so-built-pipe:
 	$(MAKE) --no-print-directory gds-pipe
-	$(MAKE) --no-print-directory views-pipe gds-top
+	$(MAKE) --no-print-directory views-pipe
+
+so-built-top: so-built-pipe
+	$(ROUTE_LOCK) $(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory views-top
-	$(MAKE) --no-print-directory -k eco-pipe
-	$(MAKE) --no-print-directory -k eco-top
-	status=0; \
-	signoff run signoff/qm_pipe.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/qm_top.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks gate-checks || status=1; \
-	for revision in $(ECO_REVISIONS); do \
-	    signoff run signoff/qm_pipe_$$revision.toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_pipe_$$revision || status=1; \
-	    signoff run signoff/qm_top_$$revision.toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_top_$$revision || status=1; \
-	    $(MAKE) --no-print-directory -k $$revision-runs $$revision-own-checks $$revision-gate-checks || status=1; \
-	done; \
-	exit $$status
+
+so-pipe: so-built-pipe
+	$(call verdict,qm_pipe,signoff run signoff/qm_pipe.toml --record -j $(SIGNOFF_JOBS))
+
+so-top: so-built-top
+	$(call verdict,qm_top,$(ANALYSIS_LOCK) signoff run signoff/qm_top.toml --record -j $(SIGNOFF_JOBS))
+
+# The own checks read both levels' sign-off parasitics and reports
+so-own: so-pipe so-top
+	$(call verdict,own,$(ANALYSIS_LOCK) $(MAKE) --no-print-directory -k own-checks gate-checks)
+
+define signoff_revision
+so-$(1)-pipe: so-built-pipe
+	$(MAKE) --no-print-directory $(1)-pipe
+
+so-$(1)-top: so-built-top so-$(1)-pipe
+	$(ROUTE_LOCK) $(MAKE) --no-print-directory $(1)-top
+
+so-$(1): so-$(1)-top
+	$$(call verdict,qm_pipe_$(1),signoff run signoff/qm_pipe_$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_pipe_$(1))
+	$$(call verdict,qm_top_$(1),$(ANALYSIS_LOCK) signoff run signoff/qm_top_$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_top_$(1))
+	$$(call verdict,$(1)_checks,$(ANALYSIS_LOCK) $(MAKE) --no-print-directory -k $(1)-runs $(1)-own-checks $(1)-gate-checks)
+endef
+$(foreach r,$(ECO_REVISIONS),$(eval $(call signoff_revision,$(r))))
