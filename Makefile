@@ -315,18 +315,18 @@ include flow/eco.mk
 # sign-off and the project's own checks of every level of every revision.
 #
 # The steps form a graph that runs SIGNOFF_PARALLEL at a time: the partition's
-# sign-off and late changes beside the top's build, each revision's checks
-# beside the next revision's top. A top's whole-die route takes about 20 GB,
-# and a top's sign-off or the flat checks (four timing sessions of 4 GB) up
-# to 16 GB, on a 47 GB machine: routes run one at a time, and so do the
-# top-wide analyses (flock on a file in build/ for each kind). Each verdict step
-# records PASS or FAIL in build/signoff/status and goes on; the last step
-# prints them and fails if any failed. A build step that fails stops the
-# steps after it and fails the target.
+# sign-off beside the builds, each revision's checks beside the next
+# revision's build. The heavy steps hold one lock (flock on a file in build/)
+# and run one at a time: a top's whole-die route takes up to 21 GB, a late
+# change's route on the partition up to 17 GB, a top's sign-off or the flat
+# checks (four timing sessions of 4 GB) up to 16 GB, and a top's routed change
+# beside both partitions' late changes was killed for memory on a 47 GB
+# machine. Each verdict step records PASS or FAIL in build/signoff/status and
+# goes on; the last step prints them and fails if any failed. A build step
+# that fails stops the steps after it and fails the target.
 SIGNOFF_PARALLEL := 3
 SIGNOFF_STATUS   := build/signoff/status
-ROUTE_LOCK       := flock build/.top_route.lock
-ANALYSIS_LOCK    := flock build/.top_analysis.lock
+HEAVY            := flock build/.heavy.lock
 # verdict(name, command): run it, keep its verdict
 verdict = mkdir -p $(SIGNOFF_STATUS); if $(2); then echo PASS > $(SIGNOFF_STATUS)/$(1); \
           else echo FAIL > $(SIGNOFF_STATUS)/$(1); fi
@@ -349,29 +349,29 @@ so-built-pipe:
 	$(MAKE) --no-print-directory views-pipe
 
 so-built-top: so-built-pipe
-	$(ROUTE_LOCK) $(MAKE) --no-print-directory gds-top
+	$(HEAVY) $(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory views-top
 
 so-pipe: so-built-pipe
 	$(call verdict,qm_pipe,signoff run signoff/qm_pipe.toml --record -j $(SIGNOFF_JOBS))
 
 so-top: so-built-top
-	$(call verdict,qm_top,$(ANALYSIS_LOCK) signoff run signoff/qm_top.toml --record -j $(SIGNOFF_JOBS))
+	$(call verdict,qm_top,$(HEAVY) signoff run signoff/qm_top.toml --record -j $(SIGNOFF_JOBS))
 
 # The own checks read both levels' sign-off parasitics and reports
 so-own: so-pipe so-top
-	$(call verdict,own,$(ANALYSIS_LOCK) $(MAKE) --no-print-directory -k own-checks gate-checks)
+	$(call verdict,own,$(HEAVY) $(MAKE) --no-print-directory -k own-checks gate-checks)
 
 define signoff_revision
 so-$(1)-pipe: so-built-pipe
-	$(MAKE) --no-print-directory $(1)-pipe
+	$(HEAVY) $(MAKE) --no-print-directory $(1)-pipe
 
 so-$(1)-top: so-built-top so-$(1)-pipe
-	$(ROUTE_LOCK) $(MAKE) --no-print-directory $(1)-top
+	$(HEAVY) $(MAKE) --no-print-directory $(1)-top
 
 so-$(1): so-$(1)-top
 	$$(call verdict,qm_pipe_$(1),signoff run signoff/qm_pipe_$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_pipe_$(1))
-	$$(call verdict,qm_top_$(1),$(ANALYSIS_LOCK) signoff run signoff/qm_top_$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_top_$(1))
-	$$(call verdict,$(1)_checks,$(ANALYSIS_LOCK) $(MAKE) --no-print-directory -k $(1)-runs $(1)-own-checks $(1)-gate-checks)
+	$$(call verdict,qm_top_$(1),$(HEAVY) signoff run signoff/qm_top_$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/qm_top_$(1))
+	$$(call verdict,$(1)_checks,$(HEAVY) $(MAKE) --no-print-directory -k $(1)-runs $(1)-own-checks $(1)-gate-checks)
 endef
 $(foreach r,$(ECO_REVISIONS),$(eval $(call signoff_revision,$(r))))

@@ -245,7 +245,7 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | Every level from RTL to GDS, both late changes and the top of each revision, then `signoff run` on every level of every revision (`--record` for the frozen design) with the own and gate-level checks of each; three steps at a time, one top route and one top-wide analysis at a time (about 40 GB at most); prints each step's verdict from `build/signoff/status` |
+| `make signoff` | Every level from RTL to GDS, both late changes and the top of each revision, then `signoff run` on every level of every revision (`--record` for the frozen design) with the own and gate-level checks of each; three steps at a time, routes and top-wide analyses one at a time (about 30 GB at most); prints each step's verdict from `build/signoff/status` |
 | `make eco1-pipe`, `make eco1-top` | A late change on the routed partition, and the frozen top over the revised partition with its own routed change, streamed and with its views; the same for `eco2` |
 | `make gds-pipe`, `make gds-top` | Each level to GDS, a database per stage under `build/` |
 | `make views` | The hand-off views of both levels from their final databases, in `build/qm_pipe/views` and `build/qm_top/views`; `REVISION=eco1` or `eco2` reads that revision's build folders |
