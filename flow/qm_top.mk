@@ -298,7 +298,19 @@ $(eval $(call top_stage,3_1_global,$(TOP)/2_4_scan.odb,top_global_place))
 $(eval $(call top_stage,3_2_stitch,$(TOP)/3_1_global.odb,top_scan_stitch,$(TOP_SCRIPTS)/scan_chains.tcl))
 $(eval $(call top_stage,3_3_legal,$(TOP)/3_2_stitch.odb,top_detail_place))
 $(eval $(call top_stage,3_4_placed,$(TOP)/3_3_legal.odb,top_repair))
-$(eval $(call top_stage,4_1_cts,$(TOP)/3_4_placed.odb,top_clock_tree,$(TOP_SCRIPTS)/top_clocks.tcl $(TOP_SCRIPTS)/sram_clocks.tcl constraints/qm_top.sdc))
+# The clock tree stage runs under OpenROAD's Python interpreter, which alone
+# can set the tree builder's leaf limit (top_cts.py holds the limit and its
+# reason); top_clock_tree.tcl then reads the clustering settings from the
+# configuration as before
+$(TOP)/stamps/4_1_cts: FORCE
+	@$(STAMP) $@ $(TOP_SCRIPTS)/top_cts.py $(TOP_SCRIPTS)/top_clock_tree.tcl $(TOP_SCRIPTS)/top_common.tcl \
+	    $(TOP_SCRIPTS)/libraries.tcl $(TOP_SCRIPTS)/netlist.tcl $(TOP_SCRIPTS)/top_clocks.tcl \
+	    $(TOP_SCRIPTS)/sram_clocks.tcl constraints/qm_top.sdc flow/qm_top/config.mk
+
+$(TOP)/4_1_cts.odb: $(TOP)/3_4_placed.odb $(TOP)/stamps/4_1_cts
+	mkdir -p $(TOP)/logs $(TOP)/reports
+	TOP_STAGE=4_1_cts TOP_INPUT=$< $(TIME) openroad -python -no_splash -exit -threads $(TOP_THREADS) \
+	    $(TOP_SCRIPTS)/top_cts.py 2>&1 | tee $(TOP)/logs/4_1_cts.log
 $(eval $(call top_stage,4_2_repair,$(TOP)/4_1_cts.odb,top_cts_repair,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))
 $(eval $(call top_stage,4_3_hold,$(TOP)/4_2_repair.odb,top_cts_hold,constraints/qm_top.sdc))
 $(eval $(call top_stage,5_1_grt,$(TOP)/4_3_hold.odb,top_global_route,$(TOP_SCRIPTS)/top_clocks.tcl constraints/qm_top.sdc))

@@ -6,7 +6,13 @@ source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] top_clocks.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
 
-open_stage {SS FF}
+# top_cts.py has read the stage's input already, to set the tree builder's
+# leaf limit
+if {[ord::get_db_block] eq "NULL"} {
+    error "qm_top: the clock tree stage runs from top_cts.py, which reads its input"
+}
+read_timing_libraries {SS FF}
+read_constraints
 set block  [current_block]
 set db     [ord::get_db]
 set tech   [$db getTech]
