@@ -362,8 +362,11 @@ so-top: so-built-top
 so-own: so-pipe so-top
 	$(call verdict,own,$(HEAVY) $(MAKE) --no-print-directory -k own-checks gate-checks)
 
+# A late change's partition waits for the frozen top's build: the heavy steps
+# run one at a time in any case, and the frozen design, which every revision's
+# top starts from, is judged first
 define signoff_revision
-so-$(1)-pipe: so-built-pipe
+so-$(1)-pipe: so-built-pipe so-built-top
 	$(HEAVY) $(MAKE) --no-print-directory $(1)-pipe
 
 so-$(1)-top: so-built-top so-$(1)-pipe
