@@ -37,7 +37,10 @@ export PIPE
 PIPE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 export QM_DONT_USE = $(PIPE_DONT_USE)
 
-ORFS_PIPE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's make runs its steps one at a time (-j1) whatever the caller's
+# jobs: under a shared job server it ran synthesis twice at once, and the two
+# runs wrote one memory report over each other
+ORFS_PIPE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(abspath $(PIPE_CONFIG)) \
                 WORK_HOME=$(abspath $(PIPE_ORFS)) \
                 NUM_CORES=$(NUM_CORES) \

@@ -54,7 +54,7 @@ build/qm_pipe_$(1)/stamps/synth: build/qm_pipe_$(1)/src/patched FORCE
 build/qm_pipe_$(1)/1_synth.v: build/qm_pipe_$(1)/stamps/synth
 	mkdir -p build/qm_pipe_$(1)/logs
 	rm -rf build/qm_pipe_$(1)/orfs
-	$(TIME) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(TIME) $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(abspath $(PIPE_CONFIG)) WORK_HOME=$(abspath build/qm_pipe_$(1)/orfs) \
 	    NUM_CORES=$(ECO_THREADS) VERILOG_FILES="$$(ECO_RTL_$(1))" DONT_USE_CELLS="$(PIPE_DONT_USE)" \
 	    synth 2>&1 | tee build/qm_pipe_$(1)/logs/1_synth.log

@@ -245,7 +245,8 @@ $(TOP_VIEWS)/qm_top.gds: $(TOP)/stamps/views_gds
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 export TOP_DONT_USE
 
-ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One step at a time, as for the partition (Makefile, ORFS_PIPE)
+ORFS_TOP = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(abspath flow/qm_top/config.mk) \
                WORK_HOME=$(abspath $(TOP_ORFS)) \
                NUM_CORES=$(TOP_THREADS) \
