@@ -264,13 +264,17 @@ NODE_CHECK := build/checks/node_state
 check-node-state:
 	bash tests/node_check.sh rtl $(NODE_CHECK)/rtl pass
 
+# node_damage(RTL folder, copy): the copy with the damaged shaper
+define node_damage
+	rm -rf $(2)
+	mkdir -p $(dir $(2))
+	cp -r $(1) $(2)
+	sed -i 's/end else if (expire\[n\] \&\& owing_now) begin/end else if (expire[n] \&\& owing[n]) begin/' $(2)/qm_shaper.sv
+	! cmp -s $(1)/qm_shaper.sv $(2)/qm_shaper.sv
+endef
+
 check-node-state-fails:
-	rm -rf $(NODE_CHECK)/damaged_rtl
-	mkdir -p $(NODE_CHECK)
-	cp -r rtl $(NODE_CHECK)/damaged_rtl
-	sed -i 's/end else if (expire\[n\] \&\& owing_now) begin/end else if (expire[n] \&\& owing[n]) begin/' \
-	    $(NODE_CHECK)/damaged_rtl/qm_shaper.sv
-	! cmp -s rtl/qm_shaper.sv $(NODE_CHECK)/damaged_rtl/qm_shaper.sv
+	$(call node_damage,rtl,$(NODE_CHECK)/damaged_rtl)
 	bash tests/node_check.sh $(NODE_CHECK)/damaged_rtl $(NODE_CHECK)/damaged trip
 
 # Both levels at once, half the jobs each, so that one level's serial bench

@@ -122,12 +122,18 @@ $(1)-scan-shift: build/qm_pipe_$(1)/6_final.v
 	    GATE_PIPE_NETLIST=build/qm_pipe_$(1)/6_final.v GATE_BUILD=build/qm_pipe_$(1)/gate
 
 # Each directed run must fail on the frozen RTL and pass on the patched one,
-# both with the patched bench
+# both with the patched bench. The shaper's node-state check runs on the
+# revision's bench too, and must trip on a copy with the damaged shaper.
 $(1)-runs: build/qm_pipe_$(1)/src/patched
 	status=0; \
 	bash tests/eco/check_runs.sh $(1) frozen build/qm_pipe_$(1)/runs_frozen $(ECO_RUNS_$(1)) || status=1; \
 	bash tests/eco/check_runs.sh $(1) patched build/qm_pipe_$(1)/runs_patched $(ECO_RUNS_$(1)) || status=1; \
+	bash tests/node_check.sh build/qm_pipe_$(1)/src/rtl build/qm_pipe_$(1)/node_state pass designs/qm_top_$(1).json \
+	    || status=1; \
 	exit $$$$status
+	$$(call node_damage,build/qm_pipe_$(1)/src/rtl,build/qm_pipe_$(1)/node_state_damaged/rtl)
+	bash tests/node_check.sh build/qm_pipe_$(1)/node_state_damaged/rtl build/qm_pipe_$(1)/node_state_damaged/run trip \
+	    designs/qm_top_$(1).json
 
 # Abstract, timing models and parasitics for the top, in the revision's folder
 $(1)-views: build/qm_pipe_$(1)/6_final.odb
