@@ -146,19 +146,25 @@ latest runs are listed below. The limits are 595 ps of insertion and
 =============================================  ============================  =============
 Figure                                         Value                         Run
 =============================================  ============================  =============
-Insertion over all 20,365 ``clk`` flops        450.1 to 568.6 ps             checks 02
-Skew over all ``clk`` flops                    118.5 ps, over the limit      checks 02
-``clk`` port to the partition clock pins       293 ps (``u_pipe0``,          checks 02
-                                               ``u_pipe1``), 260 ps
-                                               (``u_pipe2``, ``u_pipe3``)
-Spread inside each partition                   84.8 ps                       checks 02
-Partition clock pin to its registers           165.4 to 257.8 ps             views 01
-(``qm_pipe_ss.lib``)                                                         (pipe 10)
-Partition alone: skew, port skew               76.0 ps, 34.4 ps              pipe 10
-Top registers: insertion, skew                 456 ps, 74.1 ps               top 06
-Top clock-pin slew at TT                       78.7 ps at 13 pins, limit     top 06
+Latest insertion, all 20,391 ``clk`` flops     561.5 ps                      pipe 13,
+(own flat check, routed)                                                     top 15
+Skew over all ``clk`` flops (own flat check)   101.2 ps, over the limit      pipe 13,
+                                                                             top 15
+``clk`` port to the partition clock pins       314.0 to 314.7 ps (placement  clean 02
+(clock tree stage)                             estimate)
+Partition clock pin to its registers           168.8 to 268.4 ps             clean 02
+(``qm_pipe_ss.lib``)
+Partition alone: skew, port skew, latency      69.1 ps, 31.9 ps, 253.0 ps    pipe 13,
+                                                                             clean 02
+Top registers (clock tree stage, SS)           533.2 to 574.6 ps             clean 02
+Top clock-pin slew at TT                       91.9 ps at 20 pins, limit     top 15
                                                60 ps
 =============================================  ============================  =============
+
+The clock tree stage of run clean 02 builds the top's tree with a leaf
+limit of 8 registers (run top 16): on run top 15's placement this took
+the shaper's level-clock pins from 84.9 ps to 36.1 ps of slew at SS at
+global route. Its routed figures are not yet taken.
 
 The insertion limit matches that of the block's neighbours, so the chip's
 tree can drive the ``clk`` port of the block as it drives theirs. The clock
@@ -522,8 +528,12 @@ check passes but clocks.
   top 14), so the leaves are left whole. Slew at TT feeds the clock pins'
   timing arcs, which sign-off reads from the Liberty tables at that slew;
   setup and hold pass with it.
+  The top's clock tree stage now cuts those nets into leaves of at most 8
+  registers (run top 16); the first build with it (run clean 02) had not
+  reached its routed sign-off when these notes were written.
 - Skew over all core-clock flops, and the partition's utilization (48.8%
-  against 46%), are open.
+  against 46%), are open. A taller partition core for the utilization was
+  tried and stopped at global route (run pipe 14).
 
 The tops of the late changes keep the frozen top's placement and clock
 tree, and with them its clock slew: both are SIGNOFF OPEN on that entry

@@ -1046,6 +1046,16 @@ the middle of the partitions' register window. That window is the pin's
 arrival plus the partition's internal latency, read from the minimum and
 maximum clock tree path of its Liberty view.
 
+The tree builder clusters a net's registers only when the net has more than
+200 of them. The shaper's 32 gated level clocks have 28 registers each, so
+they are never clustered: the H-tree cuts each until a branch holds at most
+the leaf limit of registers. At the builder's default of 15, each level
+clock had two leaves of 13 to 16 registers over about 25 x 35 um in the
+buckets' crowded rows. The top's tree stage sets the limit to 8 (through
+OpenROAD's Python interface, which alone reaches it), which on run top
+15's placement took the level clocks' register pins from 84.9 ps to 36.1 ps
+of slew at SS at global route, for 274 more clock buffers (run top 16).
+
 The figures at the tree are listed below, as estimated by the flow at SS.
 
 =====================================  ================  ================
@@ -1079,8 +1089,9 @@ sink keeps the same number of stages. Split so (runs top 12 to 14), the
 worst leaf read 71.2 ps at TT, but the halves' skew moved the buckets' scan
 paths, which have no logic between flops: scan inputs then needed hold cells
 in the buckets' crowded rows, and with 122 of them there the route stuck at
-500 markers (run top 14). The leaves are therefore left whole, and their
-slew is an open item. The same pass puts a slow buffer (BUFx2 in the SRAM
+500 markers (run top 14). The leaves are therefore left whole; the leaf
+limit of the tree stage above addresses the cause, and the routed slew
+with it is an open item until the top is routed and signed off with it. The same pass puts a slow buffer (BUFx2 in the SRAM
 flavour) ahead of every partition input and every scan input under 8 ps of
 hold at FF and every other endpoint under 1 ps, where setup leaves 50 ps,
 and routes the touched nets again. Decap gives way only around the new

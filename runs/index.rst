@@ -56,6 +56,9 @@ T14    qm_top      Scan hold cells; route stuck           -20.9     -55         
 T15    qm_top      Leaves whole; OPEN (28), clocks        +4.2      0           +6.0        0       pass       6,357        top_15_routed_change
 E10    qm_top      eco2 top, 18 hold cells; OPEN (29)     +3.9      0           +6.0        0       pass       6,359        eco_10_revision_tops
 E10    qm_top      eco1 top, route kept; OPEN (29)        +3.9      0           +6.0        0       pass       6,357        eco_10_revision_tops
+P14    qm_pipe     Taller core, GRT trial; stopped        -14.8     -144        -259.0      0       not run    not read     pipe_14_taller_core
+T16    qm_top      Leaf limit 8, GRT trial on top 15      not kept  not kept    not kept    unread  not run    not read     top_16_leaf_limit
+C2     qm_pipe     make signoff, empty build; PASS (28)   +7.2      0           +3.8        0       pass       4,436        clean_02_make_signoff
 =====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each

@@ -32,7 +32,7 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | **SIGNOFF PASS**, 28 passed | not signed off: **SIGNOFF OPEN**, 28 passed; open: clocks only (clock slew 91.9 ps at TT at 20 pins against 60, in `signoff/pending`) | none | pipe 13, top 15 | 6d7aa6c (pipe), 63bc745 (top) |
+| frozen | **SIGNOFF PASS**, 28 passed (run pipe 13; again from an empty build in run clean 02, the same figures) | not signed off: **SIGNOFF OPEN**, 28 passed; open: clocks only (clock slew 91.9 ps at TT at 20 pins against 60, in `signoff/pending`); the top with a clock tree leaf limit of 8 (run top 16) is being built in run clean 02 | none | pipe 13, clean 02, top 15 | 6d7aa6c (pipe 13), 78f890d (clean 02), 63bc745 (top) |
 | `eco1` | **SIGNOFF PASS**, 29 passed, with `--record` on run pipe 13 (run eco 07; points fixed in fac5f8c, kept nets timed from the start's routed wires in c4c433d): setup +2.7 ps, hold +9.5 ps; 30 passed again on this build's GDS | not signed off: **SIGNOFF OPEN**, 29 passed, with `--record` (run eco 10); open: clocks only (the frozen top's clock slew, in `signoff/pending`); setup +3.9 ps, hold +6.0 ps, IR 0.82%, drc clean | partition: 332 added, 63 moved, 0 removed; top: none added or moved (route kept, 8 freed nets routed again) | eco 07, eco 10 | c97e056 (partition), 9087b81 (top) |
 | `eco2` | **SIGNOFF PASS**, 29 passed, with `--record`; setup +7.2 ps, hold +5.3 ps (run eco 09, the ECO stage of c4c433d on run pipe 13); directed runs and scan shift pass | not signed off: **SIGNOFF OPEN**, 29 passed, with `--record` (run eco 10); open: clocks only (the frozen top's clock slew, in `signoff/pending`); setup +3.9 ps, hold +6.0 ps, IR 0.82%, drc clean | partition: 249 added, 2 moved, 62 removed, 123 resized; top: 18 hold cells added, 0 moved | eco 09, eco 10 | 42d2e4f (partition), 9087b81 (top) |
 
@@ -77,6 +77,7 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (`--record`) | pipe 13 | 6d7aa6c |
+| The same from an empty build (`make signoff` in a clean clone) | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed, every figure equal to run pipe 13's | clean 02 | 78f890d |
 | Routed setup slack, `qm_pipe` | not negative | +7.161 ps (signoff) | pipe 13 | 6d7aa6c |
 | Routed hold slack, `qm_pipe` | not negative | +3.827 ps (signoff) | pipe 13 | 6d7aa6c |
 | Static IR drop, `qm_pipe` | at most 2.0% | 0.80% (signoff) | pipe 13 | 6d7aa6c |
@@ -94,6 +95,7 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Static IR drop, `qm_top` | at most 1.0% | 0.81% VDD, 0.82% VSS with the bump array and the reinforced spine supply (signoff; 2.08% / 1.39% on run top 11) | top 15 | 63bc745 |
 | IR drop of both levels added (own check) | at most 3.0% | 1.61% VDD, 1.57% VSS (pass) | pipe 13, top 15 | 66c9b88 |
 | Top clock (its own registers) | slew at most 60 ps at TT | slew **91.9 ps** at 20 pins of the buckets' level 16 leaf, leaves left whole (signoff); best 71.2 ps at 4 pins with 19 leaves split (run top 13), five attempts in all | top 15 | 63bc745 |
+| Top clock, leaf limit of 8 registers (sixth attempt) | slew at most 60 ps at TT | level-clock pins 36.1 ps at SS at global route, against 84.9 ps at the default limit of 15 (trial on run top 15's placement); routed figures not yet taken | top 16 | 1c6fbd4 |
 | Flat clock insertion / skew over all `clk` flops (own check, SS) | at most 595 ps / 100 ps | insertion 561.5 ps; skew **101.2 ps (FAIL)** over 20,391 flops | pipe 13, top 15 | 66c9b88 |
 | Flat timing, both levels in sta (own check) | not negative | setup +4.2 ps (SS func and shift); hold +3.8 ps (FF func), +6.0 ps (FF shift) (pass) | pipe 13, top 15 | 66c9b88 |
 | Top scan shift and four-state run (own gate-level checks) | pass | pass on the top 15 netlist; both damaged copies fail | top 15 | 66c9b88 |
@@ -116,7 +118,8 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 
 ## Status
 
-The partition's figures above are from run pipe 13 (commit 6d7aa6c), the
+The partition's figures above are from run pipe 13 (commit 6d7aa6c),
+repeated to the digit by run clean 02 (commit 78f890d), the
 top's from run top 15 (the routed top of run top 11 with its routed
 change, files and sign-off at commit 63bc745), eco2's partition's from run
 eco 09 (commit 42d2e4f), and both revision tops' from run eco 10 (files of
@@ -124,7 +127,9 @@ commit 9087b81). Own checks name their run and commit in the table.
 
 Closed:
 - `qm_pipe` is signed off: SIGNOFF PASS, 28 passed, with `--record`, on
-  the final database and GDS of run pipe 13. Its scan chains shift through
+  the final database and GDS of run pipe 13, and again from an empty build
+  folder by `make signoff` in a clean clone of commit 78f890d (run
+  clean 02), with every figure equal to run pipe 13's. Its scan chains shift through
   and its four-state run passes at gate level; both checks fail on their
   damaged copies.
 - Both late changes are signed off at the partition on run pipe 13:
@@ -147,15 +152,22 @@ Closed:
 Open:
 - `qm_top` is not signed off: its clock slew is 91.9 ps at TT at 20 pins of
   the buckets' level 16 leaf against 60 ps (run top 15, in
-  `signoff/pending`). The router takes leaf nets down to M2 and M3 in the
-  buckets' crowded rows, and the wire sets the slew. Five attempts missed:
-  smaller leaf clusters (runs top 09, 10), faster leaf buffers (run top
-  11), leaf splits after routing (runs top 12, 13: best 71.2 ps, but the
-  halves' skew cost 3.1 ps of hold at a scan input) and three-way cuts with
-  hold cells at the scan inputs (run top 14: the route stuck at 500
-  markers in those rows). A fix needs room for the leaf wires in the
-  buckets' rows, that is a lower placement density there and a rebuild of
-  the top from placement.
+  `signoff/pending`). Five attempts missed: smaller leaf clusters (runs
+  top 09, 10), faster leaf buffers (run top 11), leaf splits after routing
+  (runs top 12, 13: best 71.2 ps, but the halves' skew cost 3.1 ps of hold
+  at a scan input) and three-way cuts with hold cells at the scan inputs
+  (run top 14: the route stuck at 500 markers in those rows). The cause
+  is now found (run top 16): the tree builder clusters registers only on
+  nets of more than 200, so each of the shaper's 32 gated level clocks (28
+  registers) was cut into two leaves of 13 to 16 registers over about
+  25 x 35 um, which the clustering settings never reached. The sixth
+  attempt sets the tree builder's leaf limit to 8 through OpenROAD's
+  Python interface (`flow/scripts/top_cts.py`): on run top 15's placement
+  the level-clock pins read 36.1 ps at SS at global route instead of
+  84.9 ps. The top is being rebuilt with it in run clean 02 (the tree
+  stage reproduced the trial exactly); its route, routed change and
+  sign-off had not ended when this was written, so the pending entry
+  stays.
 - The revision tops are not signed off, for the frozen top's clock slew
   alone, which they keep with its placement and tree (pending entries
   `qm_top-eco1:clocks:slew/*/TT` and `qm_top-eco2:clocks:slew/*/TT`).
@@ -185,12 +197,9 @@ Open:
   broke M6.S.2 (six drc markers). The start now moves the partitions onto
   the revised abstract and cuts those stripes back, and a stage after the
   route cuts them to two routing pitches.
-- Flat skew over all 20,391 `clk` flops is 101.2 ps against 100 ps (own
-  check on run top 15), and the partition's utilization is 48.8% against
-  46% within two points (own floorplan check); the latter needs a larger
-  core and a rebuild of both levels. The other own checks pass on run
-  top 15: flat timing (setup +4.2 ps at SS, hold +3.8 ps at FF), insertion
-  561.5 ps, SLVT 8.20%, IR sum 1.61% VDD and 1.57% VSS.
+- The other own checks pass on run top 15: flat timing (setup +4.2 ps at
+  SS, hold +3.8 ps at FF), insertion 561.5 ps, SLVT 8.20%, IR sum 1.61%
+  VDD and 1.57% VSS.
 - The same read order (SRAM-flavour library after the first constraints)
   stands in the top's `5_5_swap` stage and the partition's routed repair
   stage, so their own timing would leave out any cell of that flavour
@@ -208,25 +217,45 @@ Open:
 - `qm_top` mutants: survivors 2, 23 and 97 change no checked output; the
   `qm_pipe` read-enable survivor changes no output (specification,
   verification section).
-- The node-state check does not run on the partition's bench or in the
-  late changes' benches.
-- One `make signoff` from a clean checkout is under way and has not
-  ended: started on a clean clone at commit af0b78f (pulled to f4c72c4,
-  which changes only the revision stages), it rebuilt `qm_pipe` to GDS and
-  its views and the top through global route, and was stopped at the
-  top's detailed route while the revision tops routed (each route needs
-  about 22 GB of the machine's 47), then resumed there. Its top routed
-  clean in detailed route; in the top's routed change the kernel's
-  out-of-memory killer stopped it (signal 9, 19.7 GB) while both revision
-  tops' sign-off runs and own checks ran beside it, and it was not
-  started again in this session. Its partition is
-  not bit-identical with run pipe 13: from identical placed databases at
-  six threads, the clock-tree stage's hold repair and legalisation ended
-  at an HPWL of 226,929.9 um against 226,929.6 um, so a clean rebuild
-  gives figures of its own, which no document quotes yet. Release 1.0 is
-  not tagged: the top is not signed off, and the clean run has not ended.
+- The shaper's node-state check runs on the top's bench of the frozen RTL
+  and of both late changes (`make ci`, `make eco1-runs`, `make eco2-runs`),
+  and a copy with the damaged shaper trips it in each; the partition has no
+  shaper, so its bench has none.
+- One `make signoff` from a clean checkout has not yet run to its end.
+  Run clean 01 signed off the
+  partition (27 passed, no locked limits beside that clone) and was
+  stopped twice by the out-of-memory killer in the top's routed change
+  beside both late changes' partition routes, then by a restart of the
+  machine, which emptied its build. Since then the heavy steps hold one
+  lock, the late changes' partitions wait for the frozen top, and the
+  flow's own make runs one step at a time (its synthesis had run twice at
+  once under the job server and broken its memory report). Run clean 02,
+  a clean clone of commit 78f890d beside the locked limits, signed off
+  `qm_pipe` (SIGNOFF PASS, 28 passed, the figures of run pipe 13) and was
+  building the top when this was written. The whole run, with both late
+  changes and their tops, takes about 13 hours of heavy steps one at a
+  time, more than one working session, so it ends only where its build
+  folder outlives the session. Release 1.0 is not tagged: the top is not
+  signed off, and the clean run has not ended.
+- The partition's utilization is 48.8% against 46% within two points
+  (own floorplan check). The floorplan sizes the core at 46% of the
+  synthesized area, and repair, the clock tree, hold cells and spares add
+  6.1% to it; sizing for all of that exceeds the outline goal of
+  19,760 um2. A core 16 rows taller (run pipe 14, 19,752 um2) was tried
+  and stopped at global route: setup 14.8 ps short at the WDRR pointers,
+  whose queue-state files moved up, and a far-flop clock buffer of the
+  configuration entries 233 ps slow at FF (hold -259 ps at their scan
+  inputs). It is not in the build.
+- Flat skew over all 20,391 `clk` flops is 101.2 ps against 100 ps (own
+  check on run top 15). The partition alone spreads its registers over
+  74.5 ps at SS (241.8 to 316.3 ps from its clock pin, timed in sta on its
+  own parasitics without derates, on run clean 02's views; the latest is
+  one configuration entry on a far-flop buffer, 2.9 ps after the next),
+  and the partition pins agree within 0.7 ps at the clock tree stage of
+  run clean 02. Which registers set the flat extremes in the new top is
+  read from its own check, which has not run yet.
 
-Only `qm_pipe` and both late changes' partitions on run pipe 13 are signed off; every top, frozen and revised, is SIGNOFF OPEN on clock slew alone.
+Only `qm_pipe` (runs pipe 13 and clean 02) and both late changes' partitions on run pipe 13 are signed off; every top, frozen and revised, is SIGNOFF OPEN on clock slew alone (runs top 15 and eco 10).
 
 ## Documents
 
