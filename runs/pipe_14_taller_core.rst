@@ -52,7 +52,8 @@ Overflow                        0                     0
 The hold miss is at the scan inputs of the configuration entries. Its
 capture clock reaches ``u_config/gen_short[4].entry[11]`` through an
 extra buffer that the clock tree stage adds for flops far from their
-leaf, and that buffer's net takes 233.3 ps at FF on global-route
+leaf, and that buffer's stage, from the leaf buffer's output through the
+wire to it and the buffer itself, takes 233.3 ps at FF on global-route
 parasitics::
 
     clkbuf_3_4__f_u_config/gen_short[4].entry_clk/Y   20.8  229.5
@@ -60,8 +61,9 @@ parasitics::
     u_config/gen_short[4].entry[11]$_DFF_P_/CLK        1.9  464.7
     -259.0   slack (VIOLATED)
 
-Seven flops of that entry hang on ``clkbuf_far_8``, placed away from the
-rest of their gated clock's leaves once the rows grew. The setup misses
+Seven flops of that entry hang on ``clkbuf_far_8``, all within 15 um of
+it at (30.5, 38.3) um beside the way stack, so the delay lies in the wire
+from the leaf buffer to it, which was not read further. The setup misses
 are the WDRR pointer registers (``u_sched/u_wdrr/pointer[27]``), whose
 queue-state files moved up with the taller core.
 
