@@ -43,50 +43,7 @@ join_clock_pins $sram_clock_pins $leaves $buffer_master 0
 # A leaf whose flops lie far from it, as a gated stage spread along the
 # match path, broke the clock-pin slew limit once routed (72 ps at TT on
 # 66 um). Its far flops get a buffer of their own at their centre.
-set reach [expr {35.0 * [$block getDbUnitsPerMicron]}]
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]]} {
-        lappend leaves $inst
-    }
-}
-set split 0
-foreach inst $leaves {
-    lassign [$inst getLocation] driver_x driver_y
-    set far {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        set sink [$iterm getInst]
-        if {[$iterm isInputSignal] && [is_flop $sink]} {
-            lassign [$sink getLocation] x y
-            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-                lappend far $sink
-            }
-        }
-    }
-    if {[llength $far] == 0} {
-        continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach sink $far {
-        lassign [$sink getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_far_$split]
-    set net    [odb::dbNet_create $block clknet_far_$split]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$inst findITerm Y] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach sink $far {
-        [$sink findITerm CLK] disconnect
-        [$sink findITerm CLK] connect $net
-    }
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
-    puts [format "qm: %d flops of %s on %s" [llength $far] [$inst getName] [$buffer getName]]
-    incr split
-}
+split_far_flops 35.0 $buffer_master qm
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again

@@ -1,5 +1,6 @@
 # ==============================================================================
-# sram_clocks.tcl : SRAM clock pins moved onto the register tree
+# sram_clocks.tcl : SRAM clock pins moved onto the register tree, and far
+# flops given a leaf buffer of their own
 # ==============================================================================
 
 # The tree builder gives macros a tree of their own, which clocks the SRAMs
@@ -57,4 +58,57 @@ proc join_clock_pins {pins leaves master at_pin} {
         }
         $iterm connect [dict get $sram_nets [$macro getName]]
     }
+}
+
+# Flops farther than reach_um (Manhattan, from origin to origin) from the
+# clock buffer that drives them get a buffer of their own at their centre,
+# fed from that buffer's net; prefix starts each message. Called after the
+# tree is built, before legalization. Returns the count of buffers added.
+proc split_far_flops {reach_um master prefix} {
+    set block [current_block]
+    set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf* [$inst getName]]} {
+            lappend leaves $inst
+        }
+    }
+    set split 0
+    foreach inst $leaves {
+        lassign [$inst getLocation] driver_x driver_y
+        set far {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            set sink [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_flop $sink]} {
+                lassign [$sink getLocation] x y
+                if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                    lappend far $sink
+                }
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach sink $far {
+            lassign [$sink getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [odb::dbInst_create $block $master clkbuf_far_$split]
+        set net    [odb::dbNet_create $block clknet_far_$split]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$inst findITerm Y] getNet]
+        [$buffer findITerm Y] connect $net
+        foreach sink $far {
+            [$sink findITerm CLK] disconnect
+            [$sink findITerm CLK] connect $net
+        }
+        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        puts [format "%s: %d flops of %s on %s" $prefix [llength $far] [$inst getName] [$buffer getName]]
+        incr split
+    }
+    return $split
 }

@@ -181,6 +181,14 @@ clock_tree_synthesis \
 set leaves [leaf_buffers clk]
 puts "qm_top: [llength $leaves] ungated leaf buffers on clk"
 join_clock_pins $sram_clock_pins $leaves $buffer_master 1
+
+# The tree builder's clusters are not bounded for the registers that no
+# tight cluster takes: with the leaf limit of top_cts.py, one spine leaf
+# reached the core reset synchronizer 81 um west of its buffer (96.4 ps of
+# slew at SS at global route) and another spanned 74 um (68.1 ps). As in
+# the partition, flops farther than 35 um from their leaf buffer get a
+# buffer of their own at their centre.
+split_far_flops 35.0 $buffer_master qm_top
 detailed_placement
 
 # ==============================================================================
