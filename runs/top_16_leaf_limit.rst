@@ -61,6 +61,38 @@ of the change took 139 s at eight threads.
 Build
 =====
 
-The limit went into the clean ``make signoff`` (run clean 02, commit
-78f890d and later), which builds the top from synthesis; its figures are in
-the record of that run.
+The limit went into the clean ``make signoff`` of run clean 02 (commit
+78f890d), which builds the top from synthesis. Its tree stage reproduced
+the trial (level-clock registers 500.5 to 541.9 ps before the spine's
+padding, 161 s). On its global-route database (``5_1_grt``), the clock
+pins of the top's registers were read at SS with global-route parasitics
+in a separate session: the level clocks' worst is 34.4 ps, but two leaves
+of the spine's own tree are slow::
+
+    96.445 u_core_reset_sync/stage1$_DFF_PN0_/CLK                       clknet_leaf_56_clk_spine_net_regs
+    68.145 u_shaper/u_buckets/g_lane[3].operand_level[4]$_DFF_P_/CLK    clknet_leaf_225_clk_spine_net_regs
+    56.202 u_shaper/u_wheel/read_mark[60]$_SDFF_PN0_/CLK                clknet_leaf_167_clk_spine_net_regs
+    pins over 60 ps: 7
+
+Those leaves are clusters of the spine net (3,515 registers, clustered
+under leaves of 12 within 20 um), yet leaf 56 spans 104 um and reaches the
+reset synchronizer 81 um west of its buffer, and leaf 225 spans 74 um: the
+clusters are not bounded for registers that no tight cluster takes. The
+partition's tree stage already gives flops farther than 35 um from their
+leaf buffer a buffer of their own at their centre; the top's stage now
+does the same (commit 83f6c5e). On a copy of run clean 02's placed
+database (``3_4_placed``) with that change, the tree stage added 10 such
+buffers (15 flops, 2 of them on the ring clock) and, read the same way at
+global route::
+
+    62.867 u_shaper/u_buckets/g_lane[6].operand_level[10]$_DFF_P_/CLK   clknet_leaf_225_clk_spine_net_regs
+    61.639 u_shaper/u_wheel/read_mark[60]$_SDFF_PN0_/CLK                clknet_leaf_167_clk_spine_net_regs
+    46.597 u_shaper/u_buckets/g_level[20].value[20]$_SDFF_PN0_/CLK      clknet_2_3__leaf_u_shaper/u_buckets/level_clock[20]
+    pins over 60 ps: 4
+
+The limit is 60 ps at TT after routing; in run top 15 a leaf read 84.9 ps
+at SS at global route and 91.9 ps at TT in sign-off, so a pin over about
+55 ps at SS at global route is at risk. Flops 25 to 35 um from their leaf
+remain on leaves 225 and 167 (46 flops on 23 leaves lie beyond 25 um). The
+routed figures of run clean 02, whose tree has no far buffers, calibrate
+that ratio for the spine's leaves.

@@ -167,7 +167,14 @@ Open:
   84.9 ps. The top is being rebuilt with it in run clean 02 (the tree
   stage reproduced the trial exactly); its route, routed change and
   sign-off had not ended when this was written, so the pending entry
-  stays.
+  stays. At its global route the level clocks read at most 34.4 ps at
+  SS, but two leaves of the spine's own clustered tree span 104 and 74 um
+  (96.4 and 68.1 ps). The top's tree stage now gives flops more than
+  35 um from their leaf buffer a buffer of their own, as the partition's
+  does (commit 83f6c5e, after run clean 02's files): on a copy of that
+  placement the worst top clock pin reads 62.9 ps at SS at global route,
+  4 pins over 60 (run top 16), which is still at risk against 60 ps at TT
+  after routing.
 - The revision tops are not signed off, for the frozen top's clock slew
   alone, which they keep with its placement and tree (pending entries
   `qm_top-eco1:clocks:slew/*/TT` and `qm_top-eco2:clocks:slew/*/TT`).
@@ -252,8 +259,13 @@ Open:
   own parasitics without derates, on run clean 02's views; the latest is
   one configuration entry on a far-flop buffer, 2.9 ps after the next),
   and the partition pins agree within 0.7 ps at the clock tree stage of
-  run clean 02. Which registers set the flat extremes in the new top is
-  read from its own check, which has not run yet.
+  run clean 02. Within the partition the ungated leaves differ by 70 ps:
+  the earliest (leaf 15, queue-state flags) takes 32.9 ps in its leaf
+  stage and the latest (leaves 12 and 13, the other queue-state flags)
+  88.8 ps, on the branch that also feeds the queue-state files' clock
+  buffers (one of them 114 ps to its pin). Tightening that branch means a
+  partition rebuild. Which registers set the flat extremes in the new top
+  is read from its own check, which has not run yet.
 
 Only `qm_pipe` (runs pipe 13 and clean 02) and both late changes' partitions on run pipe 13 are signed off; every top, frozen and revised, is SIGNOFF OPEN on clock slew alone (runs top 15 and eco 10).
 
