@@ -73,3 +73,19 @@ reported::
 The partition figures in these lines are the clock-tree latency range of
 the partition's timing model; the own flat check times both levels
 together after routing.
+
+The stages after the tree reported, at SS for setup and FF for hold with
+the flow's own parasitics (placement before ``5_1_grt``, global route
+after)::
+
+    4_2_repair   worst slack max 10.44                               (1751 s)
+    4_3_hold     1820 hold buffers; worst slack min 12.35            (3205 s)
+    5_1_grt      overflow 0; partition pins 279.8 to 280.1 ps        (308 s)
+    5_2_setup    -292.6 ps -> -37.2 ps, one endpoint left:
+                 u_shaper/u_charge/decide_timely$_SDFF_PP0_/D        (628 s)
+    5_3_hold     492 hold buffers; worst slack min -5.90              (827 s)
+
+A separate global route of the ``5_3_hold`` database read that endpoint
+at +20.2 ps, so the figure moves with each global route by tens of ps; the
+routed stages repair setup and hold again. The detailed route
+(``5_4_drt``) was running when this record was written.

@@ -90,6 +90,11 @@ global route::
     46.597 u_shaper/u_buckets/g_level[20].value[20]$_SDFF_PN0_/CLK      clknet_2_3__leaf_u_shaper/u_buckets/level_clock[20]
     pins over 60 ps: 4
 
+The tree's setup repair on that copy (``4_2_repair``) ended at +12.2 ps at
+SS with placement parasitics, against +10.4 ps in run clean 02 without the
+far buffers, with the top's registers at 498.5 to 569.8 ps and the flat
+estimate unchanged (482.8 to 583.0 ps).
+
 The limit is 60 ps at TT after routing; in run top 15 a leaf read 84.9 ps
 at SS at global route and 91.9 ps at TT in sign-off, so a pin over about
 55 ps at SS at global route is at risk. Flops 25 to 35 um from their leaf
