@@ -95,7 +95,7 @@ built from. Timing is at SS (0.63 V, 100 C) in `func` with 5% derates and
 | Static IR drop, `qm_top` | at most 1.0% | 0.81% VDD, 0.82% VSS with the bump array and the reinforced spine supply (signoff; 2.08% / 1.39% on run top 11) | top 15 | 63bc745 |
 | IR drop of both levels added (own check) | at most 3.0% | 1.61% VDD, 1.57% VSS (pass) | pipe 13, top 15 | 66c9b88 |
 | Top clock (its own registers) | slew at most 60 ps at TT | slew **91.9 ps** at 20 pins of the buckets' level 16 leaf, leaves left whole (signoff); best 71.2 ps at 4 pins with 19 leaves split (run top 13), five attempts in all | top 15 | 63bc745 |
-| Top clock, leaf limit of 8 registers (sixth attempt) | slew at most 60 ps at TT | level-clock pins 36.1 ps at SS at global route, against 84.9 ps at the default limit of 15 (trial on run top 15's placement); routed figures not yet taken | top 16 | 1c6fbd4 |
+| Top clock, leaf limit of 8 registers (sixth attempt) | slew at most 60 ps at TT | level-clock pins 36.1 ps at SS at global route, against 84.9 ps at the default limit of 15 (trial on run top 15's placement); with far-flop buffers, worst top clock pin 62.9 ps at SS at global route (96.4 ps without, run clean 02's placement); routed figures not yet taken | top 16 | 1c6fbd4, 83f6c5e |
 | Flat clock insertion / skew over all `clk` flops (own check, SS) | at most 595 ps / 100 ps | insertion 561.5 ps; skew **101.2 ps (FAIL)** over 20,391 flops | pipe 13, top 15 | 66c9b88 |
 | Flat timing, both levels in sta (own check) | not negative | setup +4.2 ps (SS func and shift); hold +3.8 ps (FF func), +6.0 ps (FF shift) (pass) | pipe 13, top 15 | 66c9b88 |
 | Top scan shift and four-state run (own gate-level checks) | pass | pass on the top 15 netlist; both damaged copies fail | top 15 | 66c9b88 |
