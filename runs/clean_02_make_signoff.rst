@@ -89,3 +89,16 @@ A separate global route of the ``5_3_hold`` database read that endpoint
 at +20.2 ps, so the figure moves with each global route by tens of ps; the
 routed stages repair setup and hold again. The detailed route
 (``5_4_drt``) was running when this record was written.
+
+Partition tree stage after commit 83f6c5e
+=========================================
+
+Commit 83f6c5e moves the partition's far-flop pass into a procedure
+shared with the top. The partition's ``4_1_cts`` stage was run again with
+it at six threads on run clean 02's placed database (``3_5_placed``):
+every message matches run clean 02's, far-flop buffers included, up to
+the last legalization, which mirrored 13,323 cells against 13,324 and
+ended at an HPWL of 226,929.4 um against 226,929.6 um. The stage shows the
+same variation from run to run without any change (226,929.9 against
+226,929.6 um in run clean 01), so the database is not bit-identical and
+the partition must be routed and signed off again with that commit.

@@ -174,7 +174,11 @@ Open:
   does (commit 83f6c5e, after run clean 02's files): on a copy of that
   placement the worst top clock pin reads 62.9 ps at SS at global route,
   4 pins over 60 (run top 16), which is still at risk against 60 ps at TT
-  after routing.
+  after routing. That commit moves the partition's own far-flop pass into
+  the shared procedure; rerun on run clean 02's placement, the partition's
+  tree stage matched it message for message but ended its last
+  legalization 0.2 um of HPWL apart (the stage's run-to-run variation), so
+  the partition too must be routed and signed off again at that commit.
 - The revision tops are not signed off, for the frozen top's clock slew
   alone, which they keep with its placement and tree (pending entries
   `qm_top-eco1:clocks:slew/*/TT` and `qm_top-eco2:clocks:slew/*/TT`).
