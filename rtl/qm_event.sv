@@ -29,27 +29,41 @@ module qm_event (
 
     logic [31:0] told;
     logic [31:0] changed;
+    logic [31:0] after_last;
+    logic [31:0] changed_after;
+    logic [4:0]  slice_after;
+    logic [4:0]  slice_any;
     logic [4:0]  slice;
 
-    assign changed = sendable ^ told;
+    assign changed       = sendable ^ told;
+    assign changed_after = changed & after_last;
 
-    // Lowest changed slice
+    // Lowest changed slice above the last one reported, and lowest of all
     always_comb begin
-        slice = 5'd0;
+        slice_after = 5'd0;
+        slice_any   = 5'd0;
         for (int s = 31; s >= 0; s--) begin
+            if (changed_after[s])
+                slice_after = 5'(s);
             if (changed[s])
-                slice = 5'(s);
+                slice_any = 5'(s);
         end
     end
 
+    // The slices are reported in rotation from the one after the last
+    // reported, so a changed slice waits for at most 31 others
+    assign slice            = |changed_after ? slice_after : slice_any;
     assign event_valid_next = |changed;
     assign event_data_next  = {sendable[slice], slice};
 
     always_ff @(posedge clk) begin
-        if (!rst_n)
-            told <= '0;
-        else if (event_valid_next)
+        if (!rst_n) begin
+            told       <= '0;
+            after_last <= '0;
+        end else if (event_valid_next) begin
             told[slice] <= sendable[slice];
+            after_last  <= ~32'd0 << slice << 1;
+        end
     end
 
     // ========================================================================

@@ -12,137 +12,107 @@ module qm_grant_arb (
     output logic [3:0][4:0]  grant_slice
 );
 
-    localparam int GROUPS = 8;
-    localparam int MEMBERS = 16;
+    localparam int PIPES  = 4;
+    localparam int SLICES = 32;
 
     // Lowest set bit, as a one-hot vector
-    function automatic logic [MEMBERS-1:0] first_member(input logic [MEMBERS-1:0] request);
-        logic [MEMBERS-1:0] result;
-        for (int i = 0; i < MEMBERS; i++) begin
-            result[i] = request[i] & ~|(request & MEMBERS'((1 << i) - 1));
+    function automatic logic [SLICES-1:0] first_slice(input logic [SLICES-1:0] request);
+        logic [SLICES-1:0] result;
+        for (int i = 0; i < SLICES; i++) begin
+            result[i] = request[i] & ~|(request & SLICES'((64'd1 << i) - 64'd1));
         end
         return result;
     endfunction
 
-    function automatic logic [GROUPS-1:0] first_group(input logic [GROUPS-1:0] request);
-        logic [GROUPS-1:0] result;
-        for (int i = 0; i < GROUPS; i++) begin
-            result[i] = request[i] & ~|(request & GROUPS'((1 << i) - 1));
+    function automatic logic [PIPES-1:0] first_pipe(input logic [PIPES-1:0] request);
+        logic [PIPES-1:0] result;
+        for (int i = 0; i < PIPES; i++) begin
+            result[i] = request[i] & ~|(request & PIPES'((1 << i) - 1));
         end
         return result;
     endfunction
 
     // ========================================================================
-    // Requests after the last grant
+    // Pick within each pipe
     // ========================================================================
 
-    logic [6:0]                    last_position;
-    logic [GROUPS-1:0]             group_after;
-    logic [GROUPS-1:0]             group_same;
-    logic [MEMBERS-1:0]            member_after;
-    logic [GROUPS-1:0][MEMBERS-1:0] due_group;
-    logic [GROUPS-1:0][MEMBERS-1:0] upper_group;
+    // The pipes take turns, and each pipe's slices take turns from that
+    // pipe's own last grant. A pointer shared by all nodes moved past a pipe
+    // that waited at its charge limit, so the node after another pipe's
+    // node took every grant that its pipe was given.
+    logic [PIPES-1:0][SLICES-1:0] slice_after;
+    logic [PIPES-1:0]             pipe_after;
+    logic [PIPES-1:0][SLICES-1:0] due_pipe;
+    logic [PIPES-1:0][SLICES-1:0] upper;
+    logic [PIPES-1:0][SLICES-1:0] member;
+    logic [PIPES-1:0]             due_any;
 
+    // Both slice picks of each pipe are formed in parallel with the pipe
+    // pick, so the wrap choice only steers the last AND-OR
     always_comb begin
-        for (int g = 0; g < GROUPS; g++) begin
-            group_after[g] = 3'(g) > last_position[6:4];
-            group_same[g]  = 3'(g) == last_position[6:4];
-        end
-        for (int m = 0; m < MEMBERS; m++) begin
-            member_after[m] = 4'(m) > last_position[3:0];
-        end
-    end
-
-    // The rotation runs slice by slice across the four pipes. In node order
-    // one pipe would take up to 32 grants in a row and meet its charge limit
-    // at the same node every turn, which starved that node.
-    logic [127:0] due_rotation;
-
-    always_comb begin
-        for (int n = 0; n < 128; n++) begin
-            due_rotation[(n % 32) * 4 + n / 32] = due[n];
-        end
-    end
-
-    always_comb begin
-        for (int g = 0; g < GROUPS; g++) begin
-            due_group[g]   = due_rotation[g*MEMBERS +: MEMBERS];
-            upper_group[g] = due_group[g] & ({MEMBERS{group_after[g]}} | ({MEMBERS{group_same[g]}} & member_after));
+        for (int p = 0; p < PIPES; p++) begin
+            due_pipe[p] = due[p*SLICES +: SLICES];
+            upper[p]    = due_pipe[p] & slice_after[p];
+            member[p]   = |upper[p] ? first_slice(upper[p]) : first_slice(due_pipe[p]);
+            due_any[p]  = |due_pipe[p];
         end
     end
 
     // ========================================================================
-    // Two-level pick
+    // Pick of the pipe
     // ========================================================================
 
-    // Both member picks of every group are formed in parallel with the group
-    // pick, so the wrap choice only steers the last AND-OR.
-    logic [GROUPS-1:0]             upper_any;
-    logic [GROUPS-1:0]             due_any;
-    logic                          use_upper;
-    logic [GROUPS-1:0]             group_pick;
-    logic [GROUPS-1:0][MEMBERS-1:0] upper_member;
-    logic [GROUPS-1:0][MEMBERS-1:0] due_member;
-    logic                          pick_any;
+    logic [PIPES-1:0] pipe_upper;
+    logic [PIPES-1:0] pipe_pick;
+    logic             pick_any;
 
-    always_comb begin
-        for (int g = 0; g < GROUPS; g++) begin
-            upper_any[g]    = |upper_group[g];
-            due_any[g]      = |due_group[g];
-            upper_member[g] = first_member(upper_group[g]);
-            due_member[g]   = first_member(due_group[g]);
-        end
-    end
-
-    assign use_upper  = |upper_any;
-    assign group_pick = use_upper ? first_group(upper_any) : first_group(due_any);
+    assign pipe_upper = due_any & pipe_after;
+    assign pipe_pick  = |pipe_upper ? first_pipe(pipe_upper) : first_pipe(due_any);
     assign pick_any   = |due_any;
 
-    logic [127:0] pick_rotation;
-
     always_comb begin
-        for (int g = 0; g < GROUPS; g++) begin
-            pick_rotation[g*MEMBERS +: MEMBERS] = {MEMBERS{group_pick[g]}} & (use_upper ? upper_member[g] : due_member[g]);
+        for (int p = 0; p < PIPES; p++) begin
+            pick[p*SLICES +: SLICES] = {SLICES{pipe_pick[p]}} & member[p];
         end
     end
 
-    always_comb begin
-        for (int n = 0; n < 128; n++) begin
-            pick[n] = pick_rotation[(n % 32) * 4 + n / 32];
-        end
-    end
-
-    always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            pick_pipe[p] = |pick[p*32 +: 32];
-        end
-    end
+    assign pick_pipe = pipe_pick;
 
     // ========================================================================
-    // Picked position and slice
+    // Picked slice
     // ========================================================================
 
-    logic [6:0] pick_position;
-    logic [4:0] pick_slice;
+    logic [PIPES-1:0][4:0] member_slice;
+    logic [4:0]            pick_slice;
 
     always_comb begin
-        pick_position = '0;
-        for (int n = 0; n < 128; n++) begin
-            pick_position = pick_position | ({7{pick_rotation[n]}} & 7'(n));
+        for (int p = 0; p < PIPES; p++) begin
+            member_slice[p] = '0;
+            for (int s = 0; s < SLICES; s++) begin
+                member_slice[p] = member_slice[p] | ({5{member[p][s]}} & 5'(s));
+            end
+        end
+        pick_slice = '0;
+        for (int p = 0; p < PIPES; p++) begin
+            pick_slice = pick_slice | ({5{pipe_pick[p]}} & member_slice[p]);
         end
     end
-
-    assign pick_slice = pick_position[6:2];
 
     // ========================================================================
     // Pointer and grant registers
     // ========================================================================
 
+    // Each pointer is kept as the mask of the positions after the last grant
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            last_position <= 7'd127;
+            slice_after <= '0;
+            pipe_after  <= '0;
         end else if (pick_any) begin
-            last_position <= pick_position;
+            for (int p = 0; p < PIPES; p++) begin
+                if (pipe_pick[p])
+                    slice_after[p] <= ~SLICES'(0) << member_slice[p] << 1;
+            end
+            pipe_after <= ~PIPES'(0) << {pipe_pick[3] | pipe_pick[2], pipe_pick[3] | pipe_pick[1]} << 1;
         end
     end
 
@@ -156,7 +126,7 @@ module qm_grant_arb (
 
     // One register per pipe, so each drives only its own partition's pins
     always_ff @(posedge clk) begin
-        for (int p = 0; p < 4; p++) begin
+        for (int p = 0; p < PIPES; p++) begin
             grant_slice[p] <= pick_slice;
         end
     end

@@ -155,10 +155,6 @@ module qm_pipe_ring
     // ========================================================================
 
     logic [53:0] out_flit;
-    logic        out_full;
-    logic        out_full_next;
-    logic        out_valid_last;
-    logic        out_ready_last;
     logic        out_sent;
 
     always_comb begin
@@ -172,26 +168,16 @@ module qm_pipe_ring
             out_flit = {2'b11, in_flit[51:0]};
     end
 
-    // ring_out_ready is seen a cycle late, so valid is raised at most every
-    // other cycle and a transfer is known before the flit is shown again
-    assign out_sent      = out_valid_last & out_ready_last;
-    assign out_free      = !out_full | out_sent;
-    assign out_full_next = in_take | (out_full & !out_sent);
+    // ring_out_valid stays high until a cycle with ring_out_ready high, and
+    // a flit taken in that cycle is shown in the next
+    assign out_sent = ring_out_valid & ring_out_ready;
+    assign out_free = !ring_out_valid | out_sent;
 
     always_ff @(posedge ring_clk) begin
-        if (!ring_reset_n) begin
-            out_full       <= 1'b0;
+        if (!ring_reset_n)
             ring_out_valid <= 1'b0;
-            out_valid_last <= 1'b0;
-        end else begin
-            out_full       <= out_full_next;
-            ring_out_valid <= out_full_next & !ring_out_valid;
-            out_valid_last <= ring_out_valid;
-        end
-    end
-
-    always_ff @(posedge ring_clk) begin
-        out_ready_last <= ring_out_ready;
+        else
+            ring_out_valid <= in_take | (ring_out_valid & !out_sent);
     end
 
     always_ff @(posedge ring_clk) begin

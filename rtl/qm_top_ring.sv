@@ -170,7 +170,9 @@ module qm_top_ring (
     // In either reset a waiting request is acknowledged at once with an
     // error, so none is served afterwards. An access whose register step was
     // made before the reset is answered without one, and a finished answer
-    // keeps its error bit until the ring side has taken it.
+    // keeps its error bit until the ring side has taken it. The ring's reset
+    // loads the acknowledge and the error bit whatever they held, so neither
+    // starts unknown.
     logic request_sync;
     logic serving;
     logic core_enable;
@@ -190,7 +192,7 @@ module qm_top_ring (
             core_error         <= 1'b0;
             serving            <= 1'b0;
         end else if (!core_enable) begin
-            if (request_sync != acknowledge_toggle) begin
+            if (!config_rst_n || request_sync != acknowledge_toggle) begin
                 acknowledge_toggle <= request_sync;
                 core_error         <= 1'b1;
             end
