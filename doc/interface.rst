@@ -177,7 +177,8 @@ Bits       Field             Description
 56         ``miss``          No locator matched
 57         ``short``         The match came from the short table
 58         ``decap``         Copied from the descriptor
-63:59      ``sequence``      Enqueue count of the pipe, modulo 32
+63:59      ``sequence``      Enqueue count of the pipe since the last core reset,
+                             modulo 32
 =========  ================  ===================================================
 
 5.3 Dequeue command
@@ -233,7 +234,8 @@ An event tells the top that a slice has changed between able to send and not
 able to send. A slice is able to send when one of its queues can send
 (6.2). The pipe keeps a copy of what it last told the top for each slice and
 sends an event whenever the present state differs from that copy, one event
-per cycle, lowest slice first.
+per cycle. The slices are taken in rotation, starting above the last slice
+reported, so each change is reported within 32 cycles.
 
 =========  ================  ===================================================
 Bits       Field             Description
@@ -263,8 +265,10 @@ A node serves a request that arrives with ``target`` 0. It passes every
 other request on with ``target`` lowered by one, and every response
 unchanged, so no node needs an identity of its own. A served request is
 replaced by its response, which travels on to the
-block's ``ring_out``. A request to an address that the node does not decode
-is answered with ``error`` set. The ring carries one flit per node at a time
+block's ``ring_out``. A response keeps the request's ``address``, ``write``
+and ``target``. Its ``data`` is the word read for a read answered without
+``error``, and the request's data otherwise. A request to an address that
+the node does not decode is answered with ``error`` set. The ring carries one flit per node at a time
 in each register, and the order of responses is the order of their requests.
 
 6. Rules of operation
@@ -304,7 +308,9 @@ negative, which is carried. When a slice has queues that hold packets with a
 non-zero weight but none of them can send, the pipe adds weight x 16,384
 bytes to the deficit of each of those queues, in rotation order from the
 pointer, and then moves the pointer on by one. This is repeated until one of
-them can send. A queue of weight zero is never served.
+them can send. A queue of weight zero is never served. Each refill uses the
+weight that the queue holds when that refill is made, and an enqueue's weight
+is held from at most 48 cycles after its enqueue command.
 
 6.3 Shaping
 -----------
@@ -325,7 +331,10 @@ a node that is already waiting in the wheel adds length x cost to the debt
 and leaves the wheel as it is. When a node's slot is read while its debt is
 one slot or more, the node is inserted again for the debt (at most 127
 slots) instead of becoming due. Every charge is so waited for exactly once,
-and the long-run rate holds for waits longer than one turn. A slot lasts 4 cycles. Every slot adds the
+and the long-run rate holds for waits longer than one turn. A node sends at
+most 4,096 / cost bytes per slot. The cycles from its becoming due to its
+first charge are not counted, so a node whose waits are short against them
+sends less. A slot lasts 4 cycles. Every slot adds the
 bucket's fill to its level, up to its burst.
 
 6.4 Buffer manager
@@ -356,7 +365,8 @@ A grant whose queue was emptied by the dequeue just before it answers with
 
 Every register is 32 bits wide. Entries wider than 32 bits are written as
 several words: the last word of an entry writes the whole entry with the
-earlier words held from their own writes. Reads return the stored word.
+earlier words held from their own writes. Reads return the stored word. Bits
+outside the fields must be written as 0.
 
 7.1 Pipe registers
 ------------------

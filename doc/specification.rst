@@ -499,8 +499,10 @@ holds.
 A slice is *sendable* when one of its queues can send, that is, is
 ``nonempty``, not ``zero_weight`` and ``positive``. ``qm_event`` keeps a copy
 of what the top was last told for each slice. In each cycle in which some
-slice differs from its copy, it sends one event for the lowest such slice and
-updates that slice's copy. Because the flags already merge the enqueue,
+slice differs from its copy, it sends one event and updates that slice's
+copy. The slices are taken in rotation: the event is for the first differing
+slice above the last one reported, or for the lowest differing slice when
+none lies above it. A differing slice therefore waits for at most 31 others. Because the flags already merge the enqueue,
 dequeue and deficit changes of a cycle, one queue emptying while another of
 the same slice receives its first packet leaves the slice sendable and sends
 no event. Nothing is lost. The RTL assertion *no lost wakeup* in ``qm_event``
@@ -517,9 +519,7 @@ address is not decoded, or when the core is in reset or sweeping, as seen
 through ``qm_sync``. Word 3 of a short entry and a write to the status word
 are not decoded. After a ring reset it does not ask the core until it has
 seen the core's configuration sweep, so an acknowledge from before the reset
-cannot be taken for a new one. The output register raises ``ring_out_valid``
-at most every other cycle, because ``ring_out_ready`` is registered before it
-is used.
+cannot be taken for a new one.
 
 ``qm_pipe_config`` does each access in a fixed sequence of core cycles. It
 claims a lookup slot (``desc_ready`` low), uses the locator ways in the D1 slot
@@ -546,8 +546,9 @@ Unit                 Function
 ``qm_shaper``        Result and event registers, node flags and grant counts, pipe charge
                      counts, the issue of charges and re-inserts, the sweeps, and the units
                      below it in this table
-``qm_grant_arb``     Round-robin pick over the 128 due nodes, slice by slice across the four
-                     pipes, pointer update and one grant register per pipe, in one cycle
+``qm_grant_arb``     Round-robin pick over the 128 due nodes, pipe by pipe with a slice
+                     pointer in each pipe, pointer update and one grant register per pipe,
+                     in one cycle
 ``qm_charge_queue``  One pipe's 16 length charges awaiting the charge pipeline
 ``qm_charge_pipe``   Node cost and node state tables, and the wait and debt of each charge
 ``qm_wheel``         Slot counter, the 128-slot timing wheel and its read marks
@@ -583,13 +584,16 @@ G5       Response applied: grant count of the node, pipe charge count    Counter
          for ``sent`` low. Charge queued. Event applied
 =======  ==============================================================  ==========================
 
-The round robin visits the nodes slice by slice across the pipes, in the
-order slice 0 of pipes 0 to 3, slice 1 of pipes 0 to 3, and so on, from the
-position after the last grant. In node order one pipe took up to sixteen
-grants in a row, met its charge limit, and met it at the same node every
-turn, so that node was starved. The pick is made in two levels, eight groups
-of 16 positions, and each pipe has its own grant register so that each
-drives only its own partition's pins.
+The round robin takes the pipes in turn and, within each pipe, its slices
+in turn. The grant goes to the first pipe with a due node after the pipe of
+the last grant, and within that pipe to the first due slice after the slice
+of that pipe's own last grant. A pipe held at its charge limit thus resumes
+its rotation where it stopped, whatever the other pipes were granted
+meanwhile, and a due node waits for at most three other pipes' grants
+between each of its own pipe's, and for at most 31 of its own pipe's. The
+pick is made in two levels, over the 32 slices of each pipe and then over
+the four pipes, and each pipe has its own grant register so that each drives
+only its own partition's pins.
 
 A result and an event for one node in one cycle touch different state (the
 counts and the able flag), so both are applied, and the order is that of
