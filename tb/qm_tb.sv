@@ -966,6 +966,7 @@ module qm_tb;
             "late_charge":  test_late_charge();
             "refill_grant": test_refill_grant();
             "refill_load":  test_refill_load();
+            "grant_share":  test_grant_share();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
@@ -992,6 +993,10 @@ module qm_tb;
     localparam int REFILL_LOAD_WARMUP  = 1000;
     localparam int REFILL_LOAD_WINDOW  = 20000;
     localparam int REFILL_LOAD_STALL   = 400;
+    localparam int GRANT_SHARE_WARMUP  = 400;
+    localparam int GRANT_SHARE_WINDOW  = 4000;
+    localparam int GRANT_SHARE_STALL   = 300;
+    localparam int GRANT_SHARE_COST    = 512;
 
     // ========================================================================
     // workload: every pipe busy every cycle, many slices and queues
@@ -3018,6 +3023,7 @@ module qm_tb;
         print_latency();
 
         refill_grant();
+        grant_share();
     endtask
 
     // ========================================================================
@@ -3313,6 +3319,206 @@ module qm_tb;
             fail($sformatf("refill load, %s: pipe %0d slice %0d backlogged without a dequeue for %0d cycles, at most %0d allowed",
                            what, gap_pipe, gap_slice, gap_max, REFILL_LOAD_STALL));
         sources(0, 0);
+    endtask
+
+    // ========================================================================
+    // grant_share: the due nodes of a pipe at its charge limit
+    // ========================================================================
+
+    // Longest wait of a backlogged node over the phases, the run's figure
+    longint share_wait_worst = 0;
+
+    // Node n is slice n % 32 of pipe n / 32. It gets one flow of 64-byte
+    // packets to queue 0 of the slice at weight 1.
+    function automatic void share_node(int node, int cost);
+        int          p;
+        int          slice;
+        logic [47:0] key;
+
+        p     = node / SLICES;
+        slice = node % SLICES;
+        key   = random_locator(p, slice, 1, 1);
+        add_flows(p, key, 1);
+        write_slice_map(p, slice, 0, 0, 1);
+        if (cost != 0)
+            write_cost(p, slice, cost);
+        length_mode[p]  = LENGTH_FIXED;
+        length_fixed[p] = 64;
+    endfunction
+
+    function automatic void share_returns(int p, int delay_min, int delay_max);
+        bm[p].delay_min    = delay_min;
+        bm[p].delay_max    = delay_max;
+        bm[p].burst_period = 0;
+        release_lengths(p);
+    endfunction
+
+    function automatic void share_counts(output longint count [NODES]);
+        for (int node = 0; node < NODES; node++)
+            count[node] = slice_dequeues(node / SLICES, node % SLICES);
+    endfunction
+
+    // Dequeues of each node in the window, and the longest time that a
+    // backlogged node went without one, counted from the window's start.
+    // A stall limit of 0 leaves the wait unchecked. The run's limit of 300
+    // cycles is two turns of a pipe's 32 nodes at its rate of 16 / (60 + 16)
+    // grants a cycle with lengths returned after 60 cycles.
+    task automatic share_window(string what, int stall, output longint count [NODES]);
+        longint start [NODES];
+        longint waited;
+        longint longest;
+        int     longest_node;
+
+        share_counts(start);
+        for (int p = 0; p < PIPES; p++)
+            for (int slice = 0; slice < SLICES; slice++)
+                bm[p].last_service[slice] = cycle;
+        longest      = 0;
+        longest_node = 0;
+
+        repeat (GRANT_SHARE_WINDOW) begin
+            @(posedge clk);
+            for (int node = 0; node < NODES; node++) begin
+                if (bm[node / SLICES].backlogged(node % SLICES)) begin
+                    waited = cycle - bm[node / SLICES].last_service[node % SLICES];
+                    if (waited > longest) begin
+                        longest      = waited;
+                        longest_node = node;
+                    end
+                end
+            end
+        end
+
+        share_counts(count);
+        for (int node = 0; node < NODES; node++)
+            count[node] -= start[node];
+        $display("%s: longest wait of a backlogged node %0d cycles (node %0d)", what, longest, longest_node);
+        if (stall > 0 && longest > share_wait_worst)
+            share_wait_worst = longest;
+        if (stall > 0 && longest > stall)
+            fail($sformatf("%s: node %0d backlogged without a dequeue for %0d cycles, at most %0d allowed",
+                           what, longest_node, longest, stall));
+    endtask
+
+    task automatic share_stop(string what);
+        settle(1000, what, 1);
+        check_dropped(what);
+    endtask
+
+    // Pipe 2 returns its lengths 45 cycles after the dequeue, so it sits at
+    // its 16 uncharged grants and is due only when a charge frees one. Pipe 1
+    // returns them within 4 cycles and is due in almost every cycle. Node 79
+    // is shaped when cost is not 0.
+    task automatic share_pair(string what, int cost);
+        longint count [NODES];
+        real    share;
+        real    rate;
+        real    expected;
+
+        power_up();
+        clear_flows();
+        sources(0, 0);
+        stall_limit = 0;
+        share_node(56, 0);
+        share_node(79, cost);
+        share_node(92, 0);
+        share_returns(1, 1, 4);
+        share_returns(2, 45, 45);
+        ring_wait_idle(20000);
+
+        for (int p = 1; p <= 2; p++) begin
+            source_on[p]      = 1;
+            source_percent[p] = 100;
+        end
+        wait_cycles(GRANT_SHARE_WARMUP);
+
+        // A shaped node waits out its own debt
+        share_window(what, (cost == 0) ? GRANT_SHARE_STALL : 0, count);
+        $display("%s: node 56 %0d, node 79 %0d, node 92 %0d dequeues in %0d cycles",
+                 what, count[56], count[79], count[92], GRANT_SHARE_WINDOW);
+
+        if (cost == 0) begin
+            // The rotation within pipe 2 alternates its two due nodes. A node
+            // misses its turn only during its slice's refill, one in 256
+            // dequeues at weight 1, or on a response sent low, a few grants in
+            // a thousand, so 0.45 to 0.55 leaves a wide margin.
+            share = real'(count[79]) / real'(count[79] + count[92] > 0 ? count[79] + count[92] : 1);
+            $display("%s: node 79 took %0.3f of pipe 2's dequeues", what, share);
+            if (share < 0.45 || share > 0.55)
+                fail($sformatf("%s: node 79 took %0.3f of pipe 2's dequeues beside node 92, 0.45 to 0.55 required",
+                               what, share));
+        end else begin
+            // A 64-byte packet at this cost waits 64 x cost / 4,096 slots of 4
+            // cycles (32 cycles at 512). Each wait counts from the packet's
+            // charge, and from its expiry until its first charge lands the
+            // node takes every other grant of pipe 2, one in about 7 cycles,
+            // so it sends about 32 / (32 + 7) = 0.82 of that rate. The window's
+            // ends move this by one burst of about 8 packets in 125.
+            expected = real'(GRANT_SHARE_WINDOW) * 1024.0 / (64.0 * cost);
+            rate     = real'(count[79]) / expected;
+            $display("%s: node 79 sent %0.3f of its shaped rate", what, rate);
+            if (rate < 0.7 || rate > 1.0)
+                fail($sformatf("%s: node 79 sent %0d packets, %0.0f at its shaped rate, 0.7 to 1.0 of it required",
+                               what, count[79], expected));
+        end
+        share_stop(what);
+    endtask
+
+    // Every node backlogged and every length returned 60 cycles after its
+    // dequeue, so every pipe sits at its charge limit
+    task automatic share_all(string what);
+        longint count [NODES];
+        longint pipe_total;
+        longint fewest;
+        int     fewest_node;
+        real    ratio;
+
+        power_up();
+        clear_flows();
+        sources(0, 0);
+        stall_limit = 0;
+        for (int node = 0; node < NODES; node++)
+            share_node(node, 0);
+        for (int p = 0; p < PIPES; p++)
+            share_returns(p, 60, 60);
+        ring_wait_idle(50000);
+
+        sources(1, 100);
+        wait_cycles(GRANT_SHARE_WARMUP);
+        share_window(what, GRANT_SHARE_STALL, count);
+
+        // Each pipe's rotation gives every due node one grant a turn, about
+        // 28 turns in the window, so 0.9 of the pipe's mean lets a node miss
+        // two turns to refills or responses sent low.
+        for (int p = 0; p < PIPES; p++) begin
+            pipe_total  = 0;
+            fewest_node = p * SLICES;
+            for (int node = p * SLICES; node < (p + 1) * SLICES; node++) begin
+                pipe_total += count[node];
+                if (count[node] < count[fewest_node])
+                    fewest_node = node;
+            end
+            fewest = count[fewest_node];
+            ratio  = real'(fewest) * SLICES / real'(pipe_total > 0 ? pipe_total : 1);
+            $display("%s: pipe %0d %0d dequeues, fewest %0d (node %0d), %0.3f of the mean",
+                     what, p, pipe_total, fewest, fewest_node, ratio);
+            if (ratio < 0.9)
+                fail($sformatf("%s: node %0d took %0.3f of its pipe's mean dequeues, at least 0.9 required",
+                               what, fewest_node, ratio));
+        end
+        share_stop(what);
+    endtask
+
+    task automatic grant_share();
+        share_pair("grant share, two nodes", 0);
+        share_pair("grant share, shaped node", GRANT_SHARE_COST);
+        share_all("grant share, all nodes");
+        $display("FIGURE grant_share_wait_max %0d", share_wait_worst);
+    endtask
+
+    task automatic test_grant_share();
+        grant_share();
+        print_latency();
     endtask
 
 endmodule
