@@ -1282,7 +1282,9 @@ All traffic in one slice needs 0.25 per cycle from each pipe, which holds
 while L is at most 48 cycles. One queue per pipe at its 100 Gb/s share
 (149 M dequeues per second, 0.175 per cycle) holds while L is at most 75
 cycles. The testbench's buffer manager returns lengths in order within
-48 cycles.
+48 cycles, except in the last phase of the ``grant_share`` run, which
+returns them after 60 cycles so that every pipe waits at its charge limit
+while all four are due.
 
 A grant answered with ``sent`` low is lost to the rate. This happens to the
 grants in flight to a slice that has just become waiting, or that the top
@@ -1523,8 +1525,28 @@ zero_weight        A backlogged weight-0 queue, alone and beside others, not deq
 ring_traffic       Reads and writes to each node during traffic, undecoded addresses,
                    response order, accesses during a sweep
 late_charge        Slow length returns that drive deficits negative, refills, charges of
-                   four pipes reaching the top in one cycle, and the pipe charge limit
+                   four pipes reaching the top in one cycle, and the pipe charge limit.
+                   Then, from a power-up, ``grant_share`` (also selectable alone)
+grant_share        Pipes held at their charge limit by slow length returns, node costs 0,
+                   buckets disabled, 64-byte packets at weight 1. Nodes 79 and 92 of pipe
+                   2, whose lengths return after 45 cycles, beside node 56 of pipe 1,
+                   whose lengths return within 4: each of the two takes 0.45 to 0.55 of
+                   its pipe's dequeues. The same with node 79 at a cost of 512: it sends
+                   0.7 to 1.0 of its shaped rate. All 128 nodes with every length
+                   returned after 60 cycles: each node takes at least 0.9 of its pipe's
+                   mean. Every phase fails where an unshaped backlogged node waits more
+                   than 300 cycles for a dequeue
 =================  =======================================================================
+
+The limits of ``grant_share`` rest on the round-robin order of section 6.3
+of the QM Block Interface. The due nodes of a pipe share its grants, so each
+takes one grant in every turn of its pipe's grants. With lengths returned
+after 60 cycles a pipe takes about 16 / (60 + 16) grants a cycle, a turn of
+32 nodes lasts about 150 cycles, and 300 cycles allow two turns. The shaper
+counts each wait of the shaped node from its packet's charge, and from its
+expiry until its first charge lands the node takes every other grant of
+pipe 2, one in about 7 cycles. It therefore sends about 32 / (32 + 7) = 0.82
+of its rate of one 64-byte packet in 32 cycles.
 
 Each phase of the refill load prints the longest wait of a backlogged slice
 for a dequeue, overall and by slice. The refill order of section 3.5 holds
