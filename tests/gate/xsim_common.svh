@@ -61,12 +61,15 @@
     // Ring responses
     // ========================================================================
 
-    int responses;
-    int response_errors;
+    int          responses;
+    int          response_errors;
+    int          read_faults;
+    logic [53:0] last_response;
 
     always @(posedge ring_clk) begin
         if (ring_out_valid === 1'b1 && ring_out_ready) begin
             responses++;
+            last_response = ring_out_data;
             if (ring_out_data[53] !== 1'b0)
                 response_errors++;
         end
@@ -103,13 +106,15 @@
         repeat (IDLE) @(posedge clk);
     endtask
 
-    task automatic ring_write(int target, logic [15:0] address, logic [31:0] data, string where = "");
+    task automatic ring_access(int target, bit write, logic [15:0] address, logic [31:0] data,
+                               string where, output logic [53:0] response);
         int answered;
         int waited;
         answered = responses;
+        response = 'x;
         @(negedge ring_clk);
         ring_in_valid = 1'b1;
-        ring_in_data  = {1'b0, 1'b0, 1'b1, 3'(target), address, data};
+        ring_in_data  = {1'b0, 1'b0, write, 3'(target), address, data};
         waited = 0;
         do begin
             @(posedge ring_clk);
@@ -123,7 +128,23 @@
             waited++;
         end
         if (responses == answered)
-            $display("TRAFFIC no ring response to the write of %h%s", address, where);
+            $display("TRAFFIC no ring response to the access of %h%s", address, where);
+        else
+            response = last_response;
+    endtask
+
+    task automatic ring_write(int target, logic [15:0] address, logic [31:0] data, string where = "");
+        logic [53:0] response;
+        ring_access(target, 1'b1, address, data, where, response);
+    endtask
+
+    // A read that fails or returns other data than expected fails the run
+    task automatic ring_read_check(int target, logic [15:0] address, logic [31:0] expected, string where = "");
+        logic [53:0] response;
+        ring_access(target, 1'b0, address, 32'd0, where, response);
+        $display("TRAFFIC read of %h%s: %h, error %b, expected %h", address, where, response[31:0], response[53], expected);
+        if (response[53] !== 1'b0 || response[31:0] !== expected)
+            read_faults++;
     endtask
 
     function automatic logic [255:0] random_descriptor(int serial);
@@ -137,7 +158,9 @@
             $display("XSIM FAIL: %0d unknown output samples", failures);
         if (enqueued == 0 || dequeued == 0 || responses == 0)
             $display("XSIM FAIL: no traffic reached the outputs");
-        if (failures == 0 && enqueued > 0 && dequeued > 0 && responses > 0)
+        if (read_faults > 0)
+            $display("XSIM FAIL: %0d ring reads failed or returned other data", read_faults);
+        if (failures == 0 && read_faults == 0 && enqueued > 0 && dequeued > 0 && responses > 0)
             $display("XSIM PASS");
         $finish;
     endtask

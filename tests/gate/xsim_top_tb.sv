@@ -7,7 +7,17 @@
 module xsim_top_tb;
 
     localparam int PIPES          = 4;
-    localparam int DESCRIPTORS    = 8;
+
+    // One descriptor every 16 cycles in each pipe for one turn of the timing
+    // wheel (128 slots of 4 cycles), so the shaper keeps granting well after
+    // the top's register accesses
+    localparam int DESCRIPTORS    = 32;
+    localparam int GAP            = 14;
+
+    // 100-byte packets at 20 x 2^-12 slots a byte, so node 0 waits in the
+    // wheel about every third charge
+    localparam logic [15:0] NODE_COST_ADDRESS = 16'h0000;
+    localparam logic [31:0] NODE_COST         = 32'd20;
 
     // Six a pipe (readies, valids, commands), then the ring's three
     localparam int OUTPUTS        = PIPES * 6 + 3;
@@ -138,6 +148,7 @@ module xsim_top_tb;
                 $display("TRAFFIC pipe %0d: desc_ready not high for 600 cycles, descriptors stopped", pipe);
                 break;
             end
+            repeat (GAP) @(posedge clk);
         end
     endtask
 
@@ -175,15 +186,22 @@ module xsim_top_tb;
         await_sweep("every desc_ready");
 
         // Class 0 of slice 0 to queue 0, weight 1, in every pipe; every
-        // descriptor misses to the default slice 0. Costs and buckets stay
-        // cleared, so the shaper does not hold grants back.
+        // descriptor misses to the default slice 0
         for (int pipe = 0; pipe < PIPES; pipe++)
             ring_write(pipe + 1, 16'h0800, {21'b0, 8'd1, 3'd0}, $sformatf(" at target %0d", pipe + 1));
+
+        // Node 0 (slice 0 of pipe 0) is rate limited, the other nodes and
+        // the buckets stay cleared
+        ring_write(0, NODE_COST_ADDRESS, NODE_COST, " at target 0");
+        ring_read_check(0, NODE_COST_ADDRESS, NODE_COST, " at target 0");
+
+        // Traffic, with the cost read again while it flows
         fork
             send_descriptors(0);
             send_descriptors(1);
             send_descriptors(2);
             send_descriptors(3);
+            ring_read_check(0, NODE_COST_ADDRESS, NODE_COST, " at target 0 in traffic");
         join
         repeat (300) @(posedge clk);
 
