@@ -1,5 +1,5 @@
 # ==============================================================================
-# gatesim.mk : scan shift and four-state runs on final netlists
+# gatesim.mk : scan shift and four-state runs on netlists
 # ==============================================================================
 
 GATE_BUILD         ?= build/gate
@@ -36,10 +36,11 @@ $(GATE_CELLS): $(GATE_TESTS)/cell_models.tcl
 # Runs
 # ==============================================================================
 
-# check, output folder, top module, netlists, partitions, bench, time limit
+# check, output folder, top module, netlists, partitions, bench, time limit,
+# cell models when not the kit's
 gate_run = GATE_OUT=$(2) GATE_TOP=$(3) GATE_NETLISTS="$(4)" GATE_PARTS="$(5)" \
            GATE_BENCH=$(GATE_TESTS)/$(6) GATE_TIMEOUT=$(7) \
-           GATE_LEFS="$(GATE_LEFS)" GATE_CELLS=$(GATE_CELLS) GATE_MODELS="$(GATE_MODELS)" \
+           GATE_LEFS="$(GATE_LEFS)" GATE_CELLS=$(or $(8),$(GATE_CELLS)) GATE_MODELS="$(GATE_MODELS)" \
            GATE_SCAN_CLOCKS="$(GATE_SCAN_CLOCKS)" GATE_OPENROAD="$(GATE_OPENROAD)" \
            tclsh $(GATE_TESTS)/run_gate.tcl $(1)
 
@@ -54,7 +55,7 @@ gate_expect = if $(1); then echo "FAIL: the check passed a damaged netlist"; exi
 GATE_TARGETS       := scan-shift-pipe scan-shift-pipe-fails xsim-pipe xsim-pipe-fails \
                       scan-shift-top scan-shift-top-fails xsim-top xsim-top-fails
 
-.PHONY: gate-checks $(GATE_TARGETS)
+.PHONY: gate-checks $(GATE_TARGETS) xsim-top-generic xsim-top-generic-fails
 
 # Every check runs even when an earlier one fails, and any failure fails the whole
 gate-checks: $(GATE_CELLS)
@@ -93,3 +94,35 @@ xsim-pipe-fails: $(GATE_CELLS)
 xsim-top-fails: $(GATE_CELLS)
 	$(call gate_damage,reset,$(GATE_BUILD)/damaged/xsim_top.v,qm_top,$(GATE_TOP_NETLIST) $(GATE_PIPE_NETLIST),GATE_DAMAGE_PORT=$(GATE_OPEN_TOP))
 	$(call gate_expect,$(call gate_run,xsim,$(GATE_BUILD)/xsim_top_fails,qm_top,$(GATE_BUILD)/damaged/xsim_top.v,,xsim_top_tb.sv,$(GATE_TIMEOUT_TOP)),^OUTPUT $(GATE_OPEN_TOP) .*unknown +[1-9],$(GATE_BUILD)/xsim_top_fails/sim.log)
+
+# ==============================================================================
+# Four-state run on generic netlists
+# ==============================================================================
+
+# Both levels are synthesized from the RTL to the tool's own gates, with the
+# SRAMs and the clock gate as models, so the top's four-state run needs no
+# routed netlist. GENERIC_RTL may name another RTL folder.
+GENERIC_RTL        ?= rtl
+GENERIC_BUILD      ?= $(GATE_BUILD)/generic
+GENERIC_CELLS      := tests/eco/icg_model.sv
+
+# The failing run leaves open the D of the ring's acknowledge register, and
+# the ring's ready must then be unknown
+GENERIC_OPEN_TOP   ?= u_ring.acknowledge_toggle
+GENERIC_SEEN_TOP   ?= ring_in_ready
+
+# level, design file, netlist, partition, extra settings
+generic_netlist = mkdir -p $(dir $(3)) && \
+                  GENERIC_RTL=$(GENERIC_RTL) GENERIC_DESIGN=$(2) GENERIC_TOP=$(1) GENERIC_NETLIST=$(3) \
+                  GENERIC_BLACKBOX=$(4) GENERIC_MODELS="$(GATE_MODELS) $(GENERIC_CELLS)" $(5) \
+                  timeout $(GATE_TIMEOUT_TOP) yosys -q -l $(basename $(3)).log -c $(GATE_TESTS)/generic_netlist.tcl
+
+xsim-top-generic:
+	$(call generic_netlist,qm_pipe,designs/qm_pipe.json,$(GENERIC_BUILD)/qm_pipe.v)
+	$(call generic_netlist,qm_top,designs/qm_top.json,$(GENERIC_BUILD)/qm_top.v,qm_pipe)
+	$(call gate_run,xsim,$(GENERIC_BUILD)/xsim_top,qm_top,$(GENERIC_BUILD)/qm_top.v $(GENERIC_BUILD)/qm_pipe.v,,xsim_top_tb.sv,$(GATE_TIMEOUT_TOP),$(GENERIC_CELLS))
+
+xsim-top-generic-fails:
+	$(call generic_netlist,qm_pipe,designs/qm_pipe.json,$(GENERIC_BUILD)_fails/qm_pipe.v)
+	$(call generic_netlist,qm_top,designs/qm_top.json,$(GENERIC_BUILD)_fails/qm_top.v,qm_pipe,GENERIC_OPEN=$(GENERIC_OPEN_TOP))
+	$(call gate_expect,$(call gate_run,xsim,$(GENERIC_BUILD)_fails/xsim_top,qm_top,$(GENERIC_BUILD)_fails/qm_top.v $(GENERIC_BUILD)_fails/qm_pipe.v,,xsim_top_tb.sv,$(GATE_TIMEOUT_TOP),$(GENERIC_CELLS)),^OUTPUT $(GENERIC_SEEN_TOP) .*unknown +[1-9],$(GENERIC_BUILD)_fails/xsim_top/sim.log)
