@@ -1560,6 +1560,11 @@ Floorplan and scan check in CI                Utilization, halos, pin sides, mac
 Reference model                               Locator fill (section 9.3), node and slice rates
 ============================================  ========================================================
 
+The four-state simulation of the top writes and reads back a node cost over
+the ring and then carries traffic on all four pipes for one turn of the
+timing wheel, and ``make xsim-top-generic`` runs it on both levels
+synthesized from the RTL to generic gates before a routed netlist exists.
+
 The mutants check of ``qm_pipe`` leaves one survivor that changes no output,
 the read enable of ``u_qs_deficit`` held high. A word read in a cycle
 without a request is never used, because the M stage takes the read word
