@@ -1514,6 +1514,11 @@ core_reset         ``rst_n`` alone in mid-traffic, configuration kept, stale len
                    writes to top and pipe registers met by a core reset at every clk
                    edge around their acknowledge, each either answered without
                    ``error`` and kept, or answered with ``error`` and not written
+ring_ready         Follows ``ring_traffic`` in the same run. Twenty flits, a write and
+                   a read of one register of each node and ten requests for nodes
+                   beyond the block, with ``ring_out_ready`` high in one cycle of two
+                   in either phase, in one of four, and at random. Every flit must
+                   leave within 200 ``ring_clk`` cycles
 ring_reset         ``ring_rst_n`` alone in mid-traffic, tables cleared, traffic state kept,
                    an access in the first cycle after release
 short_reset        Reset pulses shorter than one period on each reset pin, and such

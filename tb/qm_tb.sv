@@ -418,6 +418,7 @@ module qm_tb;
     // ========================================================================
 
     always @(posedge ring_clk) begin
+        ring.now++;
         if (ring_rst_n !== 1'b1) begin
             ring_reset_edges++;
             if (ring_in_valid && ring_in_ready === 1'b1) begin
@@ -443,7 +444,7 @@ module qm_tb;
         ring_in_valid <= ring.waiting.size() != 0;
         if (ring.waiting.size() != 0)
             ring_in_data <= ring.waiting[0].flit;
-        ring_out_ready <= ring_backpressure ? ($urandom_range(99, 0) < 70) : 1'b1;
+        ring_out_ready <= ring_backpressure ? ring.out_ready() : 1'b1;
     end
 
     always @(negedge ring_rst_n) begin
@@ -947,8 +948,8 @@ module qm_tb;
         $display("test %s, clk period %0.4f ns", test_name, period_ns);
         #1;
         case (test_name)
-            // The steady refill load follows the workload in one run, since
-            // sign-off allows twelve runs
+            // Some runs carry a second test of their subject, since sign-off
+            // allows twelve runs
             "workload":     begin
                                 test_workload();
                                 test_refill_load();
@@ -962,7 +963,11 @@ module qm_tb;
             "ring_reset":   test_ring_reset();
             "short_reset":  test_short_reset();
             "zero_weight":  test_zero_weight();
-            "ring_traffic": test_ring_traffic();
+            "ring_traffic": begin
+                                test_ring_traffic();
+                                test_ring_ready();
+                            end
+            "ring_ready":   test_ring_ready();
             "late_charge":  test_late_charge();
             "refill_grant": test_refill_grant();
             "refill_load":  test_refill_load();
@@ -992,6 +997,8 @@ module qm_tb;
     localparam int REFILL_LOAD_WARMUP  = 1000;
     localparam int REFILL_LOAD_WINDOW  = 20000;
     localparam int REFILL_LOAD_STALL   = 400;
+    localparam int RING_READY_FLITS    = 20;
+    localparam int RING_READY_LIMIT    = 200;
 
     // ========================================================================
     // workload: every pipe busy every cycle, many slices and queues
@@ -2884,6 +2891,78 @@ module qm_tb;
         drain(5000, "ring traffic");
         check_dropped("ring traffic");
         print_latency();
+    endtask
+
+    // ========================================================================
+    // ring_ready: ring_out_ready in fixed patterns, whatever ring_out_valid does
+    // ========================================================================
+
+    // Half of the flits are served by the block's own nodes, a write and then a
+    // read of one register of each, and half are for later nodes and leave as
+    // requests. With ready in one cycle of four the twenty flits take 80 ring
+    // cycles at ring_out, and a served request adds its two crossings, so
+    // every flit must leave within RING_READY_LIMIT ring cycles.
+    task automatic ring_ready_pattern(int every, int phase, int percent, int round, string what);
+        int          node;
+        int          target;
+        int          waited;
+        logic [15:0] address;
+        logic [31:0] data;
+        logic        write;
+
+        ring_wait_idle(1000);
+        ring.ready_every   = every;
+        ring.ready_phase   = phase;
+        ring.ready_percent = percent;
+        ring.longest       = 0;
+        ring_backpressure  = 1;
+
+        // A flit for an own node, then one for a later node
+        for (int index = 0; index < RING_READY_FLITS / 2; index++) begin
+            node = index % 5;
+            if (index < 5 && node == 0)
+                write_cost(round % PIPES, round, $urandom_range(65535, 1));
+            else if (index < 5)
+                write_slice_map(node - 1, round, index, $urandom_range(7, 0), $urandom_range(255, 1));
+            else if (node == 0)
+                ring_check(0, ADDR_COST + 16'((round % PIPES) * 32 + round), ERROR_CLEAR);
+            else
+                ring_check(node, ADDR_SLICE_MAP + 16'({round[4:0], node[2:0]}), ERROR_CLEAR);
+
+            target  = 5 + $urandom_range(2, 0);
+            address = 16'($urandom());
+            data    = $urandom();
+            write   = 1'($urandom());
+            ring.push_through(ring_request(target, address, write, data));
+        end
+
+        // Every flit out
+        waited = 0;
+        while (!ring.idle() && waited < RING_READY_LIMIT) begin
+            @(posedge ring_clk);
+            waited++;
+        end
+        if (!ring.idle()) begin
+            fail($sformatf("ring_out_ready %s: %0d of %0d flits still in the ring after %0d ring cycles",
+                           what, ring.waiting.size() + ring.outstanding.size(), RING_READY_FLITS, waited));
+            finish_run();
+        end else begin
+            $display("ring_out_ready %s: longest flit %0d ring cycles from ring_in to ring_out", what, ring.longest);
+            if (ring.longest > RING_READY_LIMIT)
+                fail($sformatf("ring_out_ready %s: a flit took %0d ring cycles, at most %0d allowed",
+                               what, ring.longest, RING_READY_LIMIT));
+        end
+        ring_backpressure  = 0;
+        ring.ready_every   = 0;
+        ring.ready_percent = 70;
+    endtask
+
+    task automatic test_ring_ready();
+        power_up();
+        ring_ready_pattern(2, 0, 0, 1, "high one cycle in two, phase 0");
+        ring_ready_pattern(2, 1, 0, 2, "high one cycle in two, phase 1");
+        ring_ready_pattern(4, 0, 0, 3, "high one cycle in four");
+        ring_ready_pattern(0, 0, 30, 4, "high at random, 30%");
     endtask
 
     // ========================================================================

@@ -15,6 +15,8 @@ package qm_tb_ring_pkg;
         logic [1:0]  error_mode;
         logic        check_data;
         logic [31:0] data;
+        logic        through;
+        longint      accepted;
     } request_t;
 
     class qm_tb_ring;
@@ -24,6 +26,14 @@ package qm_tb_ring_pkg;
         longint      responses;
         logic [31:0] last_data;
         logic        last_error;
+        longint      now;
+        longint      longest;
+
+        // ring_out_ready under backpressure: high in one cycle of every
+        // ready_every at ready_phase, or at random when ready_every is 0
+        int          ready_every   = 0;
+        int          ready_phase   = 0;
+        int          ready_percent = 70;
 
         function void push(int target, logic [15:0] address, logic write, logic [31:0] data,
                            logic [1:0] error_mode, logic check_data, logic [31:0] expected);
@@ -32,6 +42,7 @@ package qm_tb_ring_pkg;
             request.error_mode = error_mode;
             request.check_data = check_data;
             request.data       = expected;
+            request.through    = 0;
             waiting.push_back(request);
         endfunction
 
@@ -41,6 +52,18 @@ package qm_tb_ring_pkg;
             request.error_mode = ERROR_CLEAR;
             request.check_data = 0;
             request.data       = '0;
+            request.through    = 0;
+            waiting.push_back(request);
+        endfunction
+
+        // A request for a node beyond the block leaves unserved, its target lowered by five
+        function void push_through(logic [53:0] flit);
+            request_t request;
+            request.flit       = flit;
+            request.error_mode = ERROR_CLEAR;
+            request.check_data = 0;
+            request.data       = '0;
+            request.through    = 1;
             waiting.push_back(request);
         endfunction
 
@@ -51,11 +74,22 @@ package qm_tb_ring_pkg;
             request.error_mode = ERROR_CLEAR;
             request.check_data = 1;
             request.data       = data;
+            request.through    = 0;
             waiting.push_back(request);
         endfunction
 
         function void sent();
-            outstanding.push_back(waiting.pop_front());
+            request_t request;
+            request          = waiting.pop_front();
+            request.accepted = now;
+            outstanding.push_back(request);
+        endfunction
+
+        // Ready for the next ring cycle
+        function logic out_ready();
+            if (ready_every > 0)
+                return (now + 1) % ready_every == ready_phase;
+            return $urandom_range(99, 0) < ready_percent;
         endfunction
 
         // Accepted on the edges before ring_in_ready falls, and lost
@@ -73,13 +107,25 @@ package qm_tb_ring_pkg;
         endfunction
 
         function void response(logic [53:0] flit);
-            request_t request;
-            string    name;
+            request_t    request;
+            string       name;
+            logic [53:0] expected;
             if (outstanding.size() == 0) begin
                 fail($sformatf("ring response %014h with no request outstanding", flit));
                 return;
             end
             request = outstanding.pop_front();
+            if (now - request.accepted > longest)
+                longest = now - request.accepted;
+            if (request.through) begin
+                expected        = request.flit;
+                expected[50:48] = request.flit[50:48] - 3'd5;
+                if (flit != expected)
+                    fail($sformatf("ring request %014h for a later node left as %014h, expected %014h",
+                                   request.flit, flit, expected));
+                responses++;
+                return;
+            end
             name    = $sformatf("ring %s target %0d address %04h",
                                 request.flit[51] ? "write" : "read", request.flit[50:48], request.flit[47:32]);
             responses++;
