@@ -1494,6 +1494,12 @@ collide            Enqueue, dequeue and length return on one queue in one cycle,
                    empties a queue followed by an enqueue
 wakeup             Queue 24 emptied in G3 while queue 25 of the same slice receives its
                    first packet in D5, and a pick against a dequeue in flight
+event_order        Follows ``wakeup`` in the same run. One pipe, every queue of every slice
+                   at a weight of 4 to 7, bursts of one packet into each of the 256
+                   queues in random order at one descriptor a cycle with 64 idle cycles
+                   between them, and lengths returned 0 to 4 cycles after the dequeue.
+                   About two slices change in each cycle against one event, and every
+                   backlogged slice must be dequeued within 128 cycles
 shaper             A wheel insert every cycle, waits of one and two slots that meet the
                    slot being read, a wait longer than one turn (1,500 bytes at 10 Gb/s),
                    bucket fill and burst. Then collisions of one node's charges in the

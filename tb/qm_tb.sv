@@ -957,7 +957,10 @@ module qm_tb;
             "one_slice":    test_one_slice();
             "match":        test_match();
             "collide":      test_collide();
-            "wakeup":       test_wakeup();
+            "wakeup":       begin
+                                test_wakeup();
+                                test_event_order();
+                            end
             "shaper":       test_shaper();
             "core_reset":   test_core_reset();
             "ring_reset":   test_ring_reset();
@@ -967,6 +970,7 @@ module qm_tb;
                                 test_ring_traffic();
                                 test_ring_ready();
                             end
+            "event_order":  test_event_order();
             "ring_ready":   test_ring_ready();
             "late_charge":  test_late_charge();
             "refill_grant": test_refill_grant();
@@ -997,6 +1001,10 @@ module qm_tb;
     localparam int REFILL_LOAD_WARMUP  = 1000;
     localparam int REFILL_LOAD_WINDOW  = 20000;
     localparam int REFILL_LOAD_STALL   = 400;
+    localparam int EVENT_PIPE          = 3;
+    localparam int EVENT_BURSTS        = 40;
+    localparam int EVENT_PAUSE         = 64;
+    localparam int EVENT_WAIT_LIMIT    = 128;
     localparam int RING_READY_FLITS    = 20;
     localparam int RING_READY_LIMIT    = 200;
 
@@ -1438,6 +1446,81 @@ module qm_tb;
             fail("wakeup: dequeue to empty and the next enqueue never met in one cycle");
         drain(1000, "wakeup");
         check_dropped("wakeup");
+        print_latency();
+    endtask
+
+    // ========================================================================
+    // event_order: more slices change in a cycle than one event can report
+    // ========================================================================
+
+    // One packet into every queue, in a new random order
+    task automatic event_burst(int p, logic [47:0] key [SLICES], inout int order [$]);
+        order.shuffle();
+        foreach (order[index])
+            script[p].push_back(build_descriptor(p, key[order[index] / 8], 3'(order[index] % 8), 64));
+    endtask
+
+    // Nearly every enqueue of a burst finds its queue empty and makes its slice
+    // able while dequeues make others not able, so about two slices change in
+    // each cycle against one event. Weights of 4 to 7 keep every deficit
+    // positive after the first packet, so a slice is able exactly while it
+    // holds a packet, and its wait for a dequeue is the event's 64 cycles, one
+    // turn of the round robin over the pipe's 32 nodes and the grant loop.
+    task automatic test_event_order();
+        int          p;
+        int          order [$];
+        bit          reported [SLICES];
+        logic [47:0] key [SLICES];
+        longint      waited;
+        longint      longest;
+        int          longest_slice;
+
+        p = EVENT_PIPE;
+        power_up();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            key[slice] = random_locator(p, slice, slice, 1);
+            for (int tclass = 0; tclass < 8; tclass++)
+                write_slice_map(p, slice, tclass, tclass, 4 + (slice + tclass) % 4);
+        end
+        ring_wait_idle(20000);
+        bm[p].delay_min = 0;
+        bm[p].delay_max = 4;
+        stall_limit     = 0;
+        for (int queue = 0; queue < QUEUES; queue++)
+            order.push_back(queue);
+
+        // First packets, which wait for the weight updates and first refills
+        event_burst(p, key, order);
+        drain(5000, "event order, first packets");
+
+        // Bursts with a pause between them, so the queues run empty
+        for (int slice = 0; slice < SLICES; slice++)
+            reported[slice] = 0;
+        longest       = 0;
+        longest_slice = 0;
+        for (int burst = 0; burst < EVENT_BURSTS; burst++) begin
+            event_burst(p, key, order);
+            repeat (QUEUES + EVENT_PAUSE) begin
+                @(posedge clk);
+                for (int slice = 0; slice < SLICES; slice++) begin
+                    waited = bm[p].backlogged(slice) ? cycle - bm[p].last_service[slice] : 0;
+                    if (waited > longest) begin
+                        longest       = waited;
+                        longest_slice = slice;
+                    end
+                    if (waited > EVENT_WAIT_LIMIT && !reported[slice])
+                        fail($sformatf("event order: pipe %0d slice %0d backlogged without a dequeue for %0d cycles",
+                                       p, slice, EVENT_WAIT_LIMIT));
+                    reported[slice] = waited > EVENT_WAIT_LIMIT;
+                end
+            end
+        end
+        $display("event order: longest wait of a backlogged slice for a dequeue %0d cycles (slice %0d)",
+                 longest, longest_slice);
+        $display("FIGURE event_order_wait_max %0d", longest);
+
+        drain(5000, "event order");
+        check_dropped("event order");
         print_latency();
     endtask
 
