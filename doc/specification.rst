@@ -1500,6 +1500,12 @@ collide            Enqueue, dequeue and length return on one queue in one cycle,
                    empties a queue followed by an enqueue
 wakeup             Queue 24 emptied in G3 while queue 25 of the same slice receives its
                    first packet in D5, and a pick against a dequeue in flight
+event_order        Follows ``wakeup`` in the same run. One pipe, every queue of every slice
+                   at a weight of 4 to 7, bursts of one packet into each of the 256
+                   queues in random order at one descriptor a cycle with 64 idle cycles
+                   between them, and lengths returned 0 to 4 cycles after the dequeue.
+                   About two slices change in each cycle against one event, and every
+                   backlogged slice must be dequeued within 128 cycles
 shaper             A wheel insert every cycle, waits of one and two slots that meet the
                    slot being read, a wait longer than one turn (1,500 bytes at 10 Gb/s),
                    bucket fill and burst. Then collisions of one node's charges in the
@@ -1520,6 +1526,11 @@ core_reset         ``rst_n`` alone in mid-traffic, configuration kept, stale len
                    writes to top and pipe registers met by a core reset at every clk
                    edge around their acknowledge, each either answered without
                    ``error`` and kept, or answered with ``error`` and not written
+ring_ready         Follows ``ring_traffic`` in the same run. Twenty flits, a write and
+                   a read of one register of each node and ten requests for nodes
+                   beyond the block, with ``ring_out_ready`` high in one cycle of two
+                   in either phase, in one of four, and at random. Every flit must
+                   leave within 200 ``ring_clk`` cycles
 ring_reset         ``ring_rst_n`` alone in mid-traffic, tables cleared, traffic state kept,
                    an access in the first cycle after release
 short_reset        Reset pulses shorter than one period on each reset pin, and such

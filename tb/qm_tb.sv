@@ -1,5 +1,4 @@
-// ============================================================================
-// qm_tb.sv : self-checking top-level testbench of the QM block
+// =====================================================================// qm_tb.sv : self-checking top-level testbench of the QM block
 // ============================================================================
 
 // Clk edges until the condition holds, at most timeout of them
@@ -418,6 +417,7 @@ module qm_tb;
     // ========================================================================
 
     always @(posedge ring_clk) begin
+        ring.now++;
         if (ring_rst_n !== 1'b1) begin
             ring_reset_edges++;
             if (ring_in_valid && ring_in_ready === 1'b1) begin
@@ -443,7 +443,7 @@ module qm_tb;
         ring_in_valid <= ring.waiting.size() != 0;
         if (ring.waiting.size() != 0)
             ring_in_data <= ring.waiting[0].flit;
-        ring_out_ready <= ring_backpressure ? ($urandom_range(99, 0) < 70) : 1'b1;
+        ring_out_ready <= ring_backpressure ? ring.out_ready() : 1'b1;
     end
 
     always @(negedge ring_rst_n) begin
@@ -947,8 +947,8 @@ module qm_tb;
         $display("test %s, clk period %0.4f ns", test_name, period_ns);
         #1;
         case (test_name)
-            // The steady refill load follows the workload in one run, since
-            // sign-off allows twelve runs
+            // Some runs carry a second test of their subject, since sign-off
+            // allows twelve runs
             "workload":     begin
                                 test_workload();
                                 test_refill_load();
@@ -956,13 +956,21 @@ module qm_tb;
             "one_slice":    test_one_slice();
             "match":        test_match();
             "collide":      test_collide();
-            "wakeup":       test_wakeup();
+            "wakeup":       begin
+                                test_wakeup();
+                                test_event_order();
+                            end
             "shaper":       test_shaper();
             "core_reset":   test_core_reset();
             "ring_reset":   test_ring_reset();
             "short_reset":  test_short_reset();
             "zero_weight":  test_zero_weight();
-            "ring_traffic": test_ring_traffic();
+            "ring_traffic": begin
+                                test_ring_traffic();
+                                test_ring_ready();
+                            end
+            "event_order":  test_event_order();
+            "ring_ready":   test_ring_ready();
             "late_charge":  test_late_charge();
             "refill_grant": test_refill_grant();
             "refill_load":  test_refill_load();
@@ -997,6 +1005,13 @@ module qm_tb;
     localparam int GRANT_SHARE_WINDOW  = 4000;
     localparam int GRANT_SHARE_STALL   = 300;
     localparam int GRANT_SHARE_COST    = 512;
+=======
+    localparam int EVENT_PIPE          = 3;
+    localparam int EVENT_BURSTS        = 40;
+    localparam int EVENT_PAUSE         = 64;
+    localparam int EVENT_WAIT_LIMIT    = 128;
+    localparam int RING_READY_FLITS    = 20;
+    localparam int RING_READY_LIMIT    = 200;
 
     // ========================================================================
     // workload: every pipe busy every cycle, many slices and queues
@@ -1436,6 +1451,81 @@ module qm_tb;
             fail("wakeup: dequeue to empty and the next enqueue never met in one cycle");
         drain(1000, "wakeup");
         check_dropped("wakeup");
+        print_latency();
+    endtask
+
+    // ========================================================================
+    // event_order: more slices change in a cycle than one event can report
+    // ========================================================================
+
+    // One packet into every queue, in a new random order
+    task automatic event_burst(int p, logic [47:0] key [SLICES], inout int order [$]);
+        order.shuffle();
+        foreach (order[index])
+            script[p].push_back(build_descriptor(p, key[order[index] / 8], 3'(order[index] % 8), 64));
+    endtask
+
+    // Nearly every enqueue of a burst finds its queue empty and makes its slice
+    // able while dequeues make others not able, so about two slices change in
+    // each cycle against one event. Weights of 4 to 7 keep every deficit
+    // positive after the first packet, so a slice is able exactly while it
+    // holds a packet, and its wait for a dequeue is the event's 64 cycles, one
+    // turn of the round robin over the pipe's 32 nodes and the grant loop.
+    task automatic test_event_order();
+        int          p;
+        int          order [$];
+        bit          reported [SLICES];
+        logic [47:0] key [SLICES];
+        longint      waited;
+        longint      longest;
+        int          longest_slice;
+
+        p = EVENT_PIPE;
+        power_up();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            key[slice] = random_locator(p, slice, slice, 1);
+            for (int tclass = 0; tclass < 8; tclass++)
+                write_slice_map(p, slice, tclass, tclass, 4 + (slice + tclass) % 4);
+        end
+        ring_wait_idle(20000);
+        bm[p].delay_min = 0;
+        bm[p].delay_max = 4;
+        stall_limit     = 0;
+        for (int queue = 0; queue < QUEUES; queue++)
+            order.push_back(queue);
+
+        // First packets, which wait for the weight updates and first refills
+        event_burst(p, key, order);
+        drain(5000, "event order, first packets");
+
+        // Bursts with a pause between them, so the queues run empty
+        for (int slice = 0; slice < SLICES; slice++)
+            reported[slice] = 0;
+        longest       = 0;
+        longest_slice = 0;
+        for (int burst = 0; burst < EVENT_BURSTS; burst++) begin
+            event_burst(p, key, order);
+            repeat (QUEUES + EVENT_PAUSE) begin
+                @(posedge clk);
+                for (int slice = 0; slice < SLICES; slice++) begin
+                    waited = bm[p].backlogged(slice) ? cycle - bm[p].last_service[slice] : 0;
+                    if (waited > longest) begin
+                        longest       = waited;
+                        longest_slice = slice;
+                    end
+                    if (waited > EVENT_WAIT_LIMIT && !reported[slice])
+                        fail($sformatf("event order: pipe %0d slice %0d backlogged without a dequeue for %0d cycles",
+                                       p, slice, EVENT_WAIT_LIMIT));
+                    reported[slice] = waited > EVENT_WAIT_LIMIT;
+                end
+            end
+        end
+        $display("event order: longest wait of a backlogged slice for a dequeue %0d cycles (slice %0d)",
+                 longest, longest_slice);
+        $display("FIGURE event_order_wait_max %0d", longest);
+
+        drain(5000, "event order");
+        check_dropped("event order");
         print_latency();
     endtask
 
@@ -2889,6 +2979,78 @@ module qm_tb;
         drain(5000, "ring traffic");
         check_dropped("ring traffic");
         print_latency();
+    endtask
+
+    // ========================================================================
+    // ring_ready: ring_out_ready in fixed patterns, whatever ring_out_valid does
+    // ========================================================================
+
+    // Half of the flits are served by the block's own nodes, a write and then a
+    // read of one register of each, and half are for later nodes and leave as
+    // requests. With ready in one cycle of four the twenty flits take 80 ring
+    // cycles at ring_out, and a served request adds its two crossings, so
+    // every flit must leave within RING_READY_LIMIT ring cycles.
+    task automatic ring_ready_pattern(int every, int phase, int percent, int round, string what);
+        int          node;
+        int          target;
+        int          waited;
+        logic [15:0] address;
+        logic [31:0] data;
+        logic        write;
+
+        ring_wait_idle(1000);
+        ring.ready_every   = every;
+        ring.ready_phase   = phase;
+        ring.ready_percent = percent;
+        ring.longest       = 0;
+        ring_backpressure  = 1;
+
+        // A flit for an own node, then one for a later node
+        for (int index = 0; index < RING_READY_FLITS / 2; index++) begin
+            node = index % 5;
+            if (index < 5 && node == 0)
+                write_cost(round % PIPES, round, $urandom_range(65535, 1));
+            else if (index < 5)
+                write_slice_map(node - 1, round, index, $urandom_range(7, 0), $urandom_range(255, 1));
+            else if (node == 0)
+                ring_check(0, ADDR_COST + 16'((round % PIPES) * 32 + round), ERROR_CLEAR);
+            else
+                ring_check(node, ADDR_SLICE_MAP + 16'({round[4:0], node[2:0]}), ERROR_CLEAR);
+
+            target  = 5 + $urandom_range(2, 0);
+            address = 16'($urandom());
+            data    = $urandom();
+            write   = 1'($urandom());
+            ring.push_through(ring_request(target, address, write, data));
+        end
+
+        // Every flit out
+        waited = 0;
+        while (!ring.idle() && waited < RING_READY_LIMIT) begin
+            @(posedge ring_clk);
+            waited++;
+        end
+        if (!ring.idle()) begin
+            fail($sformatf("ring_out_ready %s: %0d of %0d flits still in the ring after %0d ring cycles",
+                           what, ring.waiting.size() + ring.outstanding.size(), RING_READY_FLITS, waited));
+            finish_run();
+        end else begin
+            $display("ring_out_ready %s: longest flit %0d ring cycles from ring_in to ring_out", what, ring.longest);
+            if (ring.longest > RING_READY_LIMIT)
+                fail($sformatf("ring_out_ready %s: a flit took %0d ring cycles, at most %0d allowed",
+                               what, ring.longest, RING_READY_LIMIT));
+        end
+        ring_backpressure  = 0;
+        ring.ready_every   = 0;
+        ring.ready_percent = 70;
+    endtask
+
+    task automatic test_ring_ready();
+        power_up();
+        ring_ready_pattern(2, 0, 0, 1, "high one cycle in two, phase 0");
+        ring_ready_pattern(2, 1, 0, 2, "high one cycle in two, phase 1");
+        ring_ready_pattern(4, 0, 0, 3, "high one cycle in four");
+        ring_ready_pattern(0, 0, 30, 4, "high at random, 30%");
     endtask
 
     // ========================================================================
