@@ -1,4 +1,5 @@
-// =====================================================================// qm_tb.sv : self-checking top-level testbench of the QM block
+// ============================================================================
+// qm_tb.sv : self-checking top-level testbench of the QM block
 // ============================================================================
 
 // Clk edges until the condition holds, at most timeout of them
@@ -1005,7 +1006,6 @@ module qm_tb;
     localparam int GRANT_SHARE_WINDOW  = 4000;
     localparam int GRANT_SHARE_STALL   = 300;
     localparam int GRANT_SHARE_COST    = 512;
-=======
     localparam int EVENT_PIPE          = 3;
     localparam int EVENT_BURSTS        = 40;
     localparam int EVENT_PAUSE         = 64;
