@@ -17,7 +17,9 @@ from the testbench's WDRR order and stall checks, and cases S1 to S7 from
 the review of the shaper's charge pipeline after the waiting flag was moved
 to a register in C5 (QM Block Specification, section 4.3). That review worked
 collisions through the new pipeline cycle by cycle from the requirements and
-the changed section alone. A finding is serious
+the changed section alone. Cases D1 to D5 come from simulation of the
+delivered design under loads that the testbench had not applied, and from
+the supply feed that the top's IR figure assumed. A finding is serious
 when the case breaks a requirement or loses state, and minor otherwise. The
 fixes are described in the QM Block Specification, cited by section. No
 requirement was eased.
@@ -340,3 +342,58 @@ The findings are listed below.
      - None needed
      - workload, and the response-limit assertion
      - Passed (run func 04)
+   * - D1
+     - All 32 slices mapped and every queue empty, then one descriptor a
+       cycle into each of the 256 queues in random order, every able slice
+       granted and lengths returned within 4 cycles. About two slices change
+       in each cycle against one event a cycle. Events went to the lowest
+       changed slice, so slices 29 to 31 differed from the top's copy for
+       more than 64 cycles and, under sustained load, without bound.
+     - serious
+     - Events in rotation from the slice after the last one reported, so a
+       changed slice waits for at most 31 others (section 3.7).
+     - event_order, in the wakeup run, and assertion *no lost wakeup*
+       (``qm_sched``)
+     - STATUS_D1
+   * - D2
+     - Pipe 2 held at its charge limit by lengths returned after 45 cycles,
+       with two backlogged nodes, beside one node of pipe 1. One pointer for
+       all 128 nodes moved past pipe 2 at each grant of pipe 1, so the node
+       of pipe 2 after pipe 1's node took every grant of its pipe and the
+       other got none.
+     - serious
+     - The pipes take turns, and each pipe's slices take turns from that
+       pipe's own last grant (section 4.2).
+     - grant_share, in the late_charge run
+     - STATUS_D2
+   * - D3
+     - ``ring_out_ready`` high in one ``ring_clk`` cycle of every two, or of
+       every four. The output raised ``ring_out_valid`` every other cycle and
+       took the transfer from a registered ready, so valid met only cycles
+       with ready low and the ring stopped for good.
+     - serious
+     - ``ring_out_valid`` is held while the output register is full, and the
+       transfer is taken from ``ring_out_ready`` in its own cycle
+       (section 3.8).
+     - ring_ready, in the ring_traffic run
+     - STATUS_D3
+   * - D4
+     - Four-state simulation from an unknown state with both resets, a top
+       register access and traffic. The top ring node's acknowledge and
+       error registers had no reset value, so ``config_valid`` and then every
+       node's due flag and the pipes' control outputs were unknown.
+     - minor
+     - The ring's reset loads both registers (section 2.3).
+     - Four-state run of the top on generic netlists (xsim-top-generic)
+       and on the final netlists (own gate-level checks)
+     - STATUS_D4
+   * - D5
+     - The top's IR figure held only for 16 um bumps every 22.68 um, an
+       array finer than a package provides, and left out the partition's
+       drop in its own mesh between bumps.
+     - serious
+     - None in the layout. Sign-off feeds the top from 16 um bumps every
+       45.36 um, and the IR sum adds the partition's lateral drop
+       (section 8).
+     - ``signoff`` ir at the top, own IR sum
+     - STATUS_D5

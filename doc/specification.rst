@@ -152,7 +152,10 @@ Each ring node reaches core state through one crossing. The node holds the
 request (address, data, write) in its input flit register and toggles a
 request bit, which ``qm_sync`` carries into ``clk``. The core side does the
 access and toggles an acknowledge bit back through ``qm_sync`` with the read
-data and error held. The core's busy level, which the status word reports,
+data and error held. While the ring reset is seen in ``clk``, the
+partition's core side clears both bits, and the top's loads the acknowledge
+bit from the synchronized request bit and sets the error bit, so both have a
+known value after reset. The core's busy level, which the status word reports,
 is the OR of the two sweep flags, so it is registered once in ``clk`` and
 crosses through a ``qm_sync`` of its own. The exceptions below are the only ones, and each has its
 reason in the constraints as well.
