@@ -12,20 +12,29 @@ zero_weight run, whose phases ahead, alone and shares can each be run with
 +phase=NAME), doc/interface.rst (section 6.2, and the event of section 5.7),
 doc/specification.rst (section 11.1).
 
+diff --git a/doc/interface.rst b/doc/interface.rst
+index f219777..cf32834 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -230,8 +230,8 @@
+@@ -231,11 +231,12 @@ Bits       Field             Description
  ---------
  
  An event tells the top that a slice has changed between able to send and not
 -able to send. A slice is able to send when one of its queues can send
 -(6.2). The pipe keeps a copy of what it last told the top for each slice and
+-sends an event whenever the present state differs from that copy, one event
+-per cycle. The slices are taken in rotation, starting above the last slice
+-reported, so each change is reported within 32 cycles.
 +able to send. A slice is able to send when one of its queues can send, or
-+one of its queues of weight zero holds a packet (6.2). The pipe keeps a copy of what it last told the top for each slice and
- sends an event whenever the present state differs from that copy, one event
- per cycle, lowest slice first.
++one of its queues of weight zero holds a packet (6.2). The pipe keeps a copy
++of what it last told the top for each slice and sends an event whenever the
++present state differs from that copy, one event per cycle. The slices are
++taken in rotation, starting above the last slice reported, so each change is
++reported within 32 cycles.
  
-@@ -294,9 +294,11 @@
+ =========  ================  ===================================================
+ Bits       Field             Description
+@@ -298,9 +299,11 @@ takes the weight of its latest enqueue.
  --------------
  
  A queue can send when it holds a packet, its weight is not zero and its
@@ -40,19 +49,25 @@ doc/specification.rst (section 11.1).
  
  A dequeue does not change the deficit. Each returned length is subtracted
  from the deficit of the queue that it belongs to, and the deficit may go
-@@ -304,7 +306,8 @@
+@@ -308,9 +311,10 @@ negative, which is carried. When a slice has queues that hold packets with a
  non-zero weight but none of them can send, the pipe adds weight x 16,384
  bytes to the deficit of each of those queues, in rotation order from the
  pointer, and then moves the pointer on by one. This is repeated until one of
--them can send. A queue of weight zero is never served.
+-them can send. A queue of weight zero is never served. Each refill uses the
+-weight that the queue holds when that refill is made, and an enqueue's weight
+-is held from at most 48 cycles after its enqueue command.
 +them can send. A queue of weight zero is never refilled, and its lengths are
-+charged to its deficit and to the slice's bucket like any other.
++charged to its deficit and to the slice's bucket like any other. Each refill
++uses the weight that the queue holds when that refill is made, and an
++enqueue's weight is held from at most 48 cycles after its enqueue command.
  
  6.3 Shaping
  -----------
+diff --git a/doc/specification.rst b/doc/specification.rst
+index 720d4b7..3d984b6 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1359,8 +1359,9 @@
+@@ -1538,8 +1538,9 @@ ring_reset         ``ring_rst_n`` alone in mid-traffic, tables cleared, traffic
                     an access in the first cycle after release
  short_reset        Reset pulses shorter than one period on each reset pin, and such
                     ``rst_n`` pulses in mid-traffic, after which no length is dropped
@@ -64,9 +79,11 @@ doc/specification.rst (section 11.1).
  ring_traffic       Reads and writes to each node during traffic, undecoded addresses,
                     response order, accesses during a sweep
  late_charge        Slow length returns that drive deficits negative, refills, charges of
+diff --git a/rtl/qm_event.sv b/rtl/qm_event.sv
+index e260132..ef7aed0 100644
 --- a/rtl/qm_event.sv
 +++ b/rtl/qm_event.sv
-@@ -18,9 +18,10 @@
+@@ -18,9 +18,10 @@ module qm_event (
  
      logic [31:0] sendable;
  
@@ -78,9 +95,11 @@ doc/specification.rst (section 11.1).
      end
  
      // ========================================================================
+diff --git a/rtl/qm_wdrr.sv b/rtl/qm_wdrr.sv
+index 36b60e0..ca314b8 100644
 --- a/rtl/qm_wdrr.sv
 +++ b/rtl/qm_wdrr.sv
-@@ -38,24 +38,49 @@
+@@ -38,24 +38,49 @@ module qm_wdrr (
      // ========================================================================
  
      logic [7:0] candidates;
@@ -113,8 +132,8 @@ doc/specification.rst (section 11.1).
 +        first          = first_from(candidates, start);
 +        rotation_found = first[3];
 +        rotation_pick  = first[2:0];
-     end
- 
++    end
++
 +    // Lowest zero-weight queue
 +    always_comb begin
 +        priority_pick = 3'd0;
@@ -122,8 +141,8 @@ doc/specification.rst (section 11.1).
 +            if (priority_queues[i])
 +                priority_pick = 3'(i);
 +        end
-+    end
-+
+     end
+ 
 +    assign priority_found = |priority_queues;
 +
 +    // A zero-weight queue goes ahead of the rotation and leaves the pointer
@@ -134,7 +153,7 @@ doc/specification.rst (section 11.1).
      assign read_valid = grant_valid;
      assign read_row   = {grant_slice, pick[2:1]};
  
-@@ -64,12 +89,13 @@
+@@ -64,12 +89,13 @@ module qm_wdrr (
      // ========================================================================
  
      // A refill starts only while its slice has no candidate, so a grant
@@ -150,7 +169,7 @@ doc/specification.rst (section 11.1).
                  pointer[s] <= pick;
              else if (advance_valid && advance_slice == 5'(s))
                  pointer[s] <= pointer[s] + 3'd1;
-@@ -96,7 +122,7 @@
+@@ -96,7 +122,7 @@ module qm_wdrr (
      end
  
      always_ff @(posedge clk) begin
@@ -159,9 +178,11 @@ doc/specification.rst (section 11.1).
              pointer_not_shared : assert (grant_slice != advance_slice);
      end
  
+diff --git a/tb/qm_tb.sv b/tb/qm_tb.sv
+index 1c43065..c587742 100644
 --- a/tb/qm_tb.sv
 +++ b/tb/qm_tb.sv
-@@ -514,18 +514,26 @@
+@@ -515,18 +515,26 @@ module qm_tb;
          wdrr_refill(p, slice);
      endfunction
  
@@ -193,7 +214,7 @@ doc/specification.rst (section 11.1).
          if (wdrr_count[p][slice][select] != 0)
              wdrr_count[p][slice][select]--;
          wdrr_refill(p, slice);
-@@ -891,14 +899,14 @@
+@@ -892,14 +900,14 @@ module qm_tb;
          return left;
      endfunction
  
@@ -210,7 +231,7 @@ doc/specification.rst (section 11.1).
                          fail($sformatf("%s: pipe %0d queue %0d still holds %0d packets after %0d cycles",
                                         what, p, queue, bm[p].packets[queue].size(), timeout));
          end
-@@ -2461,11 +2469,13 @@
+@@ -2565,11 +2573,13 @@ module qm_tb;
          check_reset_ports("ring reset");
          $display("ring: %0d requests accepted on the two edges after ring_rst_n, lost", ring_lost_in_reset);
  
@@ -226,7 +247,7 @@ doc/specification.rst (section 11.1).
          for (int p = 0; p < PIPES; p++)
              $display("pipe %0d: dequeue tag restarted at 0 by the sweep %0d times", p, bm[p].tag_restarts);
          check_dropped("ring reset");
-@@ -2584,7 +2594,7 @@
+@@ -2688,7 +2698,7 @@ module qm_tb;
      endtask
  
      // ========================================================================
@@ -235,7 +256,7 @@ doc/specification.rst (section 11.1).
      // ========================================================================
  
      // Weight of a queue in the order scenario. Slice 2 has its weight-4 queue at
-@@ -2734,56 +2744,160 @@
+@@ -2838,56 +2848,160 @@ module qm_tb;
          end
      endtask
  
@@ -313,7 +334,7 @@ doc/specification.rst (section 11.1).
 +            length_mode[p] = LENGTH_IMIX;
 +        clear_flows();
 +    endtask
-+
+ 
 +    // Weighted queues of a slice keep their shares beside a queue of weight 0,
 +    // which holds no backlog while it is served first
 +    task automatic priority_shares();
@@ -324,7 +345,7 @@ doc/specification.rst (section 11.1).
 +        real         error;
 +        real         worst;
 +        int          longest;
- 
++
 +        sources(0, 0);
 +        clear_flows();
          for (int p = 0; p < PIPES; p++) begin
@@ -362,11 +383,6 @@ doc/specification.rst (section 11.1).
 -            fail($sformatf("zero weight: %0.4f dequeues per cycle while other slices are backlogged", grants));
 -        stall_limit = 0;
 -        drain(5000, "zero weight");
--        for (int p = 0; p < PIPES; p++) begin
--            if (bm[p].dequeues[57] == 0)
--                fail($sformatf("zero weight: pipe %0d queue 57 never served", p));
--            if (bm[p].packets[56].size() == 0 || bm[p].packets[64].size() == 0)
--                fail($sformatf("zero weight: pipe %0d weight-0 queues hold no packets", p));
 +        sources(1, 100);
 +        wait_cycles(600);
 +        for (int p = 0; p < PIPES; p++)
@@ -378,9 +394,13 @@ doc/specification.rst (section 11.1).
 +            for (int p = 0; p < PIPES; p++)
 +                if (bm[p].packets[36].size() > longest)
 +                    longest = bm[p].packets[36].size();
-         end
++        end
 +        worst = 0.0;
-+        for (int p = 0; p < PIPES; p++) begin
+         for (int p = 0; p < PIPES; p++) begin
+-            if (bm[p].dequeues[57] == 0)
+-                fail($sformatf("zero weight: pipe %0d queue 57 never served", p));
+-            if (bm[p].packets[56].size() == 0 || bm[p].packets[64].size() == 0)
+-                fail($sformatf("zero weight: pipe %0d weight-0 queues hold no packets", p));
 +            total = 0;
 +            for (int index = 0; index < 4; index++)
 +                total += bm[p].bytes[32 + index] - start_bytes[p][index];
@@ -396,7 +416,7 @@ doc/specification.rst (section 11.1).
 +                     bm[p].bytes[36] - start_bytes[p][4], total);
 +            if (bm[p].bytes[36] == start_bytes[p][4])
 +                fail($sformatf("weight 0 shares: pipe %0d queue 36 of weight 0 was not served", p));
-+        end
+         end
 +        $display("FIGURE wdrr_share_error_max %0.3f", worst);
 +        $display("weight 0 shares: longest backlog of queue 36 %0d packets", longest);
 +        if (worst > 0.30)
@@ -437,9 +457,11 @@ doc/specification.rst (section 11.1).
          check_dropped("zero weight");
          print_latency();
      endtask
+diff --git a/tb/qm_tb_bm.sv b/tb/qm_tb_bm.sv
+index 91f0a69..5549cc1 100644
 --- a/tb/qm_tb_bm.sv
 +++ b/tb/qm_tb_bm.sv
-@@ -252,8 +252,6 @@
+@@ -252,8 +252,6 @@ package qm_tb_bm_pkg;
                  fail($sformatf("pipe %0d dequeue of queue %0d, which holds no packet", pipe, queue));
                  length = 64;
              end else begin
@@ -448,7 +470,7 @@ doc/specification.rst (section 11.1).
                  handle = packets[queue].pop_front();
                  length = length_of(handle);
                  if (packets[queue].size() == 0)
-@@ -302,9 +300,10 @@
+@@ -302,9 +300,10 @@ package qm_tb_bm_pkg;
          // Queries
          // --------------------------------------------------------------------
  
@@ -460,7 +482,7 @@ doc/specification.rst (section 11.1).
                      return 1;
              return 0;
          endfunction
-@@ -313,8 +312,7 @@
+@@ -313,8 +312,7 @@ package qm_tb_bm_pkg;
          function int packets_due();
              int count = 0;
              for (int queue = 0; queue < QUEUES; queue++)

@@ -15,9 +15,11 @@ combinations, change and reset, run at the end of ring_traffic and alone as
 +test=inner_class +phase=NAME), doc/interface.rst (sections 6.1, 7.1 and 9),
 doc/specification.rst (section 11.1).
 
+diff --git a/doc/interface.rst b/doc/interface.rst
+index f219777..a96728d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -285,7 +285,9 @@
+@@ -289,7 +289,9 @@ matches every key. A length above 48 is taken as 48. Should two ways hold the
  same prefix, the lowest way wins; the ring's writer never places one twice.
  With no hit, the default slice is used and ``miss`` is set.
  
@@ -28,7 +30,7 @@ doc/specification.rst (section 11.1).
  select (3 bits) and the weight (8 bits) of the queue {``slice``, queue select}.
  Every class that maps to one queue must be given the same weight; the queue
  takes the weight of its latest enqueue.
-@@ -377,7 +379,8 @@
+@@ -387,7 +389,8 @@ Address            Name                        Contents
                                                 [15:0] prefix[47:32]. Word 2 (writes):
                                                 [5:0] length, [13:6] flex_algo,
                                                 [18:14] slice, [31] valid
@@ -38,7 +40,7 @@ doc/specification.rst (section 11.1).
  0x0A01             Status (read only)          [7:0] dropped lengths (saturating,
                                                 cleared by the core reset)
  =================  ==========================  =========================================
-@@ -465,4 +468,8 @@
+@@ -475,4 +478,8 @@ or sweep                                       writes nothing. An access that to
                                                 before the reset or sweep began (its write made
                                                 or its read taken) completes without ``error``
  Ring reset during a ring access                The access is dropped with the ring's registers
@@ -47,9 +49,11 @@ doc/specification.rst (section 11.1).
 +                                               with the old value; one accepted after with the
 +                                               new one
  =============================================  ===================================================
+diff --git a/doc/specification.rst b/doc/specification.rst
+index 720d4b7..a01527b 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1464,7 +1464,10 @@
+@@ -1541,7 +1541,10 @@ short_reset        Reset pulses shorter than one period on each reset pin, and s
  zero_weight        A backlogged weight-0 queue, alone and beside others, not dequeued
                     and its slice not reported able
  ring_traffic       Reads and writes to each node during traffic, undecoded addresses,
@@ -59,11 +63,13 @@ doc/specification.rst (section 11.1).
 +                   in mid-traffic, and a ring reset that clears it (phases
 +                   combinations, change, reset; each alone as ``+test=inner_class``)
  late_charge        Slow length returns that drive deficits negative, refills, charges of
-                    four pipes reaching the top in one cycle, and the pipe charge limit
- =================  =======================================================================
+                    four pipes reaching the top in one cycle, and the pipe charge limit.
+                    Then, from a power-up, ``grant_share`` (also selectable alone)
+diff --git a/rtl/qm_desc_in.sv b/rtl/qm_desc_in.sv
+index cdd9f0c..f8c2e71 100644
 --- a/rtl/qm_desc_in.sv
 +++ b/rtl/qm_desc_in.sv
-@@ -16,6 +16,7 @@
+@@ -16,6 +16,7 @@ module qm_desc_in (
      output logic [47:0]  d1_key,
      output logic [31:0]  d1_handle,
      output logic [2:0]   d1_tclass,
@@ -71,7 +77,7 @@ doc/specification.rst (section 11.1).
      output logic         d1_decap
  );
  
-@@ -51,10 +52,11 @@
+@@ -51,10 +52,11 @@ module qm_desc_in (
  
      // Only the fields that classification uses are kept
      always_ff @(posedge desc_clk) begin
@@ -87,9 +93,11 @@ doc/specification.rst (section 11.1).
      end
  
  endmodule
+diff --git a/rtl/qm_loc_match.sv b/rtl/qm_loc_match.sv
+index 93765c6..a60a232 100644
 --- a/rtl/qm_loc_match.sv
 +++ b/rtl/qm_loc_match.sv
-@@ -15,6 +15,7 @@
+@@ -15,6 +15,7 @@ module qm_loc_match #(
      input  logic [47:0]                          d1_key,
      input  logic [31:0]                          d1_handle,
      input  logic [2:0]                           d1_tclass,
@@ -97,7 +105,7 @@ doc/specification.rst (section 11.1).
      input  logic                                 d1_decap,
  
      // Configuration
-@@ -40,6 +41,7 @@
+@@ -40,6 +41,7 @@ module qm_loc_match #(
      output logic                                 d3_short,
      output logic [31:0]                          d3_handle,
      output logic [2:0]                           d3_tclass,
@@ -105,7 +113,7 @@ doc/specification.rst (section 11.1).
      output logic                                 d3_decap
  );
  
-@@ -106,6 +108,7 @@
+@@ -106,6 +108,7 @@ module qm_loc_match #(
      logic [SHORT_ENTRIES-1:0] d2_short_match;
      logic [31:0]              d2_handle;
      logic [2:0]               d2_tclass;
@@ -113,7 +121,7 @@ doc/specification.rst (section 11.1).
      logic                     d2_decap;
      logic                     d2_clk;
  
-@@ -124,11 +127,12 @@
+@@ -124,11 +127,12 @@ module qm_loc_match #(
      );
  
      always_ff @(posedge d2_clk) begin
@@ -131,7 +139,7 @@ doc/specification.rst (section 11.1).
      end
  
      // ========================================================================
-@@ -226,15 +230,16 @@
+@@ -226,15 +230,16 @@ module qm_loc_match #(
      );
  
      always_ff @(posedge d3_clk) begin
@@ -157,9 +165,11 @@ doc/specification.rst (section 11.1).
      end
  
      // ========================================================================
+diff --git a/rtl/qm_pipe.sv b/rtl/qm_pipe.sv
+index 2551017..2dc97bf 100644
 --- a/rtl/qm_pipe.sv
 +++ b/rtl/qm_pipe.sv
-@@ -118,21 +118,23 @@
+@@ -118,21 +118,23 @@ module qm_pipe #(
      logic [47:0] d1_key;
      logic [31:0] d1_handle;
      logic [2:0]  d1_tclass;
@@ -195,7 +205,7 @@ doc/specification.rst (section 11.1).
      );
  
      // ------------------------------------------------------------------------
-@@ -141,6 +143,7 @@
+@@ -141,6 +143,7 @@ module qm_pipe #(
  
      logic [SHORT_ENTRIES*SHORT_WIDTH-1:0] short_table;
      logic [4:0]                           default_slice;
@@ -203,7 +213,7 @@ doc/specification.rst (section 11.1).
      logic [3:0]                           locator_enable;
      logic                                 locator_write;
      logic [7:0]                           locator_set;
-@@ -157,38 +160,41 @@
+@@ -157,38 +160,41 @@ module qm_pipe #(
      logic                                 d3_short;
      logic [31:0]                          d3_handle;
      logic [2:0]                           d3_tclass;
@@ -272,7 +282,7 @@ doc/specification.rst (section 11.1).
      );
  
      qm_sram_256x64 u_way0 (
-@@ -247,31 +253,33 @@
+@@ -247,31 +253,33 @@ module qm_pipe #(
      logic [58:0] d6_command;
  
      qm_slice_map u_map_stage (
@@ -331,7 +341,7 @@ doc/specification.rst (section 11.1).
      );
  
      qm_sram_256x32 u_slice_map (
-@@ -378,6 +386,7 @@
+@@ -378,6 +386,7 @@ module qm_pipe #(
          .sweeping           (sweeping),
          .short_table        (short_table),
          .default_slice      (default_slice),
@@ -339,9 +349,11 @@ doc/specification.rst (section 11.1).
          .locator_enable     (locator_enable),
          .locator_write      (locator_write),
          .locator_set        (locator_set),
+diff --git a/rtl/qm_pipe_config.sv b/rtl/qm_pipe_config.sv
+index f6e61e2..9e47ba6 100644
 --- a/rtl/qm_pipe_config.sv
 +++ b/rtl/qm_pipe_config.sv
-@@ -32,6 +32,7 @@
+@@ -32,6 +32,7 @@ module qm_pipe_config #(
      // Tables in flops
      output logic [SHORT_ENTRIES*SHORT_WIDTH-1:0] short_table,
      output logic [4:0]                           default_slice,
@@ -349,7 +361,7 @@ doc/specification.rst (section 11.1).
  
      // Locator SRAM port
      output logic [3:0]                           locator_enable,
-@@ -297,10 +298,13 @@
+@@ -297,10 +298,13 @@ module qm_pipe_config #(
      // clears it like the tables, so descriptors accepted before the ring
      // reset still see the old value.
      always_ff @(posedge clk) begin
@@ -367,7 +379,7 @@ doc/specification.rst (section 11.1).
      end
  
      // ========================================================================
-@@ -355,7 +359,7 @@
+@@ -355,7 +359,7 @@ module qm_pipe_config #(
          else if (is_short)
              register_read = short_word_read;
          else if (is_config)
@@ -376,9 +388,11 @@ doc/specification.rst (section 11.1).
          else
              register_read = {24'd0, stale_count};
      end
+diff --git a/rtl/qm_slice_map.sv b/rtl/qm_slice_map.sv
+index 6a3e122..354d082 100644
 --- a/rtl/qm_slice_map.sv
 +++ b/rtl/qm_slice_map.sv
-@@ -15,9 +15,11 @@
+@@ -15,9 +15,11 @@ module qm_slice_map (
      input  logic        d3_short,
      input  logic [31:0] d3_handle,
      input  logic [2:0]  d3_tclass,
@@ -390,7 +404,7 @@ doc/specification.rst (section 11.1).
      input  logic        config_enable,
      input  logic        config_write,
      input  logic [7:0]  config_row,
-@@ -44,10 +46,15 @@
+@@ -44,10 +46,15 @@ module qm_slice_map (
      // D3: slice map address
      // ========================================================================
  
@@ -407,7 +421,7 @@ doc/specification.rst (section 11.1).
      assign map_write_data = config_word;
  
      logic        d4_valid;
-@@ -73,7 +80,7 @@
+@@ -73,7 +80,7 @@ module qm_slice_map (
          d4_miss      <= d3_miss;
          d4_short     <= d3_short;
          d4_handle    <= d3_handle;
@@ -416,9 +430,11 @@ doc/specification.rst (section 11.1).
          d4_decap     <= d3_decap;
      end
  
+diff --git a/tb/qm_tb.sv b/tb/qm_tb.sv
+index 1c43065..91f6df0 100644
 --- a/tb/qm_tb.sv
 +++ b/tb/qm_tb.sv
-@@ -132,6 +132,9 @@
+@@ -132,6 +132,9 @@ module qm_tb;
      // Ring
      bit          ring_backpressure;
  
@@ -428,7 +444,7 @@ doc/specification.rst (section 11.1).
      // Measurements
      longint      dequeues_all;
      int          desc_to_enq_max;
-@@ -240,6 +243,8 @@
+@@ -240,6 +243,8 @@ module qm_tb;
          logic [58:0] new_fields;
          logic [7:0]  old_weight;
          logic [7:0]  new_weight;
@@ -437,15 +453,15 @@ doc/specification.rst (section 11.1).
          old_fields = tables[p].classify(desc_data[p], old_weight);
          if (pending[p] != null) begin
              new_fields = pending[p].classify(desc_data[p], new_weight);
-@@ -961,6 +966,7 @@
-             "late_charge":  test_late_charge();
+@@ -976,6 +981,7 @@ module qm_tb;
              "refill_grant": test_refill_grant();
              "refill_load":  test_refill_load();
+             "grant_share":  test_grant_share();
 +            "inner_class":  test_inner_class();
              default:        fail($sformatf("unknown test %s", test_name));
          endcase
          finish_run();
-@@ -2879,6 +2885,158 @@
+@@ -2979,6 +2985,158 @@ module qm_tb;
          drain(5000, "ring traffic");
          check_dropped("ring traffic");
          print_latency();
@@ -604,9 +620,11 @@ doc/specification.rst (section 11.1).
      endtask
  
      // ========================================================================
+diff --git a/tb/qm_tb_pkg.sv b/tb/qm_tb_pkg.sv
+index f6736d9..fe2f5f3 100644
 --- a/tb/qm_tb_pkg.sv
 +++ b/tb/qm_tb_pkg.sv
-@@ -206,8 +206,9 @@
+@@ -206,8 +206,9 @@ package qm_tb_pkg;
                  end
                  return 0;
              end
@@ -617,7 +635,7 @@ doc/specification.rst (section 11.1).
                  return 1;
              end
              return 0;
-@@ -242,7 +243,7 @@
+@@ -242,7 +243,7 @@ package qm_tb_pkg;
              int          best_length;
  
              key         = descriptor[127:80];
