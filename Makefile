@@ -231,6 +231,7 @@ ci:
 
 ci-node-state:
 	$(MAKE) --no-print-directory -j 2 check-node-state check-node-state-fails
+	$(MAKE) --no-print-directory -j 2 xsim-top-generic xsim-top-generic-fails
 
 ci-flow-early:
 	$(MAKE) --no-print-directory ci-flow

@@ -385,9 +385,10 @@ $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
 .PHONY: floorplan-top place-top report-top bumps-top
 floorplan-top: $(TOP)/2_3_grid.odb
 
-# The sign-off configuration reads the bumps from a committed copy
+# The sign-off configurations read the bumps from committed copies
 bumps-top: $(TOP)/2_3_grid.odb
 	cp $(TOP)/bumps.toml signoff/qm_top.bumps.toml
+	cp $(TOP)/pipe_bumps.toml signoff/qm_pipe.bumps.toml
 
 place-top: $(TOP)/3_4_placed.odb
 	$(MAKE) --no-print-directory -f flow/qm_top.mk TOP_INNER=1 report-top

@@ -323,11 +323,27 @@ foreach net_name {VDD VSS} {
 # must be brought up to date whenever the grid moves
 set pipe_box [[lindex $pipes 0] getBBox]
 set origin_x [expr {[microns [$pipe_box xMin]] + $vdd_m9 + $width_m9 / 2}]
-set sources  [bump_sources [bump_array $pitch_m9 $origin_x]]
-write_bump_sources $build/bumps.toml $sources
-set committed signoff/qm_top.bumps.toml
-if {![file exists $committed] || [exec cat $committed] ne [exec cat $build/bumps.toml]} {
-    puts "qm_top: $committed differs from the grid's bumps; copy $build/bumps.toml there before sign-off"
+set bumps    [bump_array $pitch_m9 $origin_x]
+set sources  [bump_sources $bumps [dict create VDD [m9_straps VDD] VSS [m9_straps VSS]]]
+write_bump_sources $build/bumps.toml $sources "the bumps over the die"
+
+# The partition's sign-off feeds it at the bumps over it, so that its figure
+# holds the drop in its own mesh between them. Every partition must see the
+# same bumps.
+set over_pipe [block_bumps $bumps [lindex $pipes 0]]
+foreach pipe [lrange $pipes 1 end] {
+    if {[block_bumps $bumps $pipe] ne $over_pipe} {
+        error "qm_top: [$pipe getName] lies under other bumps than [[lindex $pipes 0] getName]"
+    }
+}
+set pipe_straps  [dict create VDD [master_m9_straps $pipe_master VDD] VSS [master_m9_straps $pipe_master VSS]]
+set pipe_sources [bump_sources $over_pipe $pipe_straps]
+write_bump_sources $build/pipe_bumps.toml $pipe_sources "the bumps over each partition, in its own frame"
+
+foreach {copy committed} [list $build/bumps.toml signoff/qm_top.bumps.toml $build/pipe_bumps.toml signoff/qm_pipe.bumps.toml] {
+    if {![file exists $committed] || [exec cat $committed] ne [exec cat $copy]} {
+        puts "qm_top: $committed differs from the grid's bumps; copy $copy there before sign-off"
+    }
 }
 
 save_stage
