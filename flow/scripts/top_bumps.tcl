@@ -5,29 +5,37 @@
 # Bumps sit on a square array over the whole die, VDD and VSS alternating
 # in both directions. The pitch is a whole number of M9 strap pairs, so
 # every pad lands on the same pattern of straps. Columns start on the first
-# VDD strap of the west partition. The rows are centred on the die, so that
+# VDD strap of the west partition, and the pattern starts again at each
+# partition pitch, so every partition lies under the same bumps even where
+# the pitch holds an odd number of columns. The rows are centred on the die, so that
 # the outer rows lie as near the north and south edges as the pads allow.
 # With one row along the partitions' middle instead, the last row lay 29 um
 # below the north edge, and the spine's SRAMs there read 17 mV of VDD drop
 # through M9 alone (run top 09).
-proc bump_array {pair_pitch origin_x} {
+proc bump_array {pair_pitch origin_x period} {
     set block  [current_block]
     set die    [$block getDieArea]
     set width  [microns [$die xMax]]
     set height [microns [$die yMax]]
     set pitch  [expr {$pair_pitch * $::env(TOP_BUMP_PAIRS)}]
     set edge   [expr {$::env(TOP_BUMP_PAD) / 2.0}]
+    set repeat [expr {round($period / $pitch)}]
+    if {abs($repeat * $pitch - $period) > 1e-3} {
+        error [format "qm_top: the bump pitch %.3f um does not divide the partition pitch %.3f um" $pitch $period]
+    }
 
-    set first_x [expr {$origin_x - $pitch * floor(($origin_x - $edge) / $pitch)}]
+    set skipped [expr {int(floor(($origin_x - $edge) / $pitch))}]
+    set first_x [expr {$origin_x - $pitch * $skipped}]
     set rows    [expr {int(floor(($height - 2 * $edge) / $pitch)) + 1}]
     set first_y [expr {($height - ($rows - 1) * $pitch) / 2}]
 
     set bumps {}
     for {set row 0} {$row < $rows} {incr row} {
         set y [expr {$first_y + $row * $pitch}]
-        set column 0
+        set column [expr {-$skipped}]
         for {set x $first_x} {$x <= $width - $edge + 1e-6} {set x [expr {$x + $pitch}]} {
-            set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+            set phase [expr {(($column % $repeat) + $repeat) % $repeat}]
+            set net   [expr {($row + $phase) % 2 ? "VSS" : "VDD"}]
             lappend bumps [list $net $x $y]
             incr column
         }
@@ -76,7 +84,7 @@ proc block_bumps {bumps inst} {
     foreach bump $bumps {
         lassign $bump net x y
         if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            lappend over [list $net [expr {$x - $x0}] [expr {$y - $y0}]]
+            lappend over [list $net [format %.3f [expr {$x - $x0}]] [format %.3f [expr {$y - $y0}]]]
         }
     }
     return $over

@@ -323,7 +323,7 @@ foreach net_name {VDD VSS} {
 # must be brought up to date whenever the grid moves
 set pipe_box [[lindex $pipes 0] getBBox]
 set origin_x [expr {[microns [$pipe_box xMin]] + $vdd_m9 + $width_m9 / 2}]
-set bumps    [bump_array $pitch_m9 $origin_x]
+set bumps    [bump_array $pitch_m9 $origin_x $pipe_pitch]
 set sources  [bump_sources $bumps [dict create VDD [m9_straps VDD] VSS [m9_straps VSS]]]
 write_bump_sources $build/bumps.toml $sources "the bumps over the die"
 
