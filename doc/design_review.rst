@@ -354,7 +354,8 @@ The findings are listed below.
        changed slice waits for at most 31 others (section 3.7).
      - event_order, in the wakeup run, and assertion *no lost wakeup*
        (``qm_sched``)
-     - STATUS_D1
+     - Failed at commit 2bfb683 (assertion and port check); passed at
+       commit 1ced688 (run func 07)
    * - D2
      - Pipe 2 held at its charge limit by lengths returned after 45 cycles,
        with two backlogged nodes, beside one node of pipe 1. One pointer for
@@ -365,7 +366,7 @@ The findings are listed below.
      - The pipes take turns, and each pipe's slices take turns from that
        pipe's own last grant (section 4.2).
      - grant_share, in the late_charge run
-     - STATUS_D2
+     - Failed at commit 2bfb683; passed at commit 1ced688 (run func 07)
    * - D3
      - ``ring_out_ready`` high in one ``ring_clk`` cycle of every two, or of
        every four. The output raised ``ring_out_valid`` every other cycle and
@@ -376,7 +377,7 @@ The findings are listed below.
        transfer is taken from ``ring_out_ready`` in its own cycle
        (section 3.8).
      - ring_ready, in the ring_traffic run
-     - STATUS_D3
+     - Failed at commit 2bfb683; passed at commit 1ced688 (run func 07)
    * - D4
      - Four-state simulation from an unknown state with both resets, a top
        register access and traffic. The top ring node's acknowledge and
@@ -386,14 +387,17 @@ The findings are listed below.
      - The ring's reset loads both registers (section 2.3).
      - Four-state run of the top on generic netlists (xsim-top-generic)
        and on the final netlists (own gate-level checks)
-     - STATUS_D4
+     - On generic netlists, failed at commit 2bfb683 and passed on the
+       mended RTL (run func 07); the routed netlists of the mended design
+       have not been run
    * - D5
      - The top's IR figure held only for 16 um bumps every 22.68 um, an
        array finer than a package provides, and left out the partition's
        drop in its own mesh between bumps.
      - serious
      - None in the layout. Sign-off feeds the top from 16 um bumps every
-       45.36 um, and the IR sum adds the partition's lateral drop
-       (section 8).
+       45.36 um, and the partition at the bumps over it, so that its figure
+       holds the drop in its own mesh between them (section 8).
      - ``signoff`` ir at the top, own IR sum
-     - STATUS_D5
+     - Open: the top at 45.36 um has not been measured on the mended
+       design, and its miss is listed as pending

@@ -1183,14 +1183,18 @@ its own set, on its straps. The grid stage reads the strap pattern from the
 partition's abstract in either case.
 
 The block is fed from supply bumps on a square array over the whole die,
-VDD and VSS alternating in both directions. The bump pitch is two M9 strap
-pairs (22.68 um at 11.34 um, 21.6 um at 10.8 um), each pad is 16 um square,
-and the rows are centred on the die, so that the outer rows lie as near the
-north and south edges as the pads allow (nine rows from 10.26 um on the die
-of 201.96 um). Sign-off models each
-bump as feed points on the M9 straps of its net under its pad, three along
-each strap, listed in the sign-off configuration. The grid stage writes the
-list, and ``make bumps-top`` copies it there.
+16 um pads every 45.36 um (four M9 strap pairs), a micro-bump pitch that a
+package can provide. VDD and VSS alternate along each row and column, and
+the pattern starts again at each partition pitch of 136.08 um (three
+columns), so that every partition lies under the same twelve bumps. The
+rows are centred on the die, so that the outer rows lie as near the north
+and south edges as the pads allow (five rows from 10.26 um on the die of
+201.96 um). Sign-off models each bump as feed points on the M9 straps of
+its net under its pad, three along each strap. The top's configuration
+takes the bumps over the whole die, and the partition's those over it in
+its own frame, so that the partition's figure holds the drop in its own M8
+and M9 mesh between the bumps. The grid stage writes both lists, and
+``make bumps-top`` copies them to the configurations.
 
 Static IR drop is limited to 3% per rail in total, and the drops of the two
 levels add. It is shared as 2.0% inside a partition and 1.0% at the top. For

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scan_chains.tcl
+source [file dirname [info script]]/routed_edit.tcl
 set ::clock_tree_built 1
 open_stage {SS FF}
 
@@ -219,26 +220,7 @@ foreach inst [$block getInsts] {
 }
 
 # Masters, places and net pins of the start, for the counts and the route
-proc net_pins {net} {
-    set names {}
-    foreach iterm [$net getITerms] {
-        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend names [$bterm getName]
-    }
-    return [lsort $names]
-}
-foreach inst [$block getInsts] {
-    if {![regexp {^(DECAP|FILLER)_} [$inst getName]]} {
-        set ::start_cell([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        set ::start_pins([$net getName]) [net_pins $net]
-    }
-}
+record_start
 
 # ==============================================================================
 # Slack of the start
@@ -947,37 +929,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 
-# A new cell keeps one site free on each side, so that it does not take
-# the pin access of a neighbour whose wires stay (DRT-1231)
-proc place_new_cells {} {
-    set held {}
-    set moving {}
-    foreach inst [$::block getInsts] {
-        set status [$inst getPlacementStatus]
-        if {[info exists ::frozen_cell([$inst getName])] && $status eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        } elseif {$status eq "PLACED"} {
-            lappend moving [string map {[ \\[ ] \\]} [$inst getName]]
-        }
-    }
-    if {[llength $moving]} {
-        set_placement_padding -left 1 -right 1 -instances [get_cells $moving]
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    puts "qm: [llength $held] cells held during legalization"
-}
-
-# The cells that keep their master and place: all but the new ones for now
-proc record_frozen {} {
-    array unset ::frozen_cell
-    foreach inst [$::block getInsts] {
-        set ::frozen_cell([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-}
 record_frozen
 foreach inst $created_cells {
     unset ::frozen_cell([$inst getName])
@@ -1116,14 +1067,7 @@ unset ::QM_MODE
 read_constraints
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
-# Cells that repair added or resized are legalized with the new ones
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists ::frozen_cell($name)]
-        && $::frozen_cell($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        unset ::frozen_cell($name)
-    }
-}
+release_changed
 place_new_cells
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
 
@@ -1131,87 +1075,17 @@ global_route -end_incremental -congestion_report_file $reports/$stage.congestion
 # Route
 # ==============================================================================
 
-# Nets whose pins changed or moved lose their wires and are routed again
-proc cell_changed {inst} {
-    set name [$inst getName]
-    return [expr {![info exists ::start_cell($name)]
-                  || $::start_cell($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    set touched [expr {![info exists ::start_pins($name)] || $::start_pins($name) ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-        if {!$touched && [cell_changed [$iterm getInst]]} {
-            set touched 1
-        }
-    }
-    if {$touched} {
-        incr rerouted
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-puts "qm: $rerouted nets routed again"
+set rerouted [free_touched_nets]
 
-set decaps {}
-foreach vt {R L} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
-        lappend decaps ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement -prefix DECAP_ $decaps
-global_connect
-check_placement -verbose
+place_decaps
 
-# A pin on a net that is routed again can find every access point taken by
-# the wires that stay (DRT-1231), on a cell that did not change. Freeing the
-# nets around the pin that the router names only moved the stop to another
-# pin (run eco 02), so after such a stop every signal net is routed again
-# from its guides.
-if {[catch {detailed_route -output_drc $reports/$stage.drc.rpt -save_guide_updates -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error "qm: detailed route failed: $message"
-    }
-    set freed 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr freed
-        }
-    }
-    puts "qm: detailed route stopped ($message), all $freed routed nets lose their wires"
-    detailed_route -output_drc $reports/$stage.drc.rpt -save_guide_updates -verbose 1
-}
+route_touched_nets $reports/$stage.drc.rpt
 
 # ==============================================================================
 # Counts
 # ==============================================================================
 
-set added_cells 0
-set moved_cells 0
-set resized_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^(DECAP|FILLER)_} $name]} {
-        continue
-    }
-    if {![info exists ::start_cell($name)]} {
-        incr added_cells
-    } else {
-        lassign $::start_cell($name) master location
-        if {$location ne [$inst getLocation]} {
-            incr moved_cells
-        }
-        if {$master ne [[$inst getMaster] getName]} {
-            incr resized_cells
-        }
-    }
-}
+lassign [cell_counts] added_cells moved_cells resized_cells
 puts [format "qm: %s counts: %d cells added, %d moved, %d resized, %d removed, %d nets rerouted, %d endpoints changed, %d new registers" \
     $revision $added_cells $moved_cells $resized_cells [llength $swept] $rerouted [llength $changed] [llength $added]]
 
