@@ -22,11 +22,11 @@ the QM Block Interface, and the design in the QM Block Specification.
 Every figure below names the run that made it. The records are kept in
 ``runs/``.
 
-``qm_pipe`` is signed off: ``signoff`` gives SIGNOFF PASS on the final
-database of run pipe 13. ``qm_top`` is not signed off as of run top 15
-(SIGNOFF OPEN: every check passes but the clock slew at TT, section 13).
-Views written from a final database carry its figures. Figures of earlier
-runs below name their run.
+The RTL was mended in commit e66a733 (QM Design Review, cases D1 to D4),
+and the block is being laid out again from it, starting with the partition
+of run pipe 15 (section 13). Figures of runs before pipe 15 are of the RTL
+before the mends and name their run. Views written from a final database
+carry its figures.
 
 2. Outline and layers
 =====================
@@ -249,29 +249,33 @@ the whole die, laid over each partition's own M9 straps, whose pitch of
 11.34 um divides the partition pitch of 136.08 um twelve times (run pipe
 12). Inside each partition the mesh continues on its M8 and M9 supply pins.
 
-The bumps stand on a square array of 22.68 um (two strap pairs), with 16 um
-pads, in nine rows centred on the die: 216 bumps over the die of run top
-10. Each feeds the M9 straps of its net under its pad. The array is
-written by the top's grid stage and given to sign-off as its feed points
-(``signoff/qm_top.bumps.toml``).
+The bumps stand on a square array of 45.36 um (four strap pairs), a
+micro-bump pitch, with 16 um pads, in five rows centred on the die. VDD and
+VSS alternate along each row and column, and the pattern starts again at
+each partition pitch (three columns), so every partition lies under the
+same twelve bumps. Each bump feeds the M9 straps of its net under its pad.
+The top's grid stage writes the array as feed points for both sign-off
+configurations (``signoff/qm_top.bumps.toml`` over the die and
+``signoff/qm_pipe.bumps.toml`` over one partition, in its own frame), so the
+partition's figure holds the drop in its own mesh between the bumps.
 
 Static IR drop is limited to 3.0% per rail for both levels together, and
 the drops of the levels add. The share of each level and the figures of the
 latest runs are listed below.
 
-======================  ==========  ===========================  =============
-Level                   Limit       Measured (VDD / VSS)         Run
-======================  ==========  ===========================  =============
-``qm_pipe``             2.0%        0.78% / 0.75%                pipe 12
-``qm_top``              1.0%        0.81% / 0.82% (bumps)        top 12
-Both                    3.0%        2.93% / 2.13%                checks 10
-======================  ==========  ===========================  =============
+======================  ==========  ===============================  ===========
+Level                   Limit       Measured (VDD / VSS)             Run
+======================  ==========  ===============================  ===========
+``qm_pipe``             2.0%        P15_IR_TABLE                     pipe 15
+``qm_top``              1.0%        not yet measured at 45.36 um     
+Both                    3.0%        not yet measured                 
+======================  ==========  ===============================  ===========
 
-The top's figure is worst at the node-state register file at the north
-edge. It meets its share of 1.0% with the spine's supply reinforced on the
-routed top (M8 and M9 straps widened to 2.0 um and added over the spine, a
-third M7 pair over each register file and via stacks at their clock
-buffers). The figure of both levels together was last taken on run top 11.
+The top is expected to miss its share at 45.36 um, and the miss is listed
+as pending. At four strap pairs the top of run top 06 read 7.64% VDD and
+7.16% VSS. The top met its share only with bumps every 22.68 um (0.81% VDD
+and 0.82% VSS, run top 15, with the spine's supply reinforced on the routed
+top), an array finer than a package provides.
 
 Each partition draws 71.06 mW in the workload run (run pipe 12, an estimate
 because the SRAM power is the specification's), and the whole block
@@ -380,25 +384,29 @@ on the west edge. Chains 0 to 6 shift on ``clk`` and chain 7 on
 open through its test enable. Every flop is on a chain except 20
 synchronizer stages, the reset synchronizers among them (run checks 02).
 
-Chain K runs through the top's own segment and then through chain K of
-partitions 0 to 3. The chains of the final netlist are listed below (run
-checks 02, which shifted all eight through in a gate-level simulation).
-ASAP7's scan flop has only an inverted output, so a chain can invert.
+Chain K runs from ``scan_in[K]`` through chain K of partitions 0 to 3 and
+then through the top's own segment to ``scan_out[K]``. The chains of the
+mended design are listed below, from the partition's stitch in run pipe 15
+and the top's stitch stage on the same RTL. ASAP7's scan flop has only an
+inverted output, so a chain of an odd number of flops inverts.
 
-=====  ============  ========  =========  ====================================
-Chain  Clock         Flops     Inverted   Top segment + each partition
-=====  ============  ========  =========  ====================================
-0      ``clk``       2,906     no         766 + 4 x 535
-1, 2   ``clk``       2,907     yes        767 + 4 x 535
-3      ``clk``       2,910     no         766 + 4 x 536
-4, 5   ``clk``       2,907     yes        767 + 4 x 535
-6      ``clk``       2,911     yes        767 + 4 x 536
-7      ``ring_clk``  544       no         64 + 4 x 120
-=====  ============  ========  =========  ====================================
+=====  ============  ========  =========  ==================================
+Chain  Clock         Flops     Inverted   Each partition + top segment
+=====  ============  ========  =========  ==================================
+0      ``clk``       2,944     no         4 x 540 + 784
+1      ``clk``       2,948     no         4 x 541 + 784
+2      ``clk``       2,944     no         4 x 540 + 784
+3      ``clk``       2,948     no         4 x 541 + 784
+4      ``clk``       2,944     no         4 x 540 + 784
+5      ``clk``       2,948     no         4 x 541 + 784
+6      ``clk``       2,949     yes        4 x 541 + 785
+7      ``ring_clk``  532       no         4 x 117 + 64
+=====  ============  ========  =========  ==================================
 
-In the RTL, ``scan_in[K]`` reaches ``u_pipe0`` directly, and the layout puts
-the top's segment ahead of it (section 13). The tester follows the layout,
-whose order will change when the stitch is corrected.
+``eco1`` adds no register. ``eco2`` adds ten registers to each partition,
+each of which joins the chain of the nearest register of the same clock.
+The revision tops' chains are listed once they are built on the mended
+design.
 
 11. Revisions
 =============
@@ -411,29 +419,26 @@ they are. The revisions are listed below.
 ==========  ===========================================  =====================================
 Revision    Change                                       Status
 ==========  ===========================================  =====================================
-frozen      None                                         Built and delivered. ``qm_pipe``
-                                                         signed off (run pipe 13), ``qm_top``
-                                                         not signed off: clock slew open,
-                                                         every other check passes
-                                                         (run top 15)
+frozen      None                                         ``qm_pipe`` of the mended RTL: run
+                                                         pipe 15 (section 13). ``qm_top``
+                                                         not yet laid out on the mended
+                                                         RTL
 ``eco1``    Strict priority: a backlogged queue of       Awaits the launch customer's
-            weight 0 goes ahead of its slice's           approval. ``qm_pipe`` signed off
-            rotation and still charges the shaper        on run pipe 13 (run eco 07), 332
-                                                         cells added and 63 moved.
-                                                         ``qm_top`` SIGNOFF OPEN on clock
-                                                         slew alone, no cell added (run
-                                                         eco 10)
+            weight 0 goes ahead of its slice's           approval. Not yet built on the
+            rotation and still charges the shaper        mended partition (on the RTL
+                                                         before the mends: partition
+                                                         signed off, 332 cells added and
+                                                         63 moved, run eco 07)
 ``eco2``    Inner traffic class: with the descriptor's   Awaits the parser owner's approval.
-            ``decap`` flag and the new enable (bit 8     ``qm_pipe`` signed off on run pipe
-            of the pipe's word 0x0A00) both set, the     13 (run eco 09), 249 cells added
-            slice map is read with ``inner_tclass``      and 2 moved. ``qm_top`` SIGNOFF
-                                                         OPEN on clock slew alone, 18 hold
-                                                         cells added (run eco 10)
+            ``decap`` flag and the new enable (bit 8     Not yet built on the mended
+            of the pipe's word 0x0A00) both set, the     partition (on the RTL before the
+            slice map is read with ``inner_tclass``      mends: partition signed off, 249
+                                                         cells added and 2 moved, run
+                                                         eco 09)
 ==========  ===========================================  =====================================
 
 Neither revision changes a port. Each reruns on whatever routed partition
-``make gds-pipe`` leaves; the figures above are from run pipe 13's
-partition. The stage of ``eco2`` buffers the new loads of nets over the
+``make gds-pipe`` leaves. The stage of ``eco2`` buffers the new loads of nets over the
 slew limit after the route (one buffer in run eco 09). The
 views of a revision come from
 ``build/qm_pipe_eco1/views`` or ``build/qm_pipe_eco2/views`` (``make
@@ -517,26 +522,22 @@ the final database, its stream, the view scripts or the constraints change.
 13. Open items
 ==============
 
-``qm_top`` is not signed off (run top 15, SIGNOFF OPEN, 28 passed): every
-check passes but clocks.
+The mended design is laid out again, one level at a time. P15_INTEGRATION
+``qm_top`` has not yet been laid out on the mended RTL, nor the late
+changes on the mended partition.
 
-- Clock slew is 91.9 ps at TT at 20 pins of the buckets' level 16 leaf,
-  against 60 ps. The router takes leaf nets down to M2 and M3 in the
-  buckets' crowded rows. Splitting leaves after routing brought the worst
-  to 71.2 ps (run top 13), but the halves' skew moved the buckets' scan
-  paths, and the hold cells those then needed left the route stuck (run
-  top 14), so the leaves are left whole. Slew at TT feeds the clock pins'
-  timing arcs, which sign-off reads from the Liberty tables at that slew;
-  setup and hold pass with it.
-  The top's clock tree stage now cuts those nets into leaves of at most 8
-  registers (run top 16); the first build with it (run clean 02) had not
-  reached its routed sign-off when these notes were written.
-- Skew over all core-clock flops, and the partition's utilization (48.8%
-  against 46%), are open. A taller partition core for the utilization was
-  tried and stopped at global route (run pipe 14).
+- The top's clock slew was 91.9 ps at TT at 20 pins of the buckets' level 16
+  leaf against 60 ps (run top 15, RTL before the mends). The router takes
+  leaf nets down to M2 and M3 in the buckets' crowded rows. The top's clock
+  tree stage now cuts the level clocks into leaves of at most 8 registers
+  and gives far flops a buffer of their own (runs top 16 and clean 02),
+  which has not yet been routed.
+- The top's static IR drop with 16 um bumps every 45.36 um is expected
+  over its share of 1.0% (section 6), and is listed as pending.
+- Skew over all core-clock flops (101.2 ps against 100 ps on run top 15),
+  and the partition's utilization against 46%, are open. A taller
+  partition core for the utilization was tried and stopped at global
+  route (run pipe 14).
 
-The tops of the late changes keep the frozen top's placement and clock
-tree, and with them its clock slew: both are SIGNOFF OPEN on that entry
-alone (run eco 10). No view has
-been read by a chip-level tool, and ``signoff`` judges the partition's
-views only as the top's macro.
+No view has been read by a chip-level tool, and ``signoff`` judges the
+partition's views only as the top's macro.

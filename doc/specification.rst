@@ -101,8 +101,9 @@ shift     both at 10.0 ns                    1
 
 Full scan is inserted on all flops except the reset synchronizers. Each
 level has eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``,
-so no chain crosses a domain. At the top, chain K runs through the top's
-segment and then through chain K of partitions 0 to 3. Clock gates use the
+so no chain crosses a domain. At the top, chain K runs from ``scan_in[K]``
+through chain K of partitions 0 to 3 and then through the top's own segment
+to ``scan_out[K]``. Clock gates use the
 ASAP7 integrated clock gate with its test enable on ``scan_en``. They sit on
 wide registers that load on an enable: descriptor fields and the descriptor
 pipeline, enqueue command, short-table entries, weight-update and

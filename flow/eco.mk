@@ -80,7 +80,7 @@ build/qm_pipe_$(1)/5_2_drt.spef: build/qm_pipe_$(1)/5_2_drt.odb $(PIPE_SCRIPTS)/
 	    $(ECO_OPENROAD) $(PIPE_SCRIPTS)/extract.tcl 2>&1 | tee build/qm_pipe_$(1)/logs/5_2_drt_spef.log
 
 # New loads over the slew limit on the routed wires get a buffer of their own
-build/qm_pipe_$(1)/5_2_slew.odb: build/qm_pipe_$(1)/5_2_drt.odb build/qm_pipe_$(1)/5_2_drt.spef $(PIPE_SCRIPTS)/eco_slew.tcl
+build/qm_pipe_$(1)/5_2_slew.odb: build/qm_pipe_$(1)/5_2_drt.odb build/qm_pipe_$(1)/5_2_drt.spef $(PIPE_SCRIPTS)/eco_slew.tcl $(PIPE_SCRIPTS)/routed_edit.tcl
 	PIPE=build/qm_pipe_$(1) QM_STAGE=5_2_slew QM_INPUT=$$< QM_REVISION=$(1) NUM_CORES=$(ECO_THREADS) \
 	    $(TIME) $(ECO_OPENROAD) $(PIPE_SCRIPTS)/eco_slew.tcl 2>&1 | tee build/qm_pipe_$(1)/logs/5_2_slew.log
 

@@ -46,25 +46,19 @@ package qm_tb_ring_pkg;
             waiting.push_back(request);
         endfunction
 
-        function void push_flit(logic [53:0] flit);
+        function void push_flit(logic [53:0] flit, bit through = 0);
             request_t request;
             request.flit       = flit;
             request.error_mode = ERROR_CLEAR;
             request.check_data = 0;
             request.data       = '0;
-            request.through    = 0;
+            request.through    = through;
             waiting.push_back(request);
         endfunction
 
         // A request for a node beyond the block leaves unserved, its target lowered by five
         function void push_through(logic [53:0] flit);
-            request_t request;
-            request.flit       = flit;
-            request.error_mode = ERROR_CLEAR;
-            request.check_data = 0;
-            request.data       = '0;
-            request.through    = 1;
-            waiting.push_back(request);
+            push_flit(flit, 1);
         endfunction
 
         // A response passes every node unchanged

@@ -1067,19 +1067,7 @@ unset ::QM_MODE
 read_constraints
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
-release_changed
-place_new_cells
-global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
-
-# ==============================================================================
-# Route
-# ==============================================================================
-
-set rerouted [free_touched_nets]
-
-place_decaps
-
-route_touched_nets $reports/$stage.drc.rpt
+set rerouted [route_edits 1 $reports/$stage.congestion.rpt $reports/$stage.drc.rpt]
 
 # ==============================================================================
 # Counts

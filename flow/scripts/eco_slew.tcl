@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/routed_edit.tcl
 set ::clock_tree_built 1
 open_stage {SS FF}
 
@@ -105,15 +106,7 @@ global_route -end_incremental -congestion_report_file $reports/$stage.congestion
 # Route
 # ==============================================================================
 
-set decaps {}
-foreach vt {R L} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
-        lappend decaps ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement -prefix DECAP_ $decaps
-global_connect
-check_placement -verbose
+place_decaps
 detailed_route -output_drc $reports/$stage.drc.rpt -save_guide_updates -verbose 1
 
 puts "qm: $revision slew repair: [llength $buffers] buffers added"

@@ -52,19 +52,13 @@ read_constraints
 record_frozen
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
-# Unchanged cells may move where the new ones need room, and their nets are
-# routed again
-release_changed
-place_new_cells 0
-global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
-
 # ==============================================================================
 # Route
 # ==============================================================================
 
-set rerouted [free_touched_nets]
-place_decaps
-route_touched_nets $reports/$stage.drc.rpt
+# Unchanged cells may move where the new ones need room, and their nets are
+# routed again
+set rerouted [route_edits 0 $reports/$stage.congestion.rpt $reports/$stage.drc.rpt]
 
 lassign [cell_counts] added moved resized
 puts [format "qm: hold repair on the routed partition: %d cells added, %d moved, %d resized, %d nets rerouted" \

@@ -124,6 +124,18 @@ proc free_touched_nets {} {
     return $rerouted
 }
 
+# The edits legalized, globally routed, and their touched nets freed and
+# routed again around the new decap; returns the count of those nets
+proc route_edits {hold congestion_report drc_report} {
+    release_changed
+    place_new_cells $hold
+    global_route -end_incremental -congestion_report_file $congestion_report
+    set rerouted [free_touched_nets]
+    place_decaps
+    route_touched_nets $drc_report
+    return $rerouted
+}
+
 # A pin on a net that is routed again can find every access point taken by
 # the wires that stay (DRT-1231), on a cell that did not change. Freeing the
 # nets around the pin that the router names only moved the stop to another
