@@ -98,9 +98,15 @@ $(eval $(call pipe_stage,5_1_grt,$(PIPE)/4_1_cts.odb,global_route))
 $(eval $(call pipe_stage,5_2_drt,$(PIPE)/5_1_grt.odb,detail_route))
 $(eval $(call pipe_stage,5_3_repair,$(PIPE)/5_2_drt.odb,routed_repair,$(PIPE_SCRIPTS)/vt_swap.tcl))
 $(PIPE)/5_3_repair.odb: $(PIPE)/5_2_drt.spef
+$(eval $(call pipe_stage,6_1_fill,$(PIPE)/5_3_repair.odb,fill))
+
+# Hold buffers on the routed database, outside the build: on run pipe 15 its
+# 439 buffers in the configuration entries' rows left 384 routing markers
+# that the router did not clear (make hold-eco-pipe)
+.PHONY: hold-eco-pipe
+hold-eco-pipe: $(PIPE)/5_4_hold.odb
 $(eval $(call pipe_stage,5_4_hold,$(PIPE)/5_3_repair.odb,hold_eco,$(PIPE_SCRIPTS)/vt_swap.tcl $(PIPE_SCRIPTS)/routed_edit.tcl))
 $(PIPE)/5_4_hold.odb: export QM_SPEF = $(PIPE)/5_2_drt.spef
-$(eval $(call pipe_stage,6_1_fill,$(PIPE)/5_4_hold.odb,fill))
 $(eval $(call pipe_stage,6_final,$(PIPE)/6_1_fill.odb,final))
 
 .PHONY: floorplan-pipe place-pipe report-pipe
@@ -145,9 +151,6 @@ $(PIPE)/6_final.def: $(PIPE)/6_final.odb
 $(PIPE)/5_2_drt.spef: $(PIPE)/5_2_drt.odb $(PIPE_SCRIPTS)/extract.tcl
 	QM_STAGE=5_2_drt_spef QM_INPUT=$< QM_SPEF=$@ $(OPENROAD) $(PIPE_SCRIPTS)/extract.tcl 2>&1 | tee $(PIPE)/logs/5_2_drt_spef.log
 
-# The late changes time the wires that they keep from this extraction
-$(PIPE)/5_4_hold.spef: $(PIPE)/5_4_hold.odb $(PIPE_SCRIPTS)/extract.tcl
-	QM_STAGE=5_4_hold_spef QM_INPUT=$< QM_SPEF=$@ $(OPENROAD) $(PIPE_SCRIPTS)/extract.tcl 2>&1 | tee $(PIPE)/logs/5_4_hold_spef.log
 
 # Cell layouts in every flavour used; the SRAM macros have no layout
 PIPE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -1219,12 +1219,20 @@ Routed top 10, rows centred, first rail    2.15%     1.38%     SRAM channels, no
 Routed top 12, spine supply reinforced     0.81%     0.82%     Node-state register file
 =========================================  ========  ========  ============================
 
-With a row of bumps along their middle the partitions' pins drop less than
-0.01%, because sign-off attaches each partition's current to one point of
-each of its straps near its middle row. The partition draws its current over
-its whole area, and the lateral drop in its own M8 and M9 mesh between
-bumps two strap pairs apart is estimated at 0.6%. The partition's own drop
-is 0.78% (run pipe 12). On the routed top of run top 09 the spine's first
+At the top, sign-off attaches each partition's current to one point of
+each of its straps near its middle row, so the top's figure leaves out the
+drop inside the partition. The partition draws its current over its whole
+area, and its drop in its own M8 and M9 mesh between the bumps over it is
+in the partition's own figure, fed at those bumps (P15_PIPE_IR, run
+pipe 15). Fed over all its M9 pins, as before, the partition read 0.78%
+(run pipe 12), and the drop between bumps two strap pairs apart had been
+estimated at 0.6%.
+
+The feeds measured so far are listed above. With bumps every 22.68 um the
+top met its share (0.81% VDD and 0.82% VSS, run top 15), but no package
+provides so fine an array. At four strap pairs the top read 7.64% and
+7.16% (run top 06, before the spine's supply was reinforced), so the top at
+45.36 um is expected over its share, and the miss is listed as pending. On the routed top of run top 09 the spine's first
 row above the partitions had its outer VSS rail on the edge of the M5
 keep-out over the partitions, so no strap reached it. The keep-out now ends
 0.36 um from the partitions' edges, inside the row halo. The remaining top

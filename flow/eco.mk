@@ -66,13 +66,13 @@ build/qm_pipe_$(1)/1_synth.v: build/qm_pipe_$(1)/stamps/synth
 
 # The netlist, the cone copy and the route, a slew repair of the new loads,
 # then the frozen flow's own extraction, routed repair, fill and final stages
-build/qm_pipe_$(1)/5_2_drt.odb: $(ECO_START) $(PIPE)/5_4_hold.spef build/qm_pipe_$(1)/1_synth.v $(PIPE_SCRIPTS)/eco.tcl $(PIPE_SCRIPTS)/routed_edit.tcl $(PIPE_SCRIPTS)/eco_netlist.tcl $(ECO_POINTS_$(1))
+build/qm_pipe_$(1)/5_2_drt.odb: $(ECO_START) build/qm_pipe_$(1)/1_synth.v $(PIPE_SCRIPTS)/eco.tcl $(PIPE_SCRIPTS)/routed_edit.tcl $(PIPE_SCRIPTS)/eco_netlist.tcl $(ECO_POINTS_$(1))
 	mkdir -p build/qm_pipe_$(1)/logs build/qm_pipe_$(1)/reports
 	PIPE=build/qm_pipe_$(1) QM_STAGE=5_0_netlist QM_INPUT=build/qm_pipe_$(1)/1_synth.v NUM_CORES=$(ECO_THREADS) \
 	    $(ECO_OPENROAD) $(PIPE_SCRIPTS)/eco_netlist.tcl 2>&1 | tee build/qm_pipe_$(1)/logs/5_0_netlist.log
 	PIPE=build/qm_pipe_$(1) QM_STAGE=5_2_drt QM_INPUT=$(ECO_START) QM_REVISION=$(1) NUM_CORES=$(ECO_THREADS) \
 	    QM_NETLIST=build/qm_pipe_$(1)/5_0_netlist.tcl QM_SYNTH=build/qm_pipe_$(1)/1_synth.v QM_PATCH=eco/$(1).patch \
-	    QM_START_SPEF=$(PIPE)/5_4_hold.spef $$(if $(ECO_POINTS_$(1)),QM_POINTS=$(ECO_POINTS_$(1))) \
+	    QM_START_SPEF=$(PIPE)/5_2_drt.spef $$(if $(ECO_POINTS_$(1)),QM_POINTS=$(ECO_POINTS_$(1))) \
 	    $(TIME) $(ECO_OPENROAD) $(PIPE_SCRIPTS)/eco.tcl 2>&1 | tee build/qm_pipe_$(1)/logs/5_2_drt.log
 
 build/qm_pipe_$(1)/5_2_drt.spef: build/qm_pipe_$(1)/5_2_drt.odb $(PIPE_SCRIPTS)/extract.tcl
