@@ -266,7 +266,7 @@ latest runs are listed below.
 ======================  ==========  ===============================  ===========
 Level                   Limit       Measured (VDD / VSS)             Run
 ======================  ==========  ===============================  ===========
-``qm_pipe``             2.0%        P15_IR_TABLE                     pipe 15
+``qm_pipe``             2.0%        4.68% / 3.69% (over the share)   pipe 15
 ``qm_top``              1.0%        not yet measured at 45.36 um     
 Both                    3.0%        not yet measured                 
 ======================  ==========  ===============================  ===========
@@ -522,7 +522,12 @@ the final database, its stream, the view scripts or the constraints change.
 13. Open items
 ==============
 
-The mended design is laid out again, one level at a time. P15_INTEGRATION
+The mended design is laid out again, one level at a time. The partition
+of run pipe 15 is not signed off (SIGNOFF FAIL, 25 passed): hold misses by
+46.3 ps at FF at the scan inputs of one short entry, whose gated clock
+branch the route made 62 ps slower than the tree stage had timed it, 30
+pins of the locator match are over the slew limit, and its IR drop fed at
+the bumps over it is 4.68% VDD and 3.69% VSS against 2.0%.
 ``qm_top`` has not yet been laid out on the mended RTL, nor the late
 changes on the mended partition.
 

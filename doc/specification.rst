@@ -1223,8 +1223,8 @@ At the top, sign-off attaches each partition's current to one point of
 each of its straps near its middle row, so the top's figure leaves out the
 drop inside the partition. The partition draws its current over its whole
 area, and its drop in its own M8 and M9 mesh between the bumps over it is
-in the partition's own figure, fed at those bumps (P15_PIPE_IR, run
-pipe 15). Fed over all its M9 pins, as before, the partition read 0.78%
+in the partition's own figure, fed at those bumps: 4.68% VDD and 3.69%
+VSS (run pipe 15), over the partition's share of 2.0%. Fed over all its M9 pins, as before, the partition read 0.78%
 (run pipe 12), and the drop between bumps two strap pairs apart had been
 estimated at 0.6%.
 

@@ -59,6 +59,9 @@ E10    qm_top      eco1 top, route kept; OPEN (29)        +3.9      0           
 P14    qm_pipe     Taller core, GRT trial; stopped        -14.8     -144        -259.0      0       not run    not read     pipe_14_taller_core
 T16    qm_top      Leaf limit 8, GRT trial on top 15      not kept  not kept    not kept    unread  not run    not read     top_16_leaf_limit
 C2     qm_pipe     make signoff, empty build; PASS (28)   +7.2      0           +3.8        0       pass       4,436        clean_02_make_signoff
+P15    qm_pipe     Mended RTL, bump feed; FAIL (25)       +8.1      0           -46.3       0       pass       4,509        pipe_15_mended_rtl
+P15b   qm_pipe     Routed hold repair, 439 buffers        not read  not read    not read    0       384 router not read     pipe_15_mended_rtl
+T17    qm_top      Far-flop groups, GRT trial             not kept  not kept    not kept    0       not run    not read     top_17_far_groups
 =====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each
@@ -80,6 +83,8 @@ F5     qm_top      Node-state assertion, refill_load run     28 of 30  19 of 20 
 F5     qm_pipe     Same bench                                29 of 30  20 of 20  604 of 608      283 of 285  func_05
 F6     qm_top      Refills in rotation (C7), refill load     28 of 30  19 of 20  1,121 of 1,125  483 of 485  func_06
 F6     qm_pipe     Same bench                                29 of 30  20 of 20  616 of 620      290 of 292  func_06
+F7     qm_top      Four RTL mends (D1 to D4), new runs       28 of 30  19 of 20  1,109 of 1,113  491 of 493  func_07
+F7     qm_pipe     Same bench                                29 of 30  20 of 20  615 of 619      294 of 296  func_07
 =====  ==========  ========================================  ========  ========  ==============  ==========  ==========
 
 The commits of each run are given in its record.

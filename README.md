@@ -36,7 +36,7 @@ of the mended design.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | P15_VERDICT | not yet laid out on the mended RTL | none | pipe 15 | P15_COMMIT |
+| frozen | not signed off: **SIGNOFF FAIL**, 25 passed; failed: slack (hold -46.3 ps at FF, scan inputs of one short entry), electrical (30 pins over 0.32 ns of slew), ir (4.68% VDD, 3.69% VSS with the 45.36 um bump feed, in `signoff/pending`), record | not yet laid out on the mended RTL | none | pipe 15 | 61091c4 |
 | `eco1` | not yet built on the mended partition | not yet built | not yet counted | | |
 | `eco2` | not yet built on the mended partition | not yet built | not yet counted | | |
 
@@ -100,7 +100,16 @@ the RTL before the mends, where the mended design has none yet.
 
 | Target | Limit | Mended design | Run, commit | Before the mends (run, commit) |
 |---|---|---|---|---|
-P15_ROWS
+| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF FAIL**, 25 passed; failed: slack, electrical, ir, record | pipe 15, 61091c4 | **SIGNOFF PASS**, 28 passed (pipe 13, 6d7aa6c; clean 02, 78f890d) |
+| Routed setup slack, `qm_pipe` | not negative | +8.1 ps (signoff) | pipe 15, 61091c4 | +7.161 ps (pipe 13, 6d7aa6c) |
+| Routed hold slack, `qm_pipe` | not negative | **-46.3 ps** at FF, 136 endpoints, all scan inputs, the worst in short entry 16 (signoff) | pipe 15, 61091c4 | +3.827 ps (pipe 13, 6d7aa6c) |
+| Slew, `qm_pipe` | within Liberty and 0.32 ns | **30 pins over** at SS, worst 0.475 ns in the locator match (signoff electrical) | pipe 15, 61091c4 | none over (pipe 13, 6d7aa6c) |
+| Static IR drop, `qm_pipe` | at most 2.0% | **4.68% VDD, 3.69% VSS** fed at the 16 um bumps every 45.36 um over it, in `signoff/pending` (signoff) | pipe 15, 61091c4 | 0.80% fed over all its M9 pins (pipe 13, 6d7aa6c) |
+| Partition utilization | 46% (own check: within 2 points) | 49.18% (signoff); own check not run | pipe 15, 61091c4 | 48.78%, own check FAIL (pipe 13, 6d7aa6c) |
+| Partition clock (partition alone) | budget about 250 ps inside | skew 90.8 ps, port skew 28.1 ps, latency 256.8 ps, slew 47.0 ps (signoff) | pipe 15, 61091c4 | skew 69.1 ps (pipe 13, 6d7aa6c) |
+| Partition power (workload) | stated | 71.80 mW (estimate: SRAM power is the specification's) | pipe 15, 61091c4 | 71.66 mW (pipe 13, 6d7aa6c) |
+| Partition die | at most 19,760 um2 (goal) | 127.008 x 151.200 um = 19,204 um2 | pipe 15, 61091c4 | |
+| Partition scan shift and four-state run (own gate-level checks) | pass; damaged copies fail | not run on this build | | pass (pipe 13, 1e148d0) |
 | `signoff run signoff/qm_top.toml` | SIGNOFF PASS | not yet run | | **SIGNOFF OPEN**, 28 passed, open on clock slew (top 15, 63bc745) |
 | Top die | at most 115,800 um2 (goal) | 551.664 x 201.960 um = 111,414 um2 (same floorplan) | top 11, 41aa471 | |
 | Routed setup / hold slack, `qm_top` | not negative | not yet routed | | +4.2 ps SS / +6.0 ps FF (top 15, 63bc745) |
@@ -126,11 +135,10 @@ P15_ROWS
 
 ## Status
 
-The partition's figures are from run pipe 15 (commit P15_COMMIT), the
+The partition's figures are from run pipe 15 (commit 61091c4), the
 function checks' from run func 07 (commit 1ced688).
 
 Closed:
-P15_CLOSED
 - The four RTL defects of design review cases D1 to D4 are mended, each
   with a run that fails on the RTL before the mend and passes after it
   (run func 07): `event_order` in the `wakeup` run, `grant_share` in the
@@ -139,11 +147,27 @@ P15_CLOSED
 - Both late changes' patches apply to the mended RTL, bench and documents.
 
 Open:
-P15_OPEN
-- `qm_top` has not been laid out on the mended RTL. Its build takes about
-  six hours after the partition and its views, more than remained in this
-  working session; it was started at commit TOP_COMMIT and had reached
-  TOP_STAGE when this was written. Its clock slew (pending entry
+- `qm_pipe` is not signed off on the mended RTL (run pipe 15, SIGNOFF FAIL,
+  25 passed). Hold misses by 46.3 ps at FF at 136 scan inputs: the gated
+  clock branch of short entry 16 took 87.3 ps in one buffer stage after the
+  route against 25.1 ps at the tree stage, so its registers are clocked
+  78 ps after the entries that shift into them, and no hold repair before
+  the route saw it. 30 pins of the locator match are over the 0.32 ns slew
+  limit. A hold repair on the routed database (439 buffers) left 384
+  routing markers in the configuration rows and is not in the build
+  (`make hold-eco-pipe`). The fix is a rebuild from the tree stage with the
+  hold repair timed on the clock wires that the router gives.
+- Fed at the bumps over it, the partition reads 4.68% VDD and 3.69% VSS
+  against its 2.0% share (pending entries `qm_pipe:ir:drop/VDD` and
+  `drop/VSS`), worst at the queue-state files on its east edge, 23 um from
+  the nearest bump column. Fed over all its M9 pins it read 0.80%, which
+  left out the drop in its own mesh between bumps (estimated at 0.6% for
+  bumps every 22.68 um).
+- `qm_top` has not been laid out on the mended RTL: its build takes about
+  six hours after a partition that passes, and the partition does not yet
+  pass. A trial of its tree stage on the placed partition's views (run
+  top 17) read up to 220.9 ps of clock slew at SS at global route, on
+  leaves whose wires detour round the spine's register files. Its clock slew (pending entry
   `qm_top:clocks:slew/*/TT`, sixth attempt in the build) and its static
   IR drop at 45.36 um bumps (pending entries `qm_top:ir:drop/VDD` and
   `drop/VSS`) are expected to miss.
@@ -153,9 +177,7 @@ P15_OPEN
 - The supply feed of 16 um bumps every 45.36 um is a micro-bump pitch that a
   package can provide. The top met its 1.0% share only with bumps every
   22.68 um (0.81% VDD, 0.82% VSS, run top 15), and at four strap pairs it
-  read 7.64% VDD and 7.16% VSS (run top 06). The partition is now fed at
-  the bumps over it, so its own figure holds the drop in its mesh between
-  them, which the estimate of 0.6% at 22.68 um had stood for.
+  read 7.64% VDD and 7.16% VSS (run top 06).
 - One `make signoff` from a clean checkout has not run to its end on the
   mended design. The whole run takes about 13 hours of heavy steps one at
   a time, more than one working session, so it ends only where its build
