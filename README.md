@@ -145,6 +145,12 @@ Closed:
   `late_charge` run, `ring_ready` in the `ring_traffic` run, and the top's
   four-state run on generic netlists (`make xsim-top-generic`, in CI).
 - Both late changes' patches apply to the mended RTL, bench and documents.
+- The interface states the bits outside a register's fields, the fields of
+  a response flit, the enqueue sequence after a core reset, the rate of a
+  shaped node with short waits and the weight that a refill uses; the
+  specification and the integration notes state the scan chains' order
+  from `scan_in[K]` through the partitions to the top's segment, with the
+  mended design's chain lengths.
 
 Open:
 - `qm_pipe` is not signed off on the mended RTL (run pipe 15, SIGNOFF FAIL,
@@ -167,13 +173,14 @@ Open:
   six hours after a partition that passes, and the partition does not yet
   pass. A trial of its tree stage on the placed partition's views (run
   top 17) read up to 220.9 ps of clock slew at SS at global route, on
-  leaves whose wires detour round the spine's register files. Its clock slew (pending entry
-  `qm_top:clocks:slew/*/TT`, sixth attempt in the build) and its static
-  IR drop at 45.36 um bumps (pending entries `qm_top:ir:drop/VDD` and
-  `drop/VSS`) are expected to miss.
+  leaves whose wires detour round the spine's register files. Its clock
+  slew (pending entry `qm_top:clocks:slew/*/TT`, sixth attempt in the
+  build) and its static IR drop at 45.36 um bumps (pending entries
+  `qm_top:ir:drop/VDD` and `drop/VSS`) are expected to miss, and so is the
+  own IR sum of both levels.
 - The late changes have not been built on the mended partition, and no
-  revision top on the mended design. Their pending entries mirror the
-  frozen top's.
+  revision top on the mended design, so the revision tops' scan chains are
+  not yet listed. Their pending entries mirror the frozen levels'.
 - The supply feed of 16 um bumps every 45.36 um is a micro-bump pitch that a
   package can provide. The top met its 1.0% share only with bumps every
   22.68 um (0.81% VDD, 0.82% VSS, run top 15), and at four strap pairs it
