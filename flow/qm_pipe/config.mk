@@ -75,15 +75,26 @@ export QM_PIN_TRACKS      = 2
 
 export QM_PDN_PITCH_M5    = 5.4
 export QM_PDN_PITCH_M6    = 5.4
-export QM_PDN_PITCH_M7    = 5.4
-# The M8 and M9 mesh at 21.6 um dropped 3.81% on VSS at the east SRAM column
-# (run pipe 07, limit 2.0%); 10.8 um halves the run to the next M9 feed.
-# M9 is at 11.34 um, so that the partition pitch of 136.08 um in the top
-# holds exactly 12 straps and one M9 mesh with bumps runs over all four
-# partitions. M8 stays at 10.8 um, because all partitions sit at one height.
-export QM_PDN_PITCH_M8    = 10.8
-export QM_PDN_PITCH_M9    = 11.34
-export QM_PDN_WIDTH_TOP   = 1.6
+# Fed at the top's bumps, 16 um pads every 45.36 um, the partition's own
+# mesh carries the current between bumps. With M7 at 5.4 um, M8 at 10.8 um
+# and M9 at 11.34 um (1.6 um straps) its drop was 4.68% VDD and 3.69% VSS
+# at the east queue-state files (run pipe 15, limit 2.0%). The mesh trial on
+# that run's routed database read 1.79% and 1.64% with the pitches below:
+# M8 and M9 straps near the layers' 2.0 um maximum width at their 1.0 um
+# wide-metal spacing, M7 at half its pitch, and over the SRAMs M7 at
+# 2.16 um and M5 and M6 at 1.35 um. Without the SRAMs' M5 and M6 it read
+# 1.96% and 1.81%: each SRAM draws its current at one point.
+# M9 keeps a pitch that divides the partition pitch of 136.08 um in the top
+# (24 pairs), so that one M9 mesh with bumps runs over all four partitions.
+# M8 needs no such fit, because all partitions sit at one height.
+export QM_PDN_PITCH_M7    = 2.7
+export QM_PDN_PITCH_M8    = 5.4
+export QM_PDN_PITCH_M9    = 5.67
+export QM_PDN_WIDTH_M8    = 1.7
+export QM_PDN_WIDTH_M9    = 1.8
+export QM_PDN_GAP_TOP     = 1.0
+export QM_PDN_SRAM_PITCH_M7  = 2.16
+export QM_PDN_SRAM_PITCH_M56 = 1.35
 
 # ==============================================================================
 # Scan

@@ -83,10 +83,9 @@ export TOP_PDN_PITCH_M7    = 10.8
 export TOP_M5_EDGE_GAP     = 0.36
 
 # Supply bumps on a square array, VDD and VSS alternating; the pitch counts
-# M9 strap pairs of the partition's pattern. Four pairs (45.36 um) is a
-# micro-bump pitch that a package can provide. Two pairs met the top's share
-# of the drop but is finer than such arrays.
-export TOP_BUMP_PAIRS      = 4
+# M9 strap pairs of the partition's pattern (5.67 um). Eight pairs
+# (45.36 um) is a micro-bump pitch that a package can provide.
+export TOP_BUMP_PAIRS      = 8
 export TOP_BUMP_PAD        = 16
 
 # ==============================================================================

@@ -39,8 +39,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ==============================================================================
 
 # M8 and M9 form the mesh that the top continues, so both are pins. M7 straps
-# join them to the M6 straps, and the top's routes over the partition take
-# the M7 tracks between them.
+# join them to the M6 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -51,9 +50,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $::env(QM_P
 
 # With the M8 and M9 offset at 3.0 um the VDD mesh was left unjoined to the
 # M5 straps (check_power_grid below), at 1.0 um both nets join
-add_pdn_stripe -grid core -layer M8 -width $::env(QM_PDN_WIDTH_TOP) -spacing 2.0 \
+add_pdn_stripe -grid core -layer M8 -width $::env(QM_PDN_WIDTH_M8) -spacing $::env(QM_PDN_GAP_TOP) \
     -pitch $::env(QM_PDN_PITCH_M8) -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $::env(QM_PDN_WIDTH_TOP) -spacing 2.0 \
+add_pdn_stripe -grid core -layer M9 -width $::env(QM_PDN_WIDTH_M9) -spacing $::env(QM_PDN_GAP_TOP) \
     -pitch $::env(QM_PDN_PITCH_M9) -offset 1.0
 
 # A stack from M5 straight to M8 leaves M6 landing pads 1.5 um tall, which
@@ -78,9 +77,9 @@ define_pdn_grid -name sram -macro -voltage_domains CORE \
     -halo [list $::env(QM_MACRO_HALO_X) $::env(QM_MACRO_HALO_Y) $::env(QM_MACRO_HALO_X) $::env(QM_MACRO_HALO_Y)] \
     -grid_over_boundary
 
-add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7   -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7   -offset 0.513
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.5   -pitch 4.32  -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.072 -pitch $::env(QM_PDN_SRAM_PITCH_M56) -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(QM_PDN_SRAM_PITCH_M56) -offset 0.513
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.5   -pitch $::env(QM_PDN_SRAM_PITCH_M7) -offset 1.0
 add_pdn_connect -grid sram -layers {M2 M5}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
