@@ -244,12 +244,12 @@ Specification, section 2.3.
 The block has one supply, ``VDD`` with ``VSS``, at the kit's 0.7 V (0.63 V
 at the slow corner). It is fed by bumps on a regular array over the
 partitions and over the spine, which land on the top's M9 mesh. The mesh
-has straps 1.6 um wide at a pitch of 11.34 um for each net, one mesh over
-the whole die, laid over each partition's own M9 straps, whose pitch of
-11.34 um divides the partition pitch of 136.08 um twelve times (run pipe
-12). Inside each partition the mesh continues on its M8 and M9 supply pins.
+has straps 1.8 um wide at a pitch of 5.67 um for each net, one mesh over
+the whole die, laid over each partition's own M9 straps, whose pitch
+divides the partition pitch of 136.08 um 24 times. Inside each partition
+the mesh continues on its M8 (1.7 um every 5.4 um) and M9 supply pins.
 
-The bumps stand on a square array of 45.36 um (four strap pairs), a
+The bumps stand on a square array of 45.36 um (eight strap pairs), a
 micro-bump pitch, with 16 um pads, in five rows centred on the die. VDD and
 VSS alternate along each row and column, and the pattern starts again at
 each partition pitch (three columns), so every partition lies under the

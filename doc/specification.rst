@@ -904,7 +904,7 @@ Each micron of partition width adds 4 um to the top.
 
 Signals use M1 to M6. M7 carries supply straps and, between them, the top's
 routes over the partition, and M8 and M9 carry the supply mesh (section 8),
-whose M9 straps repeat every 11.34 um to line up with the top. The pins are
+whose M9 straps repeat every 5.67 um to line up with the top. The pins are
 placed by edge as listed below, with spans from the partition's southwest
 corner as placed in run pipe 03. North and south pins are on M5, west and
 east pins on M4, at least two tracks apart. The south pins face the top's
@@ -999,7 +999,7 @@ pitch where a channel between 6 um and 12 um allows it, so that one top M9
 mesh lands on the straps of all four partitions (section 8). Such a pitch is
 a multiple of both the strap pitch and the 0.432 um grid: at a strap pitch
 of 11.34 um that is 45.36 um, and three of them give the 136.080 um pitch
-above. At the strap pitch of 10.8 um (run pipe 10) no channel in that range
+above, which the present pitch of 5.67 um divides as well. At the strap pitch of 10.8 um (run pipe 10) no channel in that range
 gives one, and the channels keep the 0.432 um grid alone. A channel carries
 the ring hop between neighbours, a pair of the top's M5 straps, and in the
 centre channel the clock's riser to the spine. The top has 1,560 ``pN_*``
@@ -1164,19 +1164,21 @@ M5         Vertical     0.12            5.4          Straps. The pitch is under 
                                                      of the narrowest macro, so a pair crosses
                                                      the M4 supply pins of each macro
 M6         Horizontal   0.288           5.4          Straps
-M7         Vertical     0.544           5.4          Straps of the partition, 10.8 um at the top
-M8         Horizontal   1.6             10.8         Mesh
-M9         Vertical     1.6             11.34        Mesh, on the top's partition pitch
+M7         Vertical     0.544           2.7          Straps of the partition, 10.8 um at the top
+M8         Horizontal   1.7             5.4          Mesh
+M9         Vertical     1.8             5.67         Mesh, on the top's partition pitch
 =========  ===========  ==============  ===========  ============================================
 
 Each layer is joined to the next one up by via arrays at the deck's cut
 spacing. A via stack from M5 straight to M8 is not used, because its M6
 landing pads are 1.5 um tall and the deck allows at most 640 nm of vertical
 width on M6 (rule M6.W.2). The straps of the core grid stop at each macro's
-halo, so every macro carries its own straps: M5 at 2.7 um (2.16 um at the
-top), M6 at 2.7 um and M7 at 4.32 um, up to the M8 mesh. The partition's M7
-straps use about a fifth of the M7 tracks over it, and the top's routes over
-the partition take the tracks between them.
+halo, so every macro carries its own straps up to the M8 mesh: in the
+partition M5 and M6 at 1.35 um and M7 at 2.16 um, at the top M5 at
+2.16 um, M6 at 2.7 um and M7 at 4.32 um. The M8 and M9 straps are as wide
+as the layers allow at their 1.0 um wide-metal spacing (2.0 um at most).
+The partition's M7 pairs take 1.59 um of every 2.7 um, and the top's routes
+over the partition take the M7 tracks between them.
 
 When the partition pitch is a whole number of the strap pitch (section 6.3),
 one set of M9 columns runs across the die. Otherwise each partition gets
@@ -1184,7 +1186,7 @@ its own set, on its straps. The grid stage reads the strap pattern from the
 partition's abstract in either case.
 
 The block is fed from supply bumps on a square array over the whole die,
-16 um pads every 45.36 um (four M9 strap pairs), a micro-bump pitch that a
+16 um pads every 45.36 um (eight M9 strap pairs), a micro-bump pitch that a
 package can provide. VDD and VSS alternate along each row and column, and
 the pattern starts again at each partition pitch of 136.08 um (three
 columns), so that every partition lies under the same twelve bumps. The
@@ -1240,8 +1242,9 @@ drop lies at the north edge, in the channels of the register files, which
 draw 4 mW each and sit 11 um from the nearest bump row on 1.6 um M9 straps.
 On the routed top, a stage reinforces the spine's supply with shapes that
 keep the router's clearances to every signal wire, so the routed wires
-stay. The M8 and M9 straps over the spine widen to 2.0 um, the deck's
-maximum, each gap of 4 um or more between M8 straps takes another strap, a
+stay. The M8 and M9 straps over the spine widen toward 2.0 um, the deck's
+maximum, as far as the 1.0 um wide-metal spacing to their neighbours
+allows (not at all in the present pattern, whose gaps are 1.0 um), each gap of 4 um or more between M8 straps takes another strap, a
 VDD strap runs over the top row of the register-file channels, the wide
 gap east of each VDD M9 strap takes another VDD strap, each register file
 gets a third M7 pair, and each register file's clock buffer gets a via

@@ -14,6 +14,8 @@ set ::supply_stack_near    1000
 set ::supply_stack_apart   300
 set ::supply_m7_space      500
 set ::supply_clearance     {M2 45 M3 45 M4 60 M5 80 M6 80 M7 100 V2 60 V3 60 V4 60 V5 60 V6 80}
+# Spacing of M8 and M9 straps 1.0 um wide and more
+set ::supply_wide_space    1000
 
 # ==============================================================================
 # Supply geometry
@@ -241,6 +243,29 @@ proc supply_clear {net_name shapes obstacles} {
 # Change
 # ==============================================================================
 
+# Half widths of sorted straps {net lo0 lo1 hi0 hi1} (low and high edges at
+# indexes lo and hi), widened about their centre lines up to half, each by
+# no more than half the room over the wide-metal spacing to each neighbour
+proc supply_halves {straps lo hi half} {
+    set halves {}
+    set count [llength $straps]
+    for {set i 0} {$i < $count} {incr i} {
+        set strap [lindex $straps $i]
+        set own [expr {([lindex $strap $hi] - [lindex $strap $lo]) / 2}]
+        set room $half
+        if {$i > 0} {
+            set gap [expr {[lindex $strap $lo] - [lindex $straps [expr {$i - 1}] $hi]}]
+            set room [expr {min($room, $own + ($gap - $::supply_wide_space) / 2)}]
+        }
+        if {$i < $count - 1} {
+            set gap [expr {[lindex $straps [expr {$i + 1}] $lo] - [lindex $strap $hi]}]
+            set room [expr {min($room, $own + ($gap - $::supply_wide_space) / 2)}]
+        }
+        lappend halves [expr {max($own, $room)}]
+    }
+    return $halves
+}
+
 proc reinforce_supply {} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
@@ -307,12 +332,13 @@ proc reinforce_supply {} {
         lappend new_rows [list VDD [lindex $vdd_row 1] $band_low [lindex $vdd_row 3] [expr {$band_low + $width}]]
     }
 
-    # Existing straps widen to the deck's maximum about their centre lines
-    foreach row $rows {
+    # Existing straps widen about their centre lines to the deck's maximum,
+    # or as far as the wide-metal spacing to their neighbours allows
+    foreach row $rows row_half [supply_halves $rows 2 4 $half] {
         lassign $row net_name x0 y0 x1 y1
         set centre [expr {($y0 + $y1) / 2}]
         odb::dbSBox_create [odb::dbSWire_create [$block findNet $net_name] ROUTED] $m8 \
-            $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}] STRIPE
+            $x0 [expr {$centre - $row_half}] $x1 [expr {$centre + $row_half}] STRIPE
     }
 
     foreach row $new_rows {
@@ -334,8 +360,8 @@ proc reinforce_supply {} {
     # M9 straps
     # ------------------------------------------------------------------------
 
-    # Over the spine every strap widens, and the wide gap east of each VDD
-    # strap takes another VDD strap. Below the spine the partitions' own M9
+    # Over the spine every strap widens as far as its neighbours allow, and
+    # the wide gap east of each VDD strap takes another VDD strap. Below the spine the partitions' own M9
     # lies under the mesh, so both start one margin above them.
     set columns {}
     foreach net [list $vdd $vss] {
@@ -355,11 +381,11 @@ proc reinforce_supply {} {
             lappend new_columns [list VDD [expr {$centre - $half}] $low [expr {$centre + $half}] [lindex $left 4]]
         }
     }
-    foreach column $columns {
+    foreach column $columns column_half [supply_halves $columns 1 3 $half] {
         lassign $column net_name x0 y0 x1 y1
         set centre [expr {($x0 + $x1) / 2}]
         odb::dbSBox_create [odb::dbSWire_create [$block findNet $net_name] ROUTED] $m9 \
-            [expr {$centre - $half}] [expr {max($y0, $low)}] [expr {$centre + $half}] $y1 STRIPE
+            [expr {$centre - $column_half}] [expr {max($y0, $low)}] [expr {$centre + $column_half}] $y1 STRIPE
     }
     foreach column $new_columns {
         lassign $column net_name x0 y0 x1 y1
