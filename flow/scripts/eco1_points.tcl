@@ -328,10 +328,12 @@ for {set queue 0} {$queue < 256} {incr queue} {
 # Sendable slices
 # ==============================================================================
 
-# Every AO33 of the event unit sums the terms (nonempty, not zero weight,
-# positive) of two queues of one slice. Its first term takes an AO333 that
-# adds the zero-weight backlog of both queues, so a slice is able to send
-# when one of its queues of weight zero holds a packet.
+# The AO33 cells of the event unit whose terms read queues' nonempty flags
+# each sum the terms (nonempty, not zero weight, positive) of two queues of
+# one slice; the unit's other AO33 cells (the rotation's masks) read no
+# queue. Its first term takes an AO333 that adds the zero-weight backlog of
+# both queues, so a slice is able to send when one of its queues of weight
+# zero holds a packet.
 set event_cells 0
 set event_queues {}
 foreach inst [$block getInsts] {
@@ -347,6 +349,9 @@ foreach inst [$block getInsts] {
                 dict set term_queue $term $queue_of_nonempty($value)
             }
         }
+    }
+    if {[dict size $term_queue] == 0} {
+        continue
     }
     if {[dict size $term_queue] != 2} {
         error "qm: [$inst getName] does not sum the terms of two queues"
@@ -366,6 +371,7 @@ foreach inst [$block getInsts] {
         $iterm disconnect
         $iterm connect $sum
     }
+    set pair_sum([lsort -integer [list $first $second]]) [[$inst findITerm Y] getNet]
     lappend event_queues $first $second
     incr event_cells
 }
@@ -373,6 +379,46 @@ if {[llength [lsort -unique $event_queues]] != 256} {
     error "qm: the event terms cover [llength [lsort -unique $event_queues]] of 256 queues"
 }
 puts "qm: $event_cells event sums take the zero-weight backlog"
+
+# The unit sums each pair once more in the inverse sense for its changed
+# slices: an OA33 over the inverted flags, (not nonempty, zero weight, not
+# positive) of two queues. Each takes the inverse of the AO33 that now sums
+# the same two queues, and its old loads move there.
+for {set queue 0} {$queue < 256} {incr queue} {
+    set queue_of_empty([expr {~$nonempty($queue) & $::mask}]) $queue
+}
+set inverse_cells 0
+set inverse_queues {}
+foreach inst [$block getInsts] {
+    if {![string match u_sched/u_event/* [$inst getName]] || ![string match OA33x* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set term_queue {}
+    foreach term {A B} {
+        foreach index {1 2 3} {
+            set net [[$inst findITerm $term$index] getNet]
+            set value [word routed [$net getName]]
+            if {[info exists queue_of_empty($value)]} {
+                dict set term_queue $term $queue_of_empty($value)
+            }
+        }
+    }
+    if {[dict size $term_queue] == 0} {
+        continue
+    }
+    set pair [lsort -integer [dict values $term_queue]]
+    if {[dict size $term_queue] != 2 || ![info exists pair_sum($pair)]} {
+        error "qm: [$inst getName] does not take the inverse terms of two queues that one event sum adds"
+    }
+    set output [$inst findITerm Y]
+    set inverse [gate INVx2_ASAP7_75t_R A $pair_sum($pair)]
+    move_loads [$output getNet] $inverse {}
+    lappend inverse_queues {*}$pair
+    incr inverse_cells
+}
+# Not every slice has such a sum; the comparison of every endpoint with the
+# revised netlist below judges the whole change
+puts "qm: $inverse_cells inverse event sums of [llength [lsort -unique $inverse_queues]] queues take the inverse of the new sums"
 
 # ==============================================================================
 # Zero-weight pick
