@@ -3,25 +3,27 @@ qm_pipe,bench_bucket_rate_ratio,1.001
 qm_pipe,bench_collide_dequeues_per_cycle,0.6133
 qm_pipe,bench_desc_to_enq_max_cycles,7
 qm_pipe,bench_descriptors_per_cycle,1
+qm_pipe,bench_event_order_wait_max,39
+qm_pipe,bench_grant_share_wait_max,143
 qm_pipe,bench_grants_per_cycle,1
 qm_pipe,bench_one_queue_dequeues_per_cycle,0.246
 qm_pipe,bench_one_slice_grants_per_cycle,0.999
-qm_pipe,bench_refill_load_wait_max,264
+qm_pipe,bench_refill_load_wait_max,267
 qm_pipe,bench_wdrr_share_error_max,0.144
 qm_pipe,bench_zero_weight_grants_per_cycle,1
-qm_pipe,cell_area_um2,4436.18
+qm_pipe,cell_area_um2,4620.61
 qm_pipe,core_area_um2,18020.4
 qm_pipe,die_area_um2,19203.6
 qm_pipe,excepted_endpoints,344
 qm_pipe,exceptions,6
-qm_pipe,hold_slack_ns,0.003827
+qm_pipe,hold_slack_ns,0.005298
 qm_pipe,max_delays_ns,1.1764
 qm_pipe,period_ns,1.1764
-qm_pipe,power_mw,71.6564
-qm_pipe,setup_slack_ns,0.007161
-qm_pipe,synth_cells,29343
-qm_pipe,timed_endpoints,17746
-qm_pipe,wire_length_um,267445
+qm_pipe,power_mw,71.8151
+qm_pipe,setup_slack_ns,0.008628
+qm_pipe,synth_cells,30043
+qm_pipe,timed_endpoints,17858
+qm_pipe,wire_length_um,273517
 qm_pipe-eco1,bench_bucket_rate_ratio,1.001
 qm_pipe-eco1,bench_collide_dequeues_per_cycle,0.6133
 qm_pipe-eco1,bench_desc_to_enq_max_cycles,7
