@@ -328,6 +328,32 @@ for {set queue 0} {$queue < 256} {incr queue} {
 # Sendable slices
 # ==============================================================================
 
+# The cells of the event unit with a master matching pattern, each with the
+# queue whose flag (a word of the lookup array, by name) each of its terms A
+# and B reads; cells that read no such flag are left out
+proc event_terms {pattern lookup} {
+    upvar #0 $lookup queue_of
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![string match u_sched/u_event/* [$inst getName]] || ![string match $pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set term_queue {}
+        foreach term {A B} {
+            foreach index {1 2 3} {
+                set value [word routed [[[$inst findITerm $term$index] getNet] getName]]
+                if {[info exists queue_of($value)]} {
+                    dict set term_queue $term $queue_of($value)
+                }
+            }
+        }
+        if {[dict size $term_queue]} {
+            lappend found $inst $term_queue
+        }
+    }
+    return $found
+}
+
 # The AO33 cells of the event unit whose terms read queues' nonempty flags
 # each sum the terms (nonempty, not zero weight, positive) of two queues of
 # one slice; the unit's other AO33 cells (the rotation's masks) read no
@@ -336,23 +362,7 @@ for {set queue 0} {$queue < 256} {incr queue} {
 # zero holds a packet.
 set event_cells 0
 set event_queues {}
-foreach inst [$block getInsts] {
-    if {![string match u_sched/u_event/* [$inst getName]] || ![string match AO33x* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set term_queue {}
-    foreach term {A B} {
-        foreach index {1 2 3} {
-            set net [[$inst findITerm $term$index] getNet]
-            set value [word routed [$net getName]]
-            if {[info exists queue_of_nonempty($value)]} {
-                dict set term_queue $term $queue_of_nonempty($value)
-            }
-        }
-    }
-    if {[dict size $term_queue] == 0} {
-        continue
-    }
+foreach {inst term_queue} [event_terms AO33x* queue_of_nonempty] {
     if {[dict size $term_queue] != 2} {
         error "qm: [$inst getName] does not sum the terms of two queues"
     }
@@ -389,23 +399,7 @@ for {set queue 0} {$queue < 256} {incr queue} {
 }
 set inverse_cells 0
 set inverse_queues {}
-foreach inst [$block getInsts] {
-    if {![string match u_sched/u_event/* [$inst getName]] || ![string match OA33x* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set term_queue {}
-    foreach term {A B} {
-        foreach index {1 2 3} {
-            set net [[$inst findITerm $term$index] getNet]
-            set value [word routed [$net getName]]
-            if {[info exists queue_of_empty($value)]} {
-                dict set term_queue $term $queue_of_empty($value)
-            }
-        }
-    }
-    if {[dict size $term_queue] == 0} {
-        continue
-    }
+foreach {inst term_queue} [event_terms OA33x* queue_of_empty] {
     set pair [lsort -integer [dict values $term_queue]]
     if {[dict size $term_queue] != 2 || ![info exists pair_sum($pair)]} {
         error "qm: [$inst getName] does not take the inverse terms of two queues that one event sum adds"
