@@ -395,9 +395,12 @@ The findings are listed below.
        array finer than a package provides, and left out the partition's
        drop in its own mesh between bumps.
      - serious
-     - None in the layout. Sign-off feeds the top from 16 um bumps every
-       45.36 um, and the partition at the bumps over it, so that its figure
-       holds the drop in its own mesh between them (section 8).
+     - Sign-off feeds the top from 16 um bumps every 45.36 um, and the
+       partition at the bumps over it, so that its figure holds the drop in
+       its own mesh between them; the partition's mesh above M6 and over its
+       SRAMs was made denser for that feed (section 8).
      - ``signoff`` ir at the top, own IR sum
-     - Open: the top at 45.36 um has not been measured on the mended
-       design, and its miss is listed as pending
+     - The partition fed at the bumps over it passes its 2.0% share with
+       the denser mesh (1.79% VDD, 1.65% VSS, run pipe 17; 4.68% and 3.69%
+       before, run pipe 15). Open: the top at 45.36 um has not been
+       measured on the mended design, and its miss is listed as pending

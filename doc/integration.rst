@@ -266,14 +266,15 @@ latest runs are listed below.
 ======================  ==========  ===============================  ===========
 Level                   Limit       Measured (VDD / VSS)             Run
 ======================  ==========  ===============================  ===========
-``qm_pipe``             2.0%        4.68% / 3.69% (over the share)   pipe 15
+``qm_pipe``             2.0%        1.79% / 1.65%                    pipe 17
 ``qm_top``              1.0%        not yet measured at 45.36 um     
 Both                    3.0%        not yet measured                 
 ======================  ==========  ===============================  ===========
 
 The top is expected to miss its share at 45.36 um, and the miss is listed
-as pending. At four strap pairs the top of run top 06 read 7.64% VDD and
-7.16% VSS. The top met its share only with bumps every 22.68 um (0.81% VDD
+as pending. With bumps every 43.2 um on the mesh of that time (1.6 um
+straps every 10.8 um) the top of run top 06 read 7.64% VDD and 7.16% VSS;
+it has not yet been measured on the present mesh. The top met its share only with bumps every 22.68 um (0.81% VDD
 and 0.82% VSS, run top 15, with the spine's supply reinforced on the routed
 top), an array finer than a package provides.
 

@@ -1225,16 +1225,22 @@ At the top, sign-off attaches each partition's current to one point of
 each of its straps near its middle row, so the top's figure leaves out the
 drop inside the partition. The partition draws its current over its whole
 area, and its drop in its own M8 and M9 mesh between the bumps over it is
-in the partition's own figure, fed at those bumps: 4.68% VDD and 3.69%
-VSS (run pipe 15), over the partition's share of 2.0%. Fed over all its M9 pins, as before, the partition read 0.78%
-(run pipe 12), and the drop between bumps two strap pairs apart had been
-estimated at 0.6%.
+in the partition's own figure, fed at those bumps: 1.79% VDD and 1.65%
+VSS (run pipe 17), within the partition's share of 2.0%, worst at the
+centre of the east queue-state files, where each SRAM draws its current at
+one point. The mesh above M6 and over the SRAMs is as dense as it is for
+this: with M7 at 5.4 um, M8 and M9 of 1.6 um straps at 10.8 and 11.34 um
+and the SRAMs' M5 to M7 at 2.7 and 4.32 um, the same feed read 4.68% and
+3.69% (run pipe 15), and the trials between are listed in run pipe 16's
+record.
 
 The feeds measured so far are listed above. With bumps every 22.68 um the
 top met its share (0.81% VDD and 0.82% VSS, run top 15), but no package
 provides so fine an array. At four strap pairs the top read 7.64% and
-7.16% (run top 06, before the spine's supply was reinforced), so the top at
-45.36 um is expected over its share, and the miss is listed as pending. On the routed top of run top 09 the spine's first
+7.16% (run top 06, on the mesh of 1.6 um straps every 10.8 um and before
+the spine's supply was reinforced), so the top at 45.36 um is expected over
+its share, and the miss is listed as pending. The top has not yet been
+measured on the denser mesh. On the routed top of run top 09 the spine's first
 row above the partitions had its outer VSS rail on the edge of the M5
 keep-out over the partitions, so no strap reached it. The keep-out now ends
 0.36 um from the partitions' edges, inside the row halo. The remaining top

@@ -62,6 +62,8 @@ C2     qm_pipe     make signoff, empty build; PASS (28)   +7.2      0           
 P15    qm_pipe     Mended RTL, bump feed; FAIL (25)       +8.1      0           -46.3       0       pass       4,509        pipe_15_mended_rtl
 P15b   qm_pipe     Routed hold repair, 439 buffers        not read  not read    not read    0       384 router not read     pipe_15_mended_rtl
 T17    qm_top      Far-flop groups, GRT trial             not kept  not kept    not kept    0       not run    not read     top_17_far_groups
+P16    qm_pipe     Repair rounds on global route          +4.8      0           +6.7        0       not run    not read     pipe_16_repair_rounds
+P17    qm_pipe     Dense mesh, rounds; PASS (28)          +8.6      0           +5.3        0       pass       4,621        pipe_17_dense_mesh
 =====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each

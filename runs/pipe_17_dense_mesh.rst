@@ -73,10 +73,29 @@ The IR figures equal those of trial d6 to 0.01%, with the feed points the
 top's grid stage wrote for this partition. ``runs/signoff.csv`` holds the
 run's figures, and ``runs/qm_pipe_routed.png`` its picture.
 
+Own gate-level checks
+=====================
+
+``make -k scan-shift-pipe xsim-pipe scan-shift-pipe-fails xsim-pipe-fails``
+on the final netlist, with the top's stages and both revisions' routes
+beside it::
+
+    CHAIN 0 length 540: pass, 80 bits out after exactly 540 shifts
+    CHAIN 1 length 541: pass, 80 bits out after exactly 541 shifts
+    ...
+    CHAIN 6 length 541: pass, 80 bits out after exactly 541 shifts
+    CHAIN 7 length 117: pass, 80 bits out after exactly 117 shifts
+    PASS
+    OUTPUT enq_valid                            checked   1031  unknown      0
+    PASS
+
+The chain lengths equal run pipe 15's stitch. Both damaged copies failed,
+each for its reason (chains 2 and 3 with their middle SI nets traded; the
+register of ``enq_valid`` without its D input, 1,031 unknown samples).
+
 Not checked
 ===========
 
-The own floorplan check and the own gate-level checks (scan shift and the
-four-state run on the final netlist, ``make scan-shift-pipe xsim-pipe``)
-were not run on this build. The partition's utilization stays above its
-own target of 46% within two points, as in the runs before.
+The own floorplan check was not run on this build. The partition's
+utilization stays above its own target of 46% within two points, as in the
+runs before.

@@ -10,7 +10,7 @@ arbiter, the register-ring master and the reset synchronizers.
 
 ![qm_pipe routed, cells coloured by unit](runs/qm_pipe_routed.png)
 
-The picture shows the routed partition of run pipe 15, the mended RTL: the
+The picture shows the routed partition of run pipe 17, the mended RTL: the
 locator match and configuration logic between the four locator ways in the
 west, the queue state, deficit unit and WDRR pick around the queue-state
 memories in the east.
@@ -32,13 +32,13 @@ customer, `eco2` the parser owner). Only SIGNOFF PASS signs a level off.
 
 The RTL was mended in commit e66a733 (design review cases D1 to D4), and
 every level is being laid out again from it. The table gives the verdicts
-of the mended design.
+of the mended design at this commit.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | not signed off: **SIGNOFF FAIL**, 25 passed; failed: slack (hold -46.3 ps at FF, scan inputs of one short entry), electrical (30 pins over 0.32 ns of slew), ir (4.68% VDD, 3.69% VSS with the 45.36 um bump feed, in `signoff/pending`), record | not yet laid out on the mended RTL | none | pipe 15 | 61091c4 |
-| `eco1` | not yet built on the mended partition | not yet built | not yet counted | | |
-| `eco2` | not yet built on the mended partition | not yet built | not yet counted | | |
+| frozen | **SIGNOFF PASS**, 28 passed | not yet laid out on the mended RTL: its build (run top 18) started on run pipe 17's partition and had not reached routing at this commit | none | pipe 17 | 4a4ff7d |
+| `eco1` | not yet built: its ECO stage on run pipe 17's partition matches the revised netlist at all 5,170 endpoints (418 cells added at the points of change) and was routing at this commit | not yet built | not yet counted | | |
+| `eco2` | not yet built: its ECO stage on run pipe 17's partition was routing at this commit | not yet built | not yet counted | | |
 
 The layouts of the RTL before the mends no longer describe the design, and
 their records stay in `runs/`: `qm_pipe` SIGNOFF PASS, 28 passed (run
@@ -100,16 +100,16 @@ the RTL before the mends, where the mended design has none yet.
 
 | Target | Limit | Mended design | Run, commit | Before the mends (run, commit) |
 |---|---|---|---|---|
-| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF FAIL**, 25 passed; failed: slack, electrical, ir, record | pipe 15, 61091c4 | **SIGNOFF PASS**, 28 passed (pipe 13, 6d7aa6c; clean 02, 78f890d) |
-| Routed setup slack, `qm_pipe` | not negative | +8.1 ps (signoff) | pipe 15, 61091c4 | +7.161 ps (pipe 13, 6d7aa6c) |
-| Routed hold slack, `qm_pipe` | not negative | **-46.3 ps** at FF, 136 endpoints, all scan inputs, the worst in short entry 16 (signoff) | pipe 15, 61091c4 | +3.827 ps (pipe 13, 6d7aa6c) |
-| Slew, `qm_pipe` | within Liberty and 0.32 ns | **30 pins over** at SS, worst 0.475 ns in the locator match (signoff electrical) | pipe 15, 61091c4 | none over (pipe 13, 6d7aa6c) |
-| Static IR drop, `qm_pipe` | at most 2.0% | **4.68% VDD, 3.69% VSS** fed at the 16 um bumps every 45.36 um over it, in `signoff/pending` (signoff) | pipe 15, 61091c4 | 0.80% fed over all its M9 pins (pipe 13, 6d7aa6c) |
-| Partition utilization | 46% (own check: within 2 points) | 49.18% (signoff); own check not run | pipe 15, 61091c4 | 48.78%, own check FAIL (pipe 13, 6d7aa6c) |
-| Partition clock (partition alone) | budget about 250 ps inside | skew 90.8 ps, port skew 28.1 ps, latency 256.8 ps, slew 47.0 ps (signoff) | pipe 15, 61091c4 | skew 69.1 ps (pipe 13, 6d7aa6c) |
-| Partition power (workload) | stated | 71.80 mW (estimate: SRAM power is the specification's) | pipe 15, 61091c4 | 71.66 mW (pipe 13, 6d7aa6c) |
-| Partition die | at most 19,760 um2 (goal) | 127.008 x 151.200 um = 19,204 um2 | pipe 15, 61091c4 | |
-| Partition scan shift and four-state run (own gate-level checks) | pass; damaged copies fail | not run on this build | | pass (pipe 13, 1e148d0) |
+| `signoff run signoff/qm_pipe.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | pipe 17, 4a4ff7d | **SIGNOFF PASS**, 28 passed (pipe 13, 6d7aa6c; clean 02, 78f890d) |
+| Routed setup slack, `qm_pipe` | not negative | +8.6 ps (signoff) | pipe 17, 4a4ff7d | +7.161 ps (pipe 13, 6d7aa6c) |
+| Routed hold slack, `qm_pipe` | not negative | +5.3 ps at FF (signoff) | pipe 17, 4a4ff7d | +3.827 ps (pipe 13, 6d7aa6c) |
+| Slew, `qm_pipe` | within Liberty and 0.32 ns | none over, worst 0.298 ns at SS (signoff electrical) | pipe 17, 4a4ff7d | none over (pipe 13, 6d7aa6c) |
+| Static IR drop, `qm_pipe` | at most 2.0% | 1.79% VDD, 1.65% VSS fed at the 16 um bumps every 45.36 um over it (signoff) | pipe 17, 4a4ff7d | 0.80% fed over all its M9 pins (pipe 13, 6d7aa6c) |
+| Partition utilization | 46% (own check: within 2 points) | 49.80% (signoff); own check not run | pipe 17, 4a4ff7d | 48.78%, own check FAIL (pipe 13, 6d7aa6c) |
+| Partition clock (partition alone) | budget about 250 ps inside | skew 91.6 ps, port skew 26.7 ps, latency 259.4 ps, slew 53.1 ps (signoff) | pipe 17, 4a4ff7d | skew 69.1 ps (pipe 13, 6d7aa6c) |
+| Partition power (workload) | stated | 71.82 mW (estimate: SRAM power is the specification's) | pipe 17, 4a4ff7d | 71.66 mW (pipe 13, 6d7aa6c) |
+| Partition die | at most 19,760 um2 (goal) | 127.008 x 151.200 um = 19,204 um2 | pipe 17, 4a4ff7d | |
+| Partition scan shift and four-state run (own gate-level checks) | pass; damaged copies fail | pass (chains of 540 and 541 flops on `clk`, 117 on `ring_clk`); both damaged copies fail | pipe 17, 4a4ff7d | pass (pipe 13, 1e148d0) |
 | `signoff run signoff/qm_top.toml` | SIGNOFF PASS | not yet run | | **SIGNOFF OPEN**, 28 passed, open on clock slew (top 15, 63bc745) |
 | Top die | at most 115,800 um2 (goal) | 551.664 x 201.960 um = 111,414 um2 (same floorplan) | top 11, 41aa471 | |
 | Routed setup / hold slack, `qm_top` | not negative | not yet routed | | +4.2 ps SS / +6.0 ps FF (top 15, 63bc745) |
@@ -135,7 +135,7 @@ the RTL before the mends, where the mended design has none yet.
 
 ## Status
 
-The partition's figures are from run pipe 15 (commit 61091c4), the
+The partition's figures are from run pipe 17 (commit 4a4ff7d), the
 function checks' from run func 07 (commit 1ced688).
 
 Closed:
@@ -151,40 +151,45 @@ Closed:
   specification and the integration notes state the scan chains' order
   from `scan_in[K]` through the partitions to the top's segment, with the
   mended design's chain lengths.
+- `qm_pipe` is signed off on the mended RTL: SIGNOFF PASS, 28 passed (run
+  pipe 17, commit 4a4ff7d), fed at the 16 um bumps every 45.36 um that lie
+  over it. The hold and slew misses of run pipe 15 came from the global
+  route's incremental route after its repair, which gave new, detoured wires
+  to nets that no repair saw again (one configuration entry's clock branch
+  ran 166 um round a way macro); the stage now repeats the repair on each
+  new route until hold and slew are met (run pipe 16). The partition's drop
+  between bumps (4.68% VDD, 3.69% VSS in run pipe 15) met its 2.0% share
+  with a denser mesh above M6 and over the SRAMs: 1.79% VDD, 1.65% VSS.
+  Its own scan-shift and four-state runs pass on the final netlist.
 
 Open:
-- `qm_pipe` is not signed off on the mended RTL (run pipe 15, SIGNOFF FAIL,
-  25 passed). Hold misses by 46.3 ps at FF at 136 scan inputs: the gated
-  clock branch of short entry 16 took 87.3 ps in one buffer stage after the
-  route against 25.1 ps at the tree stage, so its registers are clocked
-  78 ps after the entries that shift into them, and no hold repair before
-  the route saw it. 30 pins of the locator match are over the 0.32 ns slew
-  limit. A hold repair on the routed database (439 buffers) left 384
-  routing markers in the configuration rows and is not in the build
-  (`make hold-eco-pipe`). The fix is a rebuild from the tree stage with the
-  hold repair timed on the clock wires that the router gives.
-- Fed at the bumps over it, the partition reads 4.68% VDD and 3.69% VSS
-  against its 2.0% share (pending entries `qm_pipe:ir:drop/VDD` and
-  `drop/VSS`), worst at the queue-state files on its east edge, 23 um from
-  the nearest bump column. Fed over all its M9 pins it read 0.80%, which
-  left out the drop in its own mesh between bumps (estimated at 0.6% for
-  bumps every 22.68 um).
-- `qm_top` has not been laid out on the mended RTL: its build takes about
-  six hours after a partition that passes, and the partition does not yet
-  pass. A trial of its tree stage on the placed partition's views (run
+- `qm_top` has not been laid out on the mended RTL. Its build takes about
+  six hours after a partition that passes; it started on run pipe 17's
+  partition (run top 18) and had not reached routing at this commit. A trial of its tree stage on the placed partition's views (run
   top 17) read up to 220.9 ps of clock slew at SS at global route, on
   leaves whose wires detour round the spine's register files. Its clock
   slew (pending entry `qm_top:clocks:slew/*/TT`, sixth attempt in the
   build) and its static IR drop at 45.36 um bumps (pending entries
   `qm_top:ir:drop/VDD` and `drop/VSS`) are expected to miss, and so is the
   own IR sum of both levels.
-- The late changes have not been built on the mended partition, and no
-  revision top on the mended design, so the revision tops' scan chains are
-  not yet listed. Their pending entries mirror the frozen levels'.
+- The late changes have not been built to the end on the mended
+  partition, and no revision top on the mended design, so the revision
+  tops' scan chains are not yet listed. Both ECO stages started on run
+  pipe 17's partition. `eco1`'s change at its points of change first
+  failed its own comparison with the revised netlist (57 endpoints of the
+  event unit), because the mended event unit sums each slice's queues a
+  second time over the inverted flags; `flow/scripts/eco1_points.tcl` now
+  joins those sums too, and all 5,170 endpoints match (418 cells added).
+  The pending entries of the revision tops mirror the frozen top's.
 - The supply feed of 16 um bumps every 45.36 um is a micro-bump pitch that a
   package can provide. The top met its 1.0% share only with bumps every
-  22.68 um (0.81% VDD, 0.82% VSS, run top 15), and at four strap pairs it
-  read 7.64% VDD and 7.16% VSS (run top 06).
+  22.68 um (0.81% VDD, 0.82% VSS, run top 15), and with bumps every
+  43.2 um on the mesh of that time (1.6 um straps every 10.8 um) it read
+  7.64% VDD and 7.16% VSS (run top 06). It has not been measured on the
+  denser mesh, whose M8 and M9 pairs now stand 1.0 um apart, so the top's
+  supply stage widens its straps only as far as that spacing allows (not
+  at all in the present pattern); the partition's M7 pairs leave the top
+  1.1 um of every 2.7 um over the partitions for its M7 routes.
 - One `make signoff` from a clean checkout has not run to its end on the
   mended design. The whole run takes about 13 hours of heavy steps one at
   a time, more than one working session, so it ends only where its build
@@ -202,7 +207,12 @@ Open:
   mutant survivors are argued in the specification. The decap list of the
   partition's route stage (`detail_route.tcl`) repeats that of
   `routed_edit.tcl`, because changing the stage would route the partition
-  again. The stamps of the stages hash the sources by their absolute
+  again. The mesh trials of run pipe 16 ran in a scratch session that is
+  not in the tree; their settings are in the run's record, and run pipe 17
+  builds the chosen mesh in the grid stage. `eco1`'s change moves the loads
+  of the event unit's 112 inverse pair sums to new inverters but leaves
+  those OA33 cells and their input inverters in place without loads, since
+  the stage sweeps only the nets whose loads it disconnects. The stamps of the stages hash the sources by their absolute
   paths, so a checkout at another path rebuilds every stage.
 
 Only SIGNOFF PASS is signed off. On the mended design no level is signed off
