@@ -37,8 +37,8 @@ of the mended design at this commit.
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
 | frozen | **SIGNOFF PASS**, 28 passed | not yet laid out on the mended RTL: its build (run top 18) started on run pipe 17's partition and had not reached routing at this commit | none | pipe 17 | 4a4ff7d |
-| `eco1` | not yet built: its ECO stage on run pipe 17's partition matches the revised netlist at all 5,170 endpoints (418 cells added at the points of change) and was routing at this commit | not yet built | not yet counted | | |
-| `eco2` | not yet built: its ECO stage on run pipe 17's partition was routing at this commit | not yet built | not yet counted | | |
+| `eco1` | not yet built: its ECO stage on run pipe 17's partition matches the revised netlist at all 5,170 endpoints (418 cells added at the points of change) and had not finished its route at this commit | not yet built | not yet counted | | |
+| `eco2` | not yet built: its ECO stage on run pipe 17's partition had not finished at this commit | not yet built | not yet counted | | |
 
 The layouts of the RTL before the mends no longer describe the design, and
 their records stay in `runs/`: `qm_pipe` SIGNOFF PASS, 28 passed (run
