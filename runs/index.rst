@@ -64,6 +64,7 @@ P15b   qm_pipe     Routed hold repair, 439 buffers        not read  not read    
 T17    qm_top      Far-flop groups, GRT trial             not kept  not kept    not kept    0       not run    not read     top_17_far_groups
 P16    qm_pipe     Repair rounds on global route          +4.8      0           +6.7        0       not run    not read     pipe_16_repair_rounds
 P17    qm_pipe     Dense mesh, rounds; PASS (28)          +8.6      0           +5.3        0       pass       4,621        pipe_17_dense_mesh
+T18    qm_top      On pipe 17, to global route; stopped   not read  not read    not read    0       not run    not read     top_18_dense_mesh_start
 =====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each

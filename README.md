@@ -36,7 +36,7 @@ of the mended design at this commit.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | **SIGNOFF PASS**, 28 passed | not yet laid out on the mended RTL: its build (run top 18) started on run pipe 17's partition and had not reached routing at this commit | none | pipe 17 | 4a4ff7d |
+| frozen | **SIGNOFF PASS**, 28 passed | not yet laid out on the mended RTL: its build on run pipe 17's partition (run top 18) was stopped at global route, flat clock skew 211.6 ps at SS | none | pipe 17, top 18 | 4a4ff7d, b1cf47f |
 | `eco1` | not yet built: its ECO stage on run pipe 17's partition matches the revised netlist at all 5,170 endpoints (418 cells added at the points of change) and had not finished its route at this commit | not yet built | not yet counted | | |
 | `eco2` | not yet built: its ECO stage on run pipe 17's partition had not finished at this commit | not yet built | not yet counted | | |
 
@@ -164,8 +164,11 @@ Closed:
 
 Open:
 - `qm_top` has not been laid out on the mended RTL. Its build takes about
-  six hours after a partition that passes; it started on run pipe 17's
-  partition (run top 18) and had not reached routing at this commit. A trial of its tree stage on the placed partition's views (run
+  six hours after a partition that passes. On run pipe 17's partition
+  (run top 18, commit b1cf47f) it reached global route without overflow,
+  but its own registers' clock arrived from 491.2 to 664.2 ps at SS, a
+  flat skew of 211.6 ps against the own limit of 100 ps (109.6 ps at the
+  tree stage), so it was stopped before the route. A trial of its tree stage on the placed partition's views (run
   top 17) read up to 220.9 ps of clock slew at SS at global route, on
   leaves whose wires detour round the spine's register files. Its clock
   slew (pending entry `qm_top:clocks:slew/*/TT`, sixth attempt in the
