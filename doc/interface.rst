@@ -267,7 +267,8 @@ unchanged, so no node needs an identity of its own. A served request is
 replaced by its response, which travels on to the
 block's ``ring_out``. A response keeps the request's ``address``, ``write``
 and ``target``. Its ``data`` is the word read for a read answered without
-``error``, and the request's data otherwise. A request to an address that
+``error``, the request's data for a write, and not defined for a read
+answered with ``error``. A request to an address that
 the node does not decode is answered with ``error`` set. The ring carries one flit per node at a time
 in each register, and the order of responses is the order of their requests.
 
