@@ -154,6 +154,182 @@ foreach inst $trunk {
 }
 
 # ==============================================================================
+# Leaves kept on one side of the macros
+# ==============================================================================
+
+# Whether both L-shaped paths between two points cross a macro's box,
+# widened by halo on each side
+proc macro_blocks {x0 y0 x1 y1 boxes} {
+    set paths [list \
+        [list [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1]] \
+        [list [list $x0 $y0 $x0 $y1] [list $x0 $y1 $x1 $y1]]]
+    foreach path $paths {
+        set crossed 0
+        foreach segment $path {
+            lassign $segment ax ay bx by
+            set sx0 [expr {min($ax, $bx)}]
+            set sx1 [expr {max($ax, $bx)}]
+            set sy0 [expr {min($ay, $by)}]
+            set sy1 [expr {max($ay, $by)}]
+            foreach box $boxes {
+                lassign $box mx0 my0 mx1 my1
+                if {$sx1 > $mx0 && $sx0 < $mx1 && $sy1 > $my0 && $sy0 < $my1} {
+                    set crossed 1
+                    break
+                }
+            }
+            if {$crossed} {
+                break
+            }
+        }
+        if {!$crossed} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The flops of each clock buffer are joined into groups: two flops join
+# when they lie within link_um of each other and no macro stands between
+# them. The group nearest the buffer stays on it, with every other group
+# that lies within reach_um of it and that no macro separates from it. Each
+# remaining group gets a copy of the buffer at its centre, fed from the
+# buffer's own input net, so that its flops keep the tree's depth.
+proc split_leaves {reach_um link_um halo_um} {
+    set block [current_block]
+    set reach [dbu $reach_um]
+    set link  [dbu $link_um]
+    set halo  [dbu $halo_um]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                               [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf* [$inst getName]] && [is_buffer $inst]} {
+            lappend buffers $inst
+        }
+    }
+    set copies 0
+    set moved 0
+    foreach inst $buffers {
+        set flops {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            set sink [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_flop $sink]} {
+                lappend flops $sink
+            }
+        }
+        set count [llength $flops]
+        if {$count == 0} {
+            continue
+        }
+        set points {}
+        foreach flop $flops {
+            lappend points [$flop getLocation]
+        }
+        # Groups by union-find over the flops
+        for {set i 0} {$i < $count} {incr i} {
+            set parent($i) $i
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $points $i] xi yi
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $points $j] xj yj
+                if {abs($xi - $xj) + abs($yi - $yj) > $link || [macro_blocks $xi $yi $xj $yj $boxes]} {
+                    continue
+                }
+                set a $i
+                while {$parent($a) != $a} { set a $parent($a) }
+                set b $j
+                while {$parent($b) != $b} { set b $parent($b) }
+                set parent($a) $b
+            }
+        }
+        set groups [dict create]
+        for {set i 0} {$i < $count} {incr i} {
+            set a $i
+            while {$parent($a) != $a} { set a $parent($a) }
+            dict lappend groups $a $i
+        }
+        array unset parent
+        lassign [$inst getLocation] bx by
+        # Each group's distance from the buffer and whether it is cut off
+        set kept {}
+        set others {}
+        dict for {root members} $groups {
+            set far 0
+            set cut 0
+            foreach i $members {
+                lassign [lindex $points $i] x y
+                set distance [expr {abs($x - $bx) + abs($y - $by)}]
+                if {$distance > $reach} {
+                    set far 1
+                }
+                if {[macro_blocks $bx $by $x $y $boxes]} {
+                    set cut 1
+                }
+            }
+            if {!$far && !$cut} {
+                lappend kept $members
+            } else {
+                lappend others $members
+            }
+        }
+        if {[llength $others] == 0} {
+            continue
+        }
+        # With no group in reach the buffer moves to the largest group
+        if {[llength $kept] == 0} {
+            set largest ""
+            foreach members $others {
+                if {[llength $members] > [llength $largest]} {
+                    set largest $members
+                }
+            }
+            set others [lsearch -all -inline -exact -not $others $largest]
+            set sum_x 0
+            set sum_y 0
+            foreach i $largest {
+                lassign [lindex $points $i] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $inst setLocation [expr {$sum_x / [llength $largest]}] [expr {$sum_y / [llength $largest]}]
+            incr moved
+        }
+        set feed [[$inst findITerm A] getNet]
+        foreach members $others {
+            set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_side_$copies]
+            set net  [odb::dbNet_create $block clknet_side_$copies]
+            $net setSigType CLOCK
+            [$copy findITerm A] connect $feed
+            [$copy findITerm Y] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach i $members {
+                set flop [lindex $flops $i]
+                [$flop findITerm CLK] disconnect
+                [$flop findITerm CLK] connect $net
+                lassign [lindex $points $i] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $copy setPlacementStatus PLACED
+            puts [format "qm_top: %d of %d flops of %s on %s" [llength $members] $count [$inst getName] [$copy getName]]
+            incr copies
+        }
+    }
+    puts "qm_top: $copies leaf copies for flops out of reach or behind a macro, $moved leaf buffers moved"
+    return $copies
+}
+
+# ==============================================================================
 # Spine and ring trees
 # ==============================================================================
 
@@ -183,12 +359,16 @@ puts "qm_top: [llength $leaves] ungated leaf buffers on clk"
 join_clock_pins $sram_clock_pins $leaves $buffer_master 1
 
 # The tree builder's clusters are not bounded for the registers that no
-# tight cluster takes: with the leaf limit of top_cts.py, one spine leaf
-# reached the core reset synchronizer 81 um west of its buffer (96.4 ps of
-# slew at SS at global route) and another spanned 74 um (68.1 ps). As in
-# the partition, flops farther than 35 um from their leaf buffer get a
-# buffer of their own at their centre.
-split_far_flops 35.0 $buffer_master qm_top
+# tight cluster takes, and it sees no macros. With the leaf limit of
+# top_cts.py one spine leaf reached the core reset synchronizer 81 um west
+# of its buffer (96.4 ps of slew at SS at global route). Leaf buffers also
+# stand in the 8.6 um channel between the wheel's two register files with
+# flops on both sides of them: the router takes leaf nets like signal nets,
+# below the register files' blockage, round their south ends, and two such
+# leaves read 207 and 152 ps of slew at SS at global route (run top 18).
+# A buffer of their own one stage deeper, as the partition gives far flops,
+# put the far flops up to 53 ps after the top's mean in run top 18.
+split_leaves 35.0 12.0 0.5
 detailed_placement
 
 # ==============================================================================
