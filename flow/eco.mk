@@ -7,7 +7,7 @@
 # there, so the frozen RTL, bench and documents stay the default build.
 ECO_REVISIONS := eco1 eco2
 ECO_START     ?= $(PIPE)/6_final.odb
-ECO_THREADS   := 4
+ECO_THREADS   := 6
 ECO_OPENROAD  := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 ECO_SOURCES   := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh doc/*.rst))
 

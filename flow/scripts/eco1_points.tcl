@@ -407,6 +407,8 @@ foreach {inst term_queue} [event_terms OA33x* queue_of_empty] {
     set output [$inst findITerm Y]
     set inverse [gate INVx2_ASAP7_75t_R A $pair_sum($pair)]
     move_loads [$output getNet] $inverse {}
+    # The sum and the inverters that feed only it are swept with the dead gates
+    lappend dropped_nets [$output getNet]
     lappend inverse_queues {*}$pair
     incr inverse_cells
 }

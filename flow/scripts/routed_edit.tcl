@@ -139,8 +139,11 @@ proc route_edits {hold congestion_report drc_report} {
 # A pin on a net that is routed again can find every access point taken by
 # the wires that stay (DRT-1231), on a cell that did not change. Freeing the
 # nets around the pin that the router names only moved the stop to another
-# pin (run eco 02), so after such a stop every signal net is routed again
-# from its guides.
+# pin (run eco 02), so after such a stop every signal net is routed again,
+# from a new global route of the whole block. Routed again from the guides
+# that the incremental route had left, both revisions of the mended
+# partition stopped converging at 2,162 and 814 violations (run eco 11):
+# the touched nets' guides had been fitted round the untouched nets.
 proc route_touched_nets {drc_report} {
     if {[catch {detailed_route -output_drc $drc_report -save_guide_updates -verbose 1} message]} {
         if {![string match *DRT-1231* $message]} {
@@ -154,6 +157,8 @@ proc route_touched_nets {drc_report} {
             }
         }
         puts "qm: detailed route stopped ($message), all $freed routed nets lose their wires"
+        set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+        global_route -congestion_report_file [file rootname $drc_report].congestion_full.rpt -verbose
         detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
     }
 }
