@@ -147,24 +147,34 @@ latest runs are listed below. The limits are 595 ps of insertion and
 Figure                                         Value                         Run
 =============================================  ============================  =============
 Latest insertion, all 20,391 ``clk`` flops     561.5 ps                      pipe 13,
-(own flat check, routed)                                                     top 15
-Skew over all ``clk`` flops (own flat check)   101.2 ps, over the limit      pipe 13,
-                                                                             top 15
-``clk`` port to the partition clock pins       314.0 to 314.7 ps (placement  clean 02
-(clock tree stage)                             estimate)
-Partition clock pin to its registers           168.8 to 268.4 ps             clean 02
+(own flat check, routed, RTL before the                                      top 15
+mends)
+Skew over all ``clk`` flops (own flat check,   101.2 ps, over the limit      pipe 13,
+routed, RTL before the mends)                                                top 15
+``clk`` port to the partition clock pins       314.1 to 314.8 ps at the      top 19
+                                               tree stage, 279.9 to 280.2
+                                               ps at global route
+Partition clock pin to its registers           172.6 to 281.5 ps             pipe 17
 (``qm_pipe_ss.lib``)
-Partition alone: skew, port skew, latency      69.1 ps, 31.9 ps, 253.0 ps    pipe 13,
-                                                                             clean 02
-Top registers (clock tree stage, SS)           533.2 to 574.6 ps             clean 02
-Top clock-pin slew at TT                       91.9 ps at 20 pins, limit     top 15
-                                               60 ps
+Partition alone: skew, port skew, latency      91.6 ps, 26.7 ps, 259.4 ps    pipe 17
+Top registers (SS)                             517.5 to 579.8 ps at the      top 19
+                                               tree stage, 508.0 to 590.7
+                                               ps at global route
+Flat skew at global route (stage estimate)     138.1 ps, over the limit      top 19
+Top clock-pin slew at TT (routed, RTL before   91.9 ps at 20 pins, limit     top 15
+the mends)                                     60 ps
 =============================================  ============================  =============
 
-The clock tree stage of run clean 02 builds the top's tree with a leaf
-limit of 8 registers (run top 16): on run top 15's placement this took
-the shaper's level-clock pins from 84.9 ps to 36.1 ps of slew at SS at
-global route. Its routed figures are not yet taken.
+The top's clock tree stage builds leaves of at most 8 registers (run
+top 16: on run top 15's placement the shaper's level-clock pins went from
+84.9 ps to 36.1 ps of slew at SS at global route) and keeps each leaf's
+flops on one side of the spine's register files (run top 19: worst clock
+pin of the top's registers 44.6 ps at SS at global route, against
+207.6 ps in run top 18). The flat skew at global route counts the
+partitions' earliest registers from the early figure of their view, and
+the trunk to the partition pins reads 34 ps faster at global route than
+the tree stage's estimate, by which the spine's padding is set. Its
+routed figures are not yet taken.
 
 The insertion limit matches that of the block's neighbours, so the chip's
 tree can drive the ``clk`` port of the block as it drives theirs. The clock
@@ -523,27 +533,24 @@ the final database, its stream, the view scripts or the constraints change.
 13. Open items
 ==============
 
-The mended design is laid out again, one level at a time. The partition
-of run pipe 15 is not signed off (SIGNOFF FAIL, 25 passed): hold misses by
-46.3 ps at FF at the scan inputs of one short entry, whose gated clock
-branch the route made 62 ps slower than the tree stage had timed it, 30
-pins of the locator match are over the slew limit, and its IR drop fed at
-the bumps over it is 4.68% VDD and 3.69% VSS against 2.0%.
-``qm_top`` has not yet been laid out on the mended RTL, nor the late
-changes on the mended partition.
+The mended design is laid out again, one level at a time. The partition is
+signed off on it (run pipe 17: SIGNOFF PASS, 28 passed). ``qm_top`` and
+both revisions are not yet signed off on it; the README lists where each
+build stands.
 
 - The top's clock slew was 91.9 ps at TT at 20 pins of the buckets' level 16
   leaf against 60 ps (run top 15, RTL before the mends). The router takes
-  leaf nets down to M2 and M3 in the buckets' crowded rows. The top's clock
-  tree stage now cuts the level clocks into leaves of at most 8 registers
-  and gives far flops a buffer of their own (runs top 16 and clean 02),
-  which has not yet been routed.
+  leaf nets down to M2 and M3. The top's clock tree stage now cuts the
+  level clocks into leaves of at most 8 registers (run top 16) and keeps
+  each leaf's flops on one side of the spine's register files (run
+  top 19), which at global route put the worst clock pin of the top's
+  registers at 44.6 ps at SS; the routed figure is open.
 - The top's static IR drop with 16 um bumps every 45.36 um is expected
   over its share of 1.0% (section 6), and is listed as pending.
-- Skew over all core-clock flops (101.2 ps against 100 ps on run top 15),
-  and the partition's utilization against 46%, are open. A taller
-  partition core for the utilization was tried and stopped at global
-  route (run pipe 14).
+- Skew over all core-clock flops (101.2 ps against 100 ps on run top 15;
+  138.1 ps at global route on run top 19), and the partition's
+  utilization against 46%, are open. A taller partition core for the
+  utilization was tried and stopped at global route (run pipe 14).
 
 No view has been read by a chip-level tool, and ``signoff`` judges the
 partition's views only as the top's macro.

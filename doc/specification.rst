@@ -1048,7 +1048,7 @@ same four buffers from the centre. The feed drives the spine's entry buffer
 at the north end of the centre channel, on M5. Both trunk tracks are held
 in the floorplan, and the global router keeps every net between two trunk
 buffers on M5 to M7. The spine's tree is built below its entry buffer, with
-leaf clusters of at most 12 flops within 25 um, and buffers are added after
+leaf clusters of at most 12 flops within 20 um, and buffers are added after
 the entry until the mean arrival of the top's registers is within 12 ps of
 the middle of the partitions' register window. That window is the pin's
 arrival plus the partition's internal latency, read from the minimum and
@@ -1063,6 +1063,19 @@ buckets' crowded rows. The top's tree stage sets the limit to 8 (through
 OpenROAD's Python interface, which alone reaches it), which on run top
 15's placement took the level clocks' register pins from 84.9 ps to 36.1 ps
 of slew at SS at global route, for 274 more clock buffers (run top 16).
+
+The tree builder sees no macros. The register files of the wheel and of the
+node tables stand over most of the spine's height, and a leaf with flops on
+both sides of one is routed round its south end: in the 8.6 um channel
+between the wheel's two register files, two such leaves read 207 and 152 ps
+of slew at SS at global route (run top 18). Once the tree is built, the
+flops of each clock buffer are joined into groups of flops within 12 um of
+each other with no macro between them. The group nearest the buffer stays
+on it with every group within 35 um that no macro separates from it, and
+each other group gets a copy of the buffer at its centre, fed from the
+buffer's input net, so that every flop keeps the tree's depth. On run
+top 19 that made 56 copies, and at global route the top's registers lay
+between 508.0 and 590.7 ps at SS (491.2 to 664.2 ps in run top 18).
 
 The figures at the tree are listed below, as estimated by the flow at SS.
 

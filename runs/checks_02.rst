@@ -66,10 +66,10 @@ The remaining checks gave the results below.
 ==================  ===========================================================  =======
 Check               Figure                                                       Verdict
 ==================  ===========================================================  =======
-SLVT share          top 11.55% of 47,918 cells, partitions 0%, block 3.14%      PASS
-Utilization         partition 47.7% (46% within 2 points); channels 9.936 um,   PASS
+SLVT share          top 11.55% of 47,918 cells, partitions 0%, block 3.14%       PASS
+Utilization         partition 47.7% (46% within 2 points); channels 9.936 um,    PASS
                     empty; strip 6.480 um; 1,560 ports through strip buffers
-IR drop, summed     VDD 1.00% + 6.51% = 7.51%, VSS 0.65% + 4.97% = 5.62%,      FAIL
+IR drop, summed     VDD 1.00% + 6.51% = 7.51%, VSS 0.65% + 4.97% = 5.62%,       FAIL
                     against 3.0%
 ==================  ===========================================================  =======
 

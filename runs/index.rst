@@ -60,11 +60,12 @@ P14    qm_pipe     Taller core, GRT trial; stopped        -14.8     -144        
 T16    qm_top      Leaf limit 8, GRT trial on top 15      not kept  not kept    not kept    unread  not run    not read     top_16_leaf_limit
 C2     qm_pipe     make signoff, empty build; PASS (28)   +7.2      0           +3.8        0       pass       4,436        clean_02_make_signoff
 P15    qm_pipe     Mended RTL, bump feed; FAIL (25)       +8.1      0           -46.3       0       pass       4,509        pipe_15_mended_rtl
-P15b   qm_pipe     Routed hold repair, 439 buffers        not read  not read    not read    0       384 router not read     pipe_15_mended_rtl
+P15b   qm_pipe     Routed hold repair, 439 buffers        not read  not read    not read    0       384 DRT    not read     pipe_15_mended_rtl
 T17    qm_top      Far-flop groups, GRT trial             not kept  not kept    not kept    0       not run    not read     top_17_far_groups
 P16    qm_pipe     Repair rounds on global route          +4.8      0           +6.7        0       not run    not read     pipe_16_repair_rounds
 P17    qm_pipe     Dense mesh, rounds; PASS (28)          +8.6      0           +5.3        0       pass       4,621        pipe_17_dense_mesh
 T18    qm_top      On pipe 17, to global route; stopped   not read  not read    not read    0       not run    not read     top_18_dense_mesh_start
+E11    qm_pipe     eco1/eco2 on pipe 17; route stuck      not read  not read    not read    0       2,162/814  not read     eco_11_mended_partition
 =====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each

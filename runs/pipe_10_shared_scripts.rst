@@ -22,18 +22,18 @@ and GDS gave::
 The recorded figures equal those of run pipe 09 to the last digit, so the
 reorganization left the layout's timing, area and wiring as they were:
 
-==========================  ============  ============
-Figure                      Pipe 09       Pipe 10
-==========================  ============  ============
-Setup slack, SS             +3.478 ps     +3.478 ps
-Hold slack                  +1.128 ps     +1.128 ps
-Static IR drop VDD / VSS    1.00% / 0.65% 1.00% / 0.65%
-Clock skew (signoff)        76.0 ps       76.0 ps
-Port skew                   34.4 ps       34.4 ps
-Cell area                   4,178.7 um2   4,178.7 um2
-Signal wire                 251,642 um    251,642 um
-Power (estimate)            71.05 mW      71.05 mW
-==========================  ============  ============
+==========================  =============  =============
+Figure                      Pipe 09        Pipe 10
+==========================  =============  =============
+Setup slack, SS             +3.478 ps      +3.478 ps
+Hold slack                  +1.128 ps      +1.128 ps
+Static IR drop VDD / VSS    1.00% / 0.65%  1.00% / 0.65%
+Clock skew (signoff)        76.0 ps        76.0 ps
+Port skew                   34.4 ps        34.4 ps
+Cell area                   4,178.7 um2    4,178.7 um2
+Signal wire                 251,642 um     251,642 um
+Power (estimate)            71.05 mW       71.05 mW
+==========================  =============  =============
 
 The routed repair again swapped 44 cells to LVT and found no hold miss.
 Utilization is 47.69% on 32,120 placed cells. The mutants check passed at

@@ -21,14 +21,14 @@ The flow's own figures, in ``func`` with its own parasitics (placement
 before ``5_1_grt``, global route for ``5_1_grt``, extraction after the
 route), read from the stage logs and ``make report-routed-pipe``:
 
-==============  ========================  =========================  =========
-Stage           Setup (SS)                Hold (FF)                  Time
-==============  ========================  =========================  =========
+==============  ========================  ==========================  =========
+Stage           Setup (SS)                Hold (FF)                   Time
+==============  ========================  ==========================  =========
 ``4_1_cts``     +3.8 ps                   +12.5 ps, 2,623 hold cells  1,522 s
-``5_1_grt``     +10.0 ps after repair     +15.0 ps, 396 hold cells   787 s
-``5_2_drt``     0 markers                                            4,980 s
-``6_final``     +8.1 ps                   **-46.3 ps**, TNS -2,257   
-==============  ========================  =========================  =========
+``5_1_grt``     +10.0 ps after repair     +15.0 ps, 396 hold cells    787 s
+``5_2_drt``     0 markers                                             4,980 s
+``6_final``     +8.1 ps                   **-46.3 ps**, TNS -2,257
+==============  ========================  ==========================  =========
 
 The route was slowed by the function checks and a scratch top build beside
 it. After the route, 185 endpoints missed hold at FF, all scan inputs, the

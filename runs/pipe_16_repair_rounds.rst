@@ -87,16 +87,16 @@ net under each pad, three points along each. Each trial was judged with
 ``signoff run --only ir`` of a copy of the partition's configuration that
 names the trial's database and points.
 
-=====  =========  =========  =========  ==========  ==========  ========  ========
-Trial  M7         M8         M9         SRAM M7     SRAM M5/M6  VDD       VSS
-=====  =========  =========  =========  ==========  ==========  ========  ========
-base   5.4        1.6 / 10.8 1.6 / 11.34 4.32       2.7         4.68%     3.69%
-dense  5.4        1.7 / 5.4  1.8 / 5.67 4.32        2.7         2.16%     2.02%
-d2     5.4        1.7 / 5.4  1.8 / 5.67 2.16        2.7         2.06%     1.94%
-d5     3.6        1.7 / 5.4  1.8 / 5.67 2.16        2.7         1.99%     1.90%
-d3     2.7        1.7 / 5.4  1.8 / 5.67 2.16        2.7         1.96%     1.81%
-d6     2.7        1.7 / 5.4  1.8 / 5.67 2.16        1.35        1.79%     1.64%
-=====  =========  =========  =========  ==========  ==========  ========  ========
+=====  =========  ==========  ===========  ==========  ==========  ========  ========
+Trial  M7         M8          M9           SRAM M7     SRAM M5/M6  VDD       VSS
+=====  =========  ==========  ===========  ==========  ==========  ========  ========
+base   5.4        1.6 / 10.8  1.6 / 11.34  4.32        2.7         4.68%     3.69%
+dense  5.4        1.7 / 5.4   1.8 / 5.67   4.32        2.7         2.16%     2.02%
+d2     5.4        1.7 / 5.4   1.8 / 5.67   2.16        2.7         2.06%     1.94%
+d5     3.6        1.7 / 5.4   1.8 / 5.67   2.16        2.7         1.99%     1.90%
+d3     2.7        1.7 / 5.4   1.8 / 5.67   2.16        2.7         1.96%     1.81%
+d6     2.7        1.7 / 5.4   1.8 / 5.67   2.16        1.35        1.79%     1.64%
+=====  =========  ==========  ===========  ==========  ==========  ========  ========
 
 Pitches in um; M8 and M9 as width / pitch. The base row is run pipe 15's
 sign-off. The layers' maximum width is 2.0 um, and straps of 1.0 um and

@@ -21,16 +21,16 @@ same points as trial d6.
 Stages
 ======
 
-==============  ===================================================  =========
-Stage           Figures from the stage log                           Time
-==============  ===================================================  =========
-``4_1_cts``     hold +12.5 ps in the flow's mode, 2,623 hold cells   1,346 s
-``5_1_grt``     rounds: hold -77.9 / -12.2 / +15.0 ps, slew pins     1,018 s
+==============  ====================================================  =========
+Stage           Figures from the stage log                            Time
+==============  ====================================================  =========
+``4_1_cts``     hold +12.5 ps in the flow's mode, 2,623 hold cells    1,346 s
+``5_1_grt``     rounds: hold -77.9 / -12.2 / +15.0 ps, slew pins      1,018 s
                 76 / 0 / 0; 424, 18 and 58 hold cells
-``5_2_drt``     0 markers after 7 passes (13,699 at the first), peak 4,749 s
+``5_2_drt``     0 markers after 7 passes (13,699 at the first), peak  4,749 s
                 18.4 GB
-``5_3_repair``  hold +4.67 ps in the flow's mode                     74 s
-==============  ===================================================  =========
+``5_3_repair``  hold +4.67 ps in the flow's mode                      74 s
+==============  ====================================================  =========
 
 The eco stages of both late changes and the top's views started from this
 database as soon as it was streamed.
