@@ -36,9 +36,9 @@ of the mended design at this commit.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | **SIGNOFF PASS**, 28 passed | not yet laid out on the mended RTL: its build on run pipe 17's partition (run top 18) was stopped at global route, flat clock skew 211.6 ps at SS | none | pipe 17, top 18 | 4a4ff7d, b1cf47f |
-| `eco1` | not yet built: its ECO stage on run pipe 17's partition matches the revised netlist at all 5,170 endpoints (418 cells added at the points of change) and had not finished its route at this commit | not yet built | not yet counted | | |
-| `eco2` | not yet built: its ECO stage on run pipe 17's partition had not finished at this commit | not yet built | not yet counted | | |
+| frozen | **SIGNOFF PASS**, 28 passed | not yet signed off: run top 19 (tree with each leaf kept beside the spine's register files) reached global route without overflow, top registers 508.0 to 590.7 ps at SS, and was routing at this commit | none | pipe 17, top 19 | 4a4ff7d, f349bfd |
+| `eco1` | not yet signed off: run eco 11's route stopped converging at 2,162 markers; the stage now routes the block from a new global route after a DRT-1231 stop and sweeps the change's dead inverse sums (run eco 12, routing at this commit) | not yet built | 424 added, 55 moved (run eco 11, not signed off) | eco 11, eco 12 | fe5f3e1, 9912f25 |
+| `eco2` | not yet signed off: run eco 11's route stopped converging at 814 markers and was stopped; not yet built with the new route fallback | not yet built | not yet counted | eco 11 | fe5f3e1 |
 
 The layouts of the RTL before the mends no longer describe the design, and
 their records stay in `runs/`: `qm_pipe` SIGNOFF PASS, 28 passed (run
@@ -115,8 +115,8 @@ the RTL before the mends, where the mended design has none yet.
 | Routed setup / hold slack, `qm_top` | not negative | not yet routed | | +4.2 ps SS / +6.0 ps FF (top 15, 63bc745) |
 | Static IR drop, `qm_top` | at most 1.0% | not yet measured; fed from 16 um bumps every 45.36 um, listed as a miss in `signoff/pending` | | 7.64% VDD, 7.16% VSS with 16 um bumps every 43.2 um (top 06, 67a8a2c); 0.81% VDD, 0.82% VSS only with 16 um bumps every 22.68 um (top 15, 63bc745) |
 | IR drop of both levels added (own check) | at most 3.0% | not yet measured | | 1.61% VDD, 1.57% VSS with the 22.68 um array, without the partition's drop between bumps (pipe 13, top 15, 66c9b88) |
-| Top clock slew (its own registers) | at most 60 ps at TT | not yet routed | | **91.9 ps** at 20 pins (top 15, 63bc745); leaf limit of 8: level clocks 36.1 ps at SS at global route (top 16, 1c6fbd4) |
-| Flat clock insertion / skew (own check, SS) | at most 595 ps / 100 ps | not yet measured | | 561.5 ps / **101.2 ps (FAIL)** (pipe 13, top 15, 66c9b88) |
+| Top clock slew (its own registers) | at most 60 ps at TT | not yet routed; 44.6 ps at SS at global route (scratch read of the tree stage's database) | top 19, f349bfd | **91.9 ps** at 20 pins (top 15, 63bc745); leaf limit of 8: level clocks 36.1 ps at SS at global route (top 16, 1c6fbd4) |
+| Flat clock insertion / skew (own check, SS) | at most 595 ps / 100 ps | not yet measured routed; 590.7 ps / **138.1 ps** at global route (stage estimate) | top 19, f349bfd | 561.5 ps / **101.2 ps (FAIL)** (pipe 13, top 15, 66c9b88) |
 | Flat timing, both levels in sta (own check) | not negative | not yet measured | | setup +4.2 ps, hold +3.8 ps (pipe 13, top 15, 66c9b88) |
 | Top scan shift and four-state run (own gate-level checks) | pass; damaged copies fail | four-state run on generic netlists passes, its damaged copy fails (`make xsim-top-generic`, func 07, cadffe9); routed netlists not yet run | | pass on the top 15 netlist (66c9b88) |
 | SLVT share (own check) | at most 35% | not yet measured | | 8.20% (pipe 13, top 15, 66c9b88) |
@@ -131,7 +131,7 @@ the RTL before the mends, where the mended design has none yet.
 | Coverage | at least 90% | 99.4% / 99.3% lines / branches (`qm_pipe`), 99.6% / 99.6% (`qm_top`) | func 07, 1ced688 | |
 | Mutants | | `qm_pipe` 29 of 30, control 20 of 20; `qm_top` 28 of 30, control 19 of 20 (survivors argued in the specification's verification section) | func 07, 1ced688 | |
 | Locator table fill | stated | 991 of 1,024 (minimum over 20 seeds) | model, 276f8b9 | |
-| Late changes, instances added or moved | at most 847 (3%) | not yet built on the mended partition | | `eco1` 332 added, 63 moved (eco 07); `eco2` 249 added, 2 moved (eco 09) |
+| Late changes, instances added or moved | at most 847 (3%) | `eco1` 424 added, 55 moved (route not converged, not signed off); `eco2` not yet counted | eco 11, fe5f3e1 | `eco1` 332 added, 63 moved (eco 07); `eco2` 249 added, 2 moved (eco 09) |
 
 ## Status
 
@@ -146,7 +146,8 @@ Closed:
   four-state run on generic netlists (`make xsim-top-generic`, in CI).
 - Both late changes' patches apply to the mended RTL, bench and documents.
 - The interface states the bits outside a register's fields, the fields of
-  a response flit, the enqueue sequence after a core reset, the rate of a
+  a response flit (with the data of a read answered with `error` not
+  defined), the enqueue sequence after a core reset, the rate of a
   shaped node with short waits and the weight that a refill uses; the
   specification and the integration notes state the scan chains' order
   from `scan_in[K]` through the partitions to the top's segment, with the
@@ -163,27 +164,36 @@ Closed:
   Its own scan-shift and four-state runs pass on the final netlist.
 
 Open:
-- `qm_top` has not been laid out on the mended RTL. Its build takes about
-  six hours after a partition that passes. On run pipe 17's partition
-  (run top 18, commit b1cf47f) it reached global route without overflow,
-  but its own registers' clock arrived from 491.2 to 664.2 ps at SS, a
-  flat skew of 211.6 ps against the own limit of 100 ps (109.6 ps at the
-  tree stage), so it was stopped before the route. A trial of its tree stage on the placed partition's views (run
-  top 17) read up to 220.9 ps of clock slew at SS at global route, on
-  leaves whose wires detour round the spine's register files. Its clock
-  slew (pending entry `qm_top:clocks:slew/*/TT`, sixth attempt in the
-  build) and its static IR drop at 45.36 um bumps (pending entries
-  `qm_top:ir:drop/VDD` and `drop/VSS`) are expected to miss, and so is the
-  own IR sum of both levels.
-- The late changes have not been built to the end on the mended
-  partition, and no revision top on the mended design, so the revision
-  tops' scan chains are not yet listed. Both ECO stages started on run
-  pipe 17's partition. `eco1`'s change at its points of change first
-  failed its own comparison with the revised netlist (57 endpoints of the
-  event unit), because the mended event unit sums each slice's queues a
-  second time over the inverted flags; `flow/scripts/eco1_points.tcl` now
-  joins those sums too, and all 5,170 endpoints match (418 cells added).
-  The pending entries of the revision tops mirror the frozen top's.
+- `qm_top` is not yet signed off on the mended RTL. Its build takes about
+  six hours after a partition that passes. Run top 18 (commit b1cf47f)
+  reached global route on run pipe 17's partition, but its own registers'
+  clock arrived from 491.2 to 664.2 ps at SS: leaves whose flops lay on
+  both sides of the spine's register files were routed round their south
+  ends (207.6 ps of slew), and far flops hung one stage deeper. The tree
+  stage now keeps each leaf's flops on one side of the macros, with copies
+  of the leaf buffer at the tree's depth (run top 19, commit f349bfd): at
+  global route the top's registers lay between 508.0 and 590.7 ps, with
+  the flat skew at 138.1 ps against the own limit of 100 ps. Run top 19
+  was routing at this commit. Its global-route stages read four nets of
+  the spine at 90 to 103 fF (663 um of global route within a 74 x 11 um
+  box) and a hold miss of -661.9 ps at FF at `u_pipe3/ring_out_ready`
+  that SS does not show; neither was traced to its cause, and the hold
+  stage added 3,638 hold buffers against it. Its clock slew (pending
+  entry `qm_top:clocks:slew/*/TT`) and its static IR drop at 45.36 um
+  bumps (pending entries `qm_top:ir:drop/VDD` and `drop/VSS`) are
+  expected to miss, and so is the own IR sum of both levels.
+- The late changes are not signed off on the mended partition (run
+  eco 11). Both ECO stages matched their revised netlists at every
+  endpoint, but their routes stopped with DRT-1231 and, routed again from
+  the incremental route's guides, stopped converging at 2,162 (`eco1`)
+  and 814 (`eco2`) markers in the scheduler and configuration logic. The
+  stage now routes the whole block from a new global route after such a
+  stop, and `eco1` sweeps the 112 inverse pair sums whose loads it moves
+  (561 dead cells removed with their inverters); `eco1` was being built
+  that way at this commit (run eco 12), `eco2` not yet. No revision top
+  has been built on the mended design, so the revision tops' scan chains
+  are not yet listed; the pending entries of the revision tops mirror the
+  frozen top's.
 - The supply feed of 16 um bumps every 45.36 um is a micro-bump pitch that a
   package can provide. The top met its 1.0% share only with bumps every
   22.68 um (0.81% VDD, 0.82% VSS, run top 15), and with bumps every
@@ -212,14 +222,11 @@ Open:
   `routed_edit.tcl`, because changing the stage would route the partition
   again. The mesh trials of run pipe 16 ran in a scratch session that is
   not in the tree; their settings are in the run's record, and run pipe 17
-  builds the chosen mesh in the grid stage. `eco1`'s change moves the loads
-  of the event unit's 112 inverse pair sums to new inverters but leaves
-  those OA33 cells and their input inverters in place without loads, since
-  the stage sweeps only the nets whose loads it disconnects. The stamps of the stages hash the sources by their absolute
+  builds the chosen mesh in the grid stage. The stamps of the stages hash the sources by their absolute
   paths, so a checkout at another path rebuilds every stage.
 
-Only SIGNOFF PASS is signed off. On the mended design no level is signed off
-yet; see the table above.
+Only SIGNOFF PASS is signed off. On the mended design only `qm_pipe` is
+signed off; see the tables above.
 
 ## Documents
 
