@@ -1433,7 +1433,10 @@ of the same clock, and join the scan chain after it.
 ``eco1`` keeps the frozen event, pick and pointer logic and is joined at its
 points of change. Each of the 128 event cells that sums the sendable terms
 of two queues takes, in its first term, a cell that adds both queues'
-backlog at weight 0. Beside the frozen pick, a decode of the grant slice
+backlog at weight 0. The unit sums each pair once more for its changed
+slices, as an OA33 over the inverted flags; those sums take the inverse of
+the new sums, and the OA33 cells, with the inverters that fed only them,
+are removed with the other gates that drive nothing. Beside the frozen pick, a decode of the grant slice
 selects the backlogged zero-weight queues of the granted slice, and the
 lowest of them replaces the frozen pick wherever that pick is read. The
 pointer logic reads the grant as not valid on such a grant, so the pointer
@@ -1445,7 +1448,9 @@ After either edit every endpoint of the database is compared with the
 revised netlist on the words, and for a copy also on the sources, before
 anything is placed. Every other cell is held while the new ones are
 legalized, and the usual repair, the incremental global route, the detailed
-route follow. The new loads of any net that the route leaves over the slew
+route follow. Where the router finds a pin with every access point taken
+by the wires that stay (DRT-1231), every wire is taken off and the block
+is routed again from a new global route of the whole block. The new loads of any net that the route leaves over the slew
 limit are then moved behind a buffer of their own and routed (the copy can
 hang many loads on one register, run eco 05), and the frozen flow's
 extraction, Vt swaps, fill and final stages close the stage.

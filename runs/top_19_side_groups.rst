@@ -90,3 +90,12 @@ not traced at FF; its 3,638 hold buffers against 492 in run clean 02 are
 the price of that stage's reading. The routed stages repair on extracted
 parasitics.
 
+
+Detailed route
+==============
+
+The first detailed route (``5_4_drt``) was killed by the kernel's
+out-of-memory handler 45 minutes in (18.2 GB, in its second pass after
+22,393 markers at the first), when a CI run started beside it and run
+eco 12's route; the kernel took the largest process. It was started
+again with nothing but run eco 12 beside it.

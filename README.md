@@ -36,7 +36,7 @@ of the mended design at this commit.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | **SIGNOFF PASS**, 28 passed | not yet signed off: run top 19 (tree with each leaf kept beside the spine's register files) reached global route without overflow, top registers 508.0 to 590.7 ps at SS, and was routing at this commit | none | pipe 17, top 19 | 4a4ff7d, f349bfd |
+| frozen | **SIGNOFF PASS**, 28 passed | not yet signed off: run top 19 (tree with each leaf kept beside the spine's register files) reached global route without overflow, top registers 508.0 to 590.7 ps at SS; its first detailed route was killed by the kernel's out-of-memory handler, and the second was routing at this commit | none | pipe 17, top 19 | 4a4ff7d, f349bfd |
 | `eco1` | not yet signed off: run eco 11's route stopped converging at 2,162 markers; the stage now routes the block from a new global route after a DRT-1231 stop and sweeps the change's dead inverse sums (run eco 12, routing at this commit) | not yet built | 424 added, 55 moved (run eco 11, not signed off) | eco 11, eco 12 | fe5f3e1, 9912f25 |
 | `eco2` | not yet signed off: run eco 11's route stopped converging at 814 markers and was stopped; not yet built with the new route fallback | not yet built | not yet counted | eco 11 | fe5f3e1 |
 
@@ -173,8 +173,10 @@ Open:
   stage now keeps each leaf's flops on one side of the macros, with copies
   of the leaf buffer at the tree's depth (run top 19, commit f349bfd): at
   global route the top's registers lay between 508.0 and 590.7 ps, with
-  the flat skew at 138.1 ps against the own limit of 100 ps. Run top 19
-  was routing at this commit. Its global-route stages read four nets of
+  the flat skew at 138.1 ps against the own limit of 100 ps. Run top 19's
+  first detailed route was killed by the kernel's out-of-memory handler
+  when a CI run started beside it and `eco1`'s route; the second was
+  routing at this commit. Its global-route stages read four nets of
   the spine at 90 to 103 fF (663 um of global route within a 74 x 11 um
   box) and a hold miss of -661.9 ps at FF at `u_pipe3/ring_out_ready`
   that SS does not show; neither was traced to its cause, and the hold
@@ -189,8 +191,12 @@ Open:
   and 814 (`eco2`) markers in the scheduler and configuration logic. The
   stage now routes the whole block from a new global route after such a
   stop, and `eco1` sweeps the 112 inverse pair sums whose loads it moves
-  (561 dead cells removed with their inverters); `eco1` was being built
-  that way at this commit (run eco 12), `eco2` not yet. No revision top
+  (561 dead cells removed with their inverters). Run eco 12 builds `eco1`
+  that way: its change's own route got further, stopped with DRT-1231 on
+  the same pin, and the route of the whole block from the new global route
+  read 15,677, 4,626 and 4,068 markers after its first three passes, close
+  to run eco 11's course; it was routing at this commit. `eco2` has not
+  been built again. No revision top
   has been built on the mended design, so the revision tops' scan chains
   are not yet listed; the pending entries of the revision tops mirror the
   frozen top's.
