@@ -1067,7 +1067,10 @@ unset ::QM_MODE
 read_constraints
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
-set rerouted [route_edits 1 $reports/$stage.congestion.rpt $reports/$stage.drc.rpt]
+# Both revisions' routes of their touched nets stopped with DRT-1231 after
+# two passes, 40 to 65 minutes in (runs eco 11 and eco 12), so the change
+# is routed with the whole block from the start
+set rerouted [route_edits 1 $reports/$stage.congestion.rpt $reports/$stage.drc.rpt 1]
 
 # ==============================================================================
 # Counts

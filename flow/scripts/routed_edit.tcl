@@ -125,41 +125,54 @@ proc free_touched_nets {} {
 }
 
 # The edits legalized, globally routed, and their touched nets freed and
-# routed again around the new decap; returns the count of those nets
-proc route_edits {hold congestion_report drc_report} {
+# routed again around the new decap; returns the count of those nets. With
+# whole set, every signal net is routed again from a new global route of the
+# whole block, as after a stop below.
+proc route_edits {hold congestion_report drc_report {whole 0}} {
     release_changed
     place_new_cells $hold
     global_route -end_incremental -congestion_report_file $congestion_report
     set rerouted [free_touched_nets]
     place_decaps
-    route_touched_nets $drc_report
+    if {$whole} {
+        route_whole_block $drc_report
+    } else {
+        route_touched_nets $drc_report
+    }
     return $rerouted
+}
+
+# Every signal net loses its wires and is routed again from a new global
+# route; the placement stays
+proc route_whole_block {drc_report} {
+    set freed 0
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+    }
+    puts "qm: all $freed routed nets lose their wires"
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+    global_route -congestion_report_file [file rootname $drc_report].congestion_full.rpt -verbose
+    detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
 }
 
 # A pin on a net that is routed again can find every access point taken by
 # the wires that stay (DRT-1231), on a cell that did not change. Freeing the
 # nets around the pin that the router names only moved the stop to another
-# pin (run eco 02), so after such a stop every signal net is routed again,
-# from a new global route of the whole block. Routed again from the guides
-# that the incremental route had left, both revisions of the mended
-# partition stopped converging at 2,162 and 814 violations (run eco 11):
-# the touched nets' guides had been fitted round the untouched nets.
+# pin (run eco 02), so after such a stop the whole block is routed again.
+# Routed again from the guides that the incremental route had left, both
+# revisions of the mended partition stopped converging at 2,162 and 814
+# violations (run eco 11): the touched nets' guides had been fitted round
+# the untouched nets.
 proc route_touched_nets {drc_report} {
     if {[catch {detailed_route -output_drc $drc_report -save_guide_updates -verbose 1} message]} {
         if {![string match *DRT-1231* $message]} {
             error "qm: detailed route failed: $message"
         }
-        set freed 0
-        foreach net [$::block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr freed
-            }
-        }
-        puts "qm: detailed route stopped ($message), all $freed routed nets lose their wires"
-        set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-        global_route -congestion_report_file [file rootname $drc_report].congestion_full.rpt -verbose
-        detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+        puts "qm: detailed route stopped ($message)"
+        route_whole_block $drc_report
     }
 }
 
