@@ -118,20 +118,15 @@ proc or_tree {nets} {
     return [lindex $nets 0]
 }
 
-# Sum of three-input products, three to a cell
+# Sum of three-input products, two to a cell. The partition's own netlist
+# has no AO333 (ten inputs in 0.65 to 0.70 um): 1,435 of the 2,162 route
+# violations at which run eco 11 stopped lay on or beside its 208 AO333.
 proc sum_of_products {terms} {
     set sums {}
     while {[llength $terms]} {
-        set group [lrange $terms 0 2]
-        set terms [lrange $terms 3 end]
+        set group [lrange $terms 0 1]
+        set terms [lrange $terms 2 end]
         switch [llength $group] {
-            3 {
-                lassign $group first second third
-                lappend sums [gate AO333x2_ASAP7_75t_R \
-                    A1 [lindex $first 0] A2 [lindex $first 1] A3 [lindex $first 2] \
-                    B1 [lindex $second 0] B2 [lindex $second 1] B3 [lindex $second 2] \
-                    C1 [lindex $third 0] C2 [lindex $third 1] C3 [lindex $third 2]]
-            }
             2 {
                 lassign $group first second
                 lappend sums [gate AO33x2_ASAP7_75t_R \
@@ -357,9 +352,9 @@ proc event_terms {pattern lookup} {
 # The AO33 cells of the event unit whose terms read queues' nonempty flags
 # each sum the terms (nonempty, not zero weight, positive) of two queues of
 # one slice; the unit's other AO33 cells (the rotation's masks) read no
-# queue. Its first term takes an AO333 that adds the zero-weight backlog of
-# both queues, so a slice is able to send when one of its queues of weight
-# zero holds a packet.
+# queue. An AO221 adds the zero-weight backlog of both queues to the sum and
+# takes its loads, so a slice is able to send when one of its queues of
+# weight zero holds a packet.
 set event_cells 0
 set event_queues {}
 foreach {inst term_queue} [event_terms AO33x* queue_of_nonempty] {
@@ -368,20 +363,15 @@ foreach {inst term_queue} [event_terms AO33x* queue_of_nonempty] {
     }
     set first  [dict get $term_queue A]
     set second [dict get $term_queue B]
-    set sum [gate AO333x1_ASAP7_75t_R \
-        A1 [[$inst findITerm A1] getNet] A2 [[$inst findITerm A2] getNet] A3 [[$inst findITerm A3] getNet] \
-        B1 [register_net [flag_key u_sched/u_queue_state/nonempty $first]] \
-        B2 [register_net [flag_key u_sched/u_queue_state/zero_weight $first]] \
-        B3 [register_net [flag_key u_sched/u_queue_state/zero_weight $first]] \
-        C1 [register_net [flag_key u_sched/u_queue_state/nonempty $second]] \
-        C2 [register_net [flag_key u_sched/u_queue_state/zero_weight $second]] \
-        C3 [register_net [flag_key u_sched/u_queue_state/zero_weight $second]]]
-    foreach pin {A1 A2 A3} {
-        set iterm [$inst findITerm $pin]
-        $iterm disconnect
-        $iterm connect $sum
-    }
-    set pair_sum([lsort -integer [list $first $second]]) [[$inst findITerm Y] getNet]
+    set frozen [[$inst findITerm Y] getNet]
+    set sum [gate AO221x1_ASAP7_75t_R \
+        A1 [register_net [flag_key u_sched/u_queue_state/nonempty $first]] \
+        A2 [register_net [flag_key u_sched/u_queue_state/zero_weight $first]] \
+        B1 [register_net [flag_key u_sched/u_queue_state/nonempty $second]] \
+        B2 [register_net [flag_key u_sched/u_queue_state/zero_weight $second]] \
+        C  $frozen]
+    move_loads $frozen $sum [list [[lindex $created_cells end] getName]]
+    set pair_sum([lsort -integer [list $first $second]]) $sum
     lappend event_queues $first $second
     incr event_cells
 }
