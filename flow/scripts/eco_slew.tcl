@@ -50,16 +50,13 @@ if {[llength $slow_nets] == 0} {
 # Buffers for the new loads
 # ==============================================================================
 
-remove_fillers
+# Decap gives way only around the buffers, and the gaps left take filler,
+# which has no metal. Decap placed again everywhere met the wires that stay:
+# eco2's route of three buffers read 354 violations after its first pass,
+# and its second pass stopped on a pin left without access (DRT-1231, run
+# eco 13).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
-
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend held $inst
-    }
-}
 
 set buffers {}
 foreach name $slow_nets {
@@ -92,13 +89,50 @@ foreach name $slow_nets {
     puts "qm: $name: [llength $loads] new loads behind [$buffer getName]"
 }
 
-# Every other cell is held while the buffers are legalized
-foreach inst $held {
-    $inst setPlacementStatus LOCKED
+# Decap within reach microns and rows rows of a buffer's place gives way
+proc clear_decap {buffers microns rows} {
+    set row_height [dbu 0.27]
+    set reach      [dbu $microns]
+    set cleared 0
+    foreach inst [$::block getInsts] {
+        if {![string match DECAP_* [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach buffer $buffers {
+            lassign [$buffer getLocation] x y
+            if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach
+                && [$box yMax] > $y - $rows * $row_height && [$box yMin] < $y + ($rows + 1) * $row_height} {
+                odb::dbInst_destroy $inst
+                incr cleared
+                break
+            }
+        }
+    }
+    puts "qm: $cleared decap cells cleared within $microns um and $rows rows of [llength $buffers] buffers"
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+
+# Every other cell is held while the buffers are legalized; where the
+# cleared decap leaves no room, more gives way
+foreach window {{2.0 1} {6.0 3} {18.0 9}} {
+    clear_decap $buffers {*}$window
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $buffers} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    if {!$failed} {
+        break
+    }
+    if {![string match *DPL-0036* $message] || $window eq {18.0 9}} {
+        error "qm: the slew buffers were not legalized: $message"
+    }
 }
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
 
@@ -106,8 +140,10 @@ global_route -end_incremental -congestion_report_file $reports/$stage.congestion
 # Route
 # ==============================================================================
 
-place_decaps
-detailed_route -output_drc $reports/$stage.drc.rpt -save_guide_updates -verbose 1
+filler_placement -prefix FILLER_SLEW_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+route_touched_nets $reports/$stage.drc.rpt
 
 puts "qm: $revision slew repair: [llength $buffers] buffers added"
 save_stage
