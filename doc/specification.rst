@@ -1432,13 +1432,16 @@ of the same clock, and join the scan chain after it.
 
 ``eco1`` keeps the frozen event, pick and pointer logic and is joined at its
 points of change. Each of the 128 event cells that sums the sendable terms
-of two queues takes, in its first term, a cell that adds both queues'
-backlog at weight 0. The unit sums each pair once more for its changed
+of two queues gets an AO221 that adds both queues' backlog at weight 0 to
+its output and takes its loads. The unit sums each pair once more for its changed
 slices, as an OA33 over the inverted flags; those sums take the inverse of
 the new sums, and the OA33 cells, with the inverters that fed only them,
 are removed with the other gates that drive nothing. Beside the frozen pick, a decode of the grant slice
-selects the backlogged zero-weight queues of the granted slice, and the
-lowest of them replaces the frozen pick wherever that pick is read. The
+selects the backlogged zero-weight queues of the granted slice (AO33
+cells, two products each), and the lowest of them replaces the frozen pick
+wherever that pick is read. The change uses no AO333, which the partition's
+own netlist does not use either: its ten inputs in 0.65 to 0.70 um drew
+most of the route violations of an earlier build of the change. The
 pointer logic reads the grant as not valid on such a grant, so the pointer
 stays, and a gate that it shares with other registers is copied for it. The
 frozen pick nets are found by their words with the grant valid and out of
@@ -1447,13 +1450,19 @@ reset, as the response registers load them.
 After either edit every endpoint of the database is compared with the
 revised netlist on the words, and for a copy also on the sources, before
 anything is placed. Every other cell is held while the new ones are
-legalized, and the usual repair, the incremental global route, the detailed
-route follow. Where the router finds a pin with every access point taken
-by the wires that stay (DRT-1231), every wire is taken off and the block
-is routed again from a new global route of the whole block. The new loads of any net that the route leaves over the slew
-limit are then moved behind a buffer of their own and routed (the copy can
-hang many loads on one register, run eco 05), and the frozen flow's
-extraction, Vt swaps, fill and final stages close the stage.
+legalized, and the usual repair follows. Every wire is then taken off and
+the block is routed again from a new global route of the whole block, with
+the placement kept: routed as changes among the wires that stay, after
+decap had been placed again everywhere, both revisions stopped after two
+passes on a pin left without an access point (DRT-1231). The later stages route their few new cells
+among the wires that stay, and after such a stop route the whole block in
+the same way. The new loads of any net that the route leaves over the slew
+limit are then moved behind a buffer of their own and routed among the
+wires that stay (the copy can hang many loads on one register, run
+eco 05); only the decap around the buffers gives way, and the gaps take
+filler, which has no metal, since decap placed again everywhere meets
+those wires. The frozen flow's extraction, Vt swaps, fill and final
+stages close the stage.
 
 10.1 Spare cells
 ----------------

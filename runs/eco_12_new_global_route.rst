@@ -27,6 +27,13 @@ off and the block routed globally again as a whole, without overflow
 
 The full route read 15,677 markers after its first pass, 4,626 after its
 second and 4,068 after its third, close to run eco 11's course (17,437;
-5,570; 4,884) which stopped at 2,162. It was still routing when this
-record was written; the new global route alone had not changed the course
-of the detailed route in its first three passes.
+5,570; 4,884) which stopped at 2,162. The session ended in its fourth
+pass, so the run has no result beyond those counts; the new global route
+alone had not changed the course of the detailed route in its first three
+passes.
+
+Run eco 11's 2,162 markers were then placed against the change's cells:
+1,700 lay on or within 0.3 um of an added cell, and 1,435 of them at its
+208 AO333 cells (about seven a cell, against one an AO33 and under one an
+inverter). The partition's own netlist has no AO333. Run eco 14 builds the
+change without it.

@@ -99,3 +99,43 @@ out-of-memory handler 45 minutes in (18.2 GB, in its second pass after
 22,393 markers at the first), when a CI run started beside it and run
 eco 12's route; the kernel took the largest process. It was started
 again with nothing but run eco 12 beside it.
+
+The second detailed route reached its second pass (22,393 markers after
+the first) before the session ended. In the next session the route was
+started a third time and stopped in its second pass, because the hold
+stage's database was found damaged (below).
+
+Hold stage read again
+=====================
+
+The global-route setup and hold databases were read in scratch sessions
+of one corner each, on placement estimates and on a new global route of
+the stage's own kind:
+
+=====================================  ==============================  ==============================
+Reading                                ``5_2_setup`` (before hold)     ``5_3_hold`` (after)
+=====================================  ==============================  ==============================
+SS, ``func``, placement estimates      setup +29.97 ps                 setup **-298.6 ps**
+FF, ``func``, placement estimates      hold +6.04 ps                   hold +10.64 ps
+FF, flow mode, placement estimates     hold +6.04 ps                   not read
+FF, flow mode, global route            hold **-629.8 ps** at           not read
+                                       ``u_pipe3/ring_out_ready``
+SS and FF, flow mode, placement        hold +3.35 ps; at               not read
+                                       ``u_pipe3/ring_out_ready``
+                                       +44.7 ps (FF)
+=====================================  ==============================  ==============================
+
+On the global route's parasitics the ring_clk branch
+``clknet_1_1_1_ring_clk`` read 97.1 fF, 2,225 ps of slew and 738.9 ps of
+wire delay to ``u_pipe3/ring_clk`` (arrival 882.1 ps at FF), where the
+placement estimates put that pin at 206.7 ps. The hold stage's -661.9 ps
+is that reading, and it is not a mix of corners: one corner alone shows
+it. The hold repair's own legalization moved cells by at most 0.9 um. The
+slew repair after it, on the same parasitics, found 157 long wires and put
+chains of BUFx16f on them, one legalized 68.3 um away, and six of them on
+the wheel's slot phase on its way to the buckets: the path from
+``u_shaper/u_wheel/slot_phase[0]`` to
+``u_shaper/u_buckets/g_lane[1].operand_level[20]`` arrived at 1,504.1 ps
+before the stage and at 1,903.7 ps after it (placement estimates, SS). The
+routed stages swap Vt only, which does not recover 300 ps. Run top 20
+repeats the hold stage on placement estimates.
