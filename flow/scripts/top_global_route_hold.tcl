@@ -14,16 +14,14 @@ file mkdir $reports
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -allow_congestion -congestion_iterations 30
 
-# Hold and slew are judged on placement estimates. In run top 19 the global
-# route's parasitics gave a ring_clk branch to u_pipe3 97.1 fF and 738.9 ps
-# of wire delay at FF, where the estimates put its latency at 206.7 ps, and
-# four spine nets several times the wire that their guides' box holds. This
+# Hold is judged on placement estimates. In run top 19 the global route's
+# parasitics gave a ring_clk branch to u_pipe3 97.1 fF and 738.9 ps of wire
+# delay at FF, where the estimates put its latency at 206.7 ps, and four
+# spine nets several times the wire that their guides' box holds. This
 # stage then read -661.9 ps of hold at u_pipe3 and added 3,638 buffers, and
-# its slew repair found 157 long wires and put chains of BUFx16f on them,
-# one legalized 68.3 um away: the wheel's slot phase reached the buckets'
-# operand registers 400 ps later (SS setup -298.6 ps on the estimates,
-# against +29.97 ps before the stage). The routed stages add the hold cells
-# that extraction asks for.
+# their legalization and the slew repair after them cost the wheel-to-
+# buckets paths 400 ps of setup on the estimates. The routed stages add the
+# hold cells that extraction asks for.
 estimate_parasitics -placement
 report_worst_slack -min
 
@@ -40,11 +38,11 @@ check_supplies
 # Slew after the hold buffers
 # ==============================================================================
 
-# The hold buffers change the placement. In run top 09 a net of the wheel
-# went around its SRAM after this stage, 161 um on M2 and M3, and reached
-# 0.47 ns of slew at SS in sign-off, so the slow corner's slew is repaired
-# again after the hold repair, on the estimates for the reason above.
-estimate_parasitics -placement
+# The hold buffers change the route. In run top 09 a net of the wheel went
+# around its SRAM after this stage, 161 um on M2 and M3, and reached 0.47 ns
+# of slew at SS in sign-off, so the slow corner's slew is repaired again on
+# the route that the hold repair leaves.
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(TOP_MAX_WIRE)
 detailed_placement
@@ -54,7 +52,7 @@ check_placement -verbose
 global_connect
 check_supplies
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_worst_slack -min
 report_worst_slack -max
 
