@@ -10,19 +10,11 @@ set reports $build/reports
 file mkdir $reports
 
 # The route is not kept in the database, so it is run again for the
-# incremental routes below
+# parasitics
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -allow_congestion -congestion_iterations 30
 
-# Hold is judged on placement estimates. In run top 19 the global route's
-# parasitics gave a ring_clk branch to u_pipe3 97.1 fF and 738.9 ps of wire
-# delay at FF, where the estimates put its latency at 206.7 ps, and four
-# spine nets several times the wire that their guides' box holds. This
-# stage then read -661.9 ps of hold at u_pipe3 and added 3,638 buffers, and
-# their legalization and the slew repair after them cost the wheel-to-
-# buckets paths 400 ps of setup on the estimates. The routed stages add the
-# hold cells that extraction asks for.
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_worst_slack -min
 
 # The flow's mode leaves scan_en free, so shift paths are repaired too
