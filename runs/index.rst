@@ -65,7 +65,8 @@ T17    qm_top      Far-flop groups, GRT trial             not kept  not kept    
 P16    qm_pipe     Repair rounds on global route          +4.8      0           +6.7        0       not run    not read     pipe_16_repair_rounds
 P17    qm_pipe     Dense mesh, rounds; PASS (28)          +8.6      0           +5.3        0       pass       4,621        pipe_17_dense_mesh
 T18    qm_top      On pipe 17, to global route; stopped   not read  not read    not read    0       not run    not read     top_18_dense_mesh_start
-T19    qm_top      Side groups; hold stage damaged        -298.6    not read    +10.6       0       not run    not read     top_19_side_groups
+T19    qm_top      Side groups, to global-route hold      -298.6    not read    +10.6       0       not run    not read     top_19_side_groups
+T20    qm_top      Hold stage on estimates; routed        -369.5    -17,494     -144.3      0       0 router   not read     top_20_hold_estimates
 E11    qm_pipe     eco1/eco2 on pipe 17; route stuck      not read  not read    not read    0       2,162/814  not read     eco_11_mended_partition
 E12    qm_pipe     eco1, new global route; session end    not read  not read    not read    0       not run    not read     eco_12_new_global_route
 =====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================

@@ -138,4 +138,7 @@ the wheel's slot phase on its way to the buckets: the path from
 ``u_shaper/u_buckets/g_lane[1].operand_level[20]`` arrived at 1,504.1 ps
 before the stage and at 1,903.7 ps after it (placement estimates, SS). The
 routed stages swap Vt only, which does not recover 300 ps. Run top 20
-repeats the hold stage on placement estimates.
+repeated the hold stage on placement estimates, and its route showed the
+global route's reading of the ring_clk branch to be the route's own: the
+branch runs from the spine to the partitions' ring_clk pins on their south
+edge.

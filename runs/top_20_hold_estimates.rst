@@ -50,3 +50,47 @@ at FF at +32.34 ps of hold.
 
 Detailed route
 ==============
+
+The route converged in eight passes (18,223; 3,068; 2,219; 106; 3; 1; 1;
+0 violations) in 2 hours 30 minutes at eight threads, peak 19.6 GB; the
+first pass of run top 19's database had read 22,393.
+
+Routed timing
+=============
+
+The Vt swap stage (``5_5_swap``) read the extracted route at -500.51 ps of
+setup and -219.11 ps of hold (both corners in one session), made 2,431
+setup swaps and left -369.49 ps. Sessions of one corner on its database
+with the route's SPEF:
+
+======================  ==============================================================
+Reading                 Worst
+======================  ==============================================================
+SS, ``func``, setup     **-369.5 ps**, ``u_shaper/u_wheel/slot_phase[0]`` to
+                        ``u_shaper/u_buckets/g_lane[1].operand_level[17]``; 12 of the
+                        worst endpoints are the buckets' operand registers
+FF, flow mode, hold     **-144.3 ps**, ``u_pipe2/ring_out_data[53]`` to
+                        ``u_pipe3/ring_in_data[53]`` (ring_clk); -8.2 ps on the
+                        top's own scan inputs (clk)
+======================  ==============================================================
+
+The setup path loses 629.5 ps on one net, ``u_shaper/u_buckets/_12103_``:
+a BUFx3 at x = 276.8 um drives ten loads from x = 246 to 353 um along
+y = 173 to 179 um, 62.2 fF routed on the thin layers. No macro stands
+between them. On placement estimates the same path met setup with about
+100 ps to spare.
+
+The ring_clk branch ``clknet_1_1_1_ring_clk`` runs from its buffer at
+(307.4, 158.8) um in the spine to the ring_clk pins of ``u_pipe2`` and
+``u_pipe3``, which stand on the partitions' south edge at y = 6.5 um. Its
+97.1 fF and 738.9 ps on the global route (run top 19) were the route's
+own. The hold stage's reading there was real, and the change of this run
+rested on a wrong reading of it. The stages after the Vt swaps were
+stopped; commit d39c9a2 returns the hold stage to the global route's
+parasitics.
+
+Left for the next build: the partitions' ring_clk pins face away from the
+spine, so the top's ring_clk branches cross the partitions' height; and
+the buckets' wide nets need buffering on the global route's parasitics
+without the long BUFx16f chains that run top 19's slew repair made.
+
