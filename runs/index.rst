@@ -69,6 +69,8 @@ T19    qm_top      Side groups, to global-route hold      -298.6    not read    
 T20    qm_top      Hold stage on estimates; routed        -369.5    -17,494     -144.3      0       0 router   not read     top_20_hold_estimates
 E11    qm_pipe     eco1/eco2 on pipe 17; route stuck      not read  not read    not read    0       2,162/814  not read     eco_11_mended_partition
 E12    qm_pipe     eco1, new global route; session end    not read  not read    not read    0       not run    not read     eco_12_new_global_route
+E13    qm_pipe     eco2 whole route; slew stage stopped   +6.7      not read    +11.1       0       0 router   not read     eco_13_whole_route
+E14    qm_pipe     eco1 without AO333; FAIL (hold, slew)  not read  not read    -90.0       0       0 router   not read     eco_14_no_ao333
 =====  ==========  =====================================  ========  ==========  ==========  ======  =========  ===========  ======================
 
 The runs of the testbench and its function checks are listed below. Each

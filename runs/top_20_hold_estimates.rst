@@ -89,6 +89,14 @@ rested on a wrong reading of it. The stages after the Vt swaps were
 stopped; commit d39c9a2 returns the hold stage to the global route's
 parasitics.
 
+.. image:: qm_top_20_routed.png
+
+The routed top after the Vt swaps (``make -f flow/qm_top.mk TOP_INNER=1
+picture-top TOP_PICTURE=5_5_swap``): the buckets (red) fill the spine's
+centre between the wheel's register files (grey, west) and the node
+tables' (grey, east); the partitions' port buffers stand along their south
+edge.
+
 Left for the next build: the partitions' ring_clk pins face away from the
 spine, so the top's ring_clk branches cross the partitions' height; and
 the buckets' wide nets need buffering on the global route's parasitics

@@ -15,13 +15,13 @@ locator match and configuration logic between the four locator ways in the
 west, the queue state, deficit unit and WDRR pick around the queue-state
 memories in the east.
 
-![qm_top routed, cells coloured by unit](runs/qm_top_routed.png)
+![qm_top routed, cells coloured by unit](runs/qm_top_20_routed.png)
 
-The routed top of run top 15, laid out from the RTL before the mends (the
-mended top has not yet been routed): the four partitions (grey) on the
-south strip, the shaper's buckets, charge pipe, wheel and queues in the
-spine above them, with the wheel's register files west of the centre
-cluster and the node tables' east of it.
+The routed top of run top 20, the mended RTL, after its Vt swaps and not
+signed off: the four partitions (grey) on the south strip, the shaper's
+buckets (red), charge pipe, wheel and queues in the spine above them, with
+the wheel's register files west of the centre and the node tables' east
+of it.
 
 ## Revisions
 
@@ -36,9 +36,9 @@ of the mended design at this commit.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | **SIGNOFF PASS**, 28 passed | not yet signed off: run top 19 (tree with each leaf kept beside the spine's register files) reached global route without overflow, top registers 508.0 to 590.7 ps at SS; its first detailed route was killed by the kernel's out-of-memory handler, and the second was routing at this commit | none | pipe 17, top 19 | 4a4ff7d, f349bfd |
-| `eco1` | not yet signed off: run eco 11's route stopped converging at 2,162 markers; the stage now routes the block from a new global route after a DRT-1231 stop and sweeps the change's dead inverse sums (run eco 12, routing at this commit) | not yet built | 424 added, 55 moved (run eco 11, not signed off) | eco 11, eco 12 | fe5f3e1, 9912f25 |
-| `eco2` | not yet signed off: run eco 11's route stopped converging at 814 markers and was stopped; not yet built with the new route fallback | not yet built | not yet counted | eco 11 | fe5f3e1 |
+| frozen | **SIGNOFF PASS**, 28 passed | not signed off: run top 20 routed the mended top to 0 markers, and its extracted route read setup -369.5 ps at SS (one 106 um net of the buckets on thin layers) and ring_clk hold -144.3 ps at FF (the ring_clk branch from the spine to the partitions' pins on their south edge); its later stages were stopped | none | pipe 17, top 20 | 4a4ff7d, b6a3f6f |
+| `eco1` | **SIGNOFF FAIL**: route converged (0 markers) without AO333 cells, but hold misses at scan inputs of `u_config` (worst -90.0 ps at FF) and 29 slew pins over 0.32 ns at SS; the whole-block route rerouted the clock tree too, and the stage has no hold repair after it | not yet built | 472 added, 41 moved | eco 14 | e82ec3d |
+| `eco2` | not signed off: route converged (0 markers, run eco 13); its slew stage's three buffers were being routed at this commit after a DRT-1231 stop of the stage's earlier form; the clock tree was rerouted as in `eco1` | not yet built | 246 added, 3 moved (and 3 slew buffers) | eco 13 | b8e3065, e82ec3d |
 
 The layouts of the RTL before the mends no longer describe the design, and
 their records stay in `runs/`: `qm_pipe` SIGNOFF PASS, 28 passed (run
@@ -112,10 +112,10 @@ the RTL before the mends, where the mended design has none yet.
 | Partition scan shift and four-state run (own gate-level checks) | pass; damaged copies fail | pass (chains of 540 and 541 flops on `clk`, 117 on `ring_clk`); both damaged copies fail | pipe 17, 4a4ff7d | pass (pipe 13, 1e148d0) |
 | `signoff run signoff/qm_top.toml` | SIGNOFF PASS | not yet run | | **SIGNOFF OPEN**, 28 passed, open on clock slew (top 15, 63bc745) |
 | Top die | at most 115,800 um2 (goal) | 551.664 x 201.960 um = 111,414 um2 (same floorplan) | top 11, 41aa471 | |
-| Routed setup / hold slack, `qm_top` | not negative | not yet routed | | +4.2 ps SS / +6.0 ps FF (top 15, 63bc745) |
+| Routed setup / hold slack, `qm_top` | not negative | **-369.5 ps** SS / **-144.3 ps** FF (extracted route after the Vt swaps, one corner a session; not sign-off) | top 20, b6a3f6f | +4.2 ps SS / +6.0 ps FF (top 15, 63bc745) |
 | Static IR drop, `qm_top` | at most 1.0% | not yet measured; fed from 16 um bumps every 45.36 um, listed as a miss in `signoff/pending` | | 7.64% VDD, 7.16% VSS with 16 um bumps every 43.2 um (top 06, 67a8a2c); 0.81% VDD, 0.82% VSS only with 16 um bumps every 22.68 um (top 15, 63bc745) |
 | IR drop of both levels added (own check) | at most 3.0% | not yet measured | | 1.61% VDD, 1.57% VSS with the 22.68 um array, without the partition's drop between bumps (pipe 13, top 15, 66c9b88) |
-| Top clock slew (its own registers) | at most 60 ps at TT | not yet routed; 44.6 ps at SS at global route (scratch read of the tree stage's database) | top 19, f349bfd | **91.9 ps** at 20 pins (top 15, 63bc745); leaf limit of 8: level clocks 36.1 ps at SS at global route (top 16, 1c6fbd4) |
+| Top clock slew (its own registers) | at most 60 ps at TT | routed: worst leaf 69.7 ps at SS after one leaf's swap to SLVT (the Vt stage's reading; TT not read) | top 20, b6a3f6f | **91.9 ps** at 20 pins (top 15, 63bc745); leaf limit of 8: level clocks 36.1 ps at SS at global route (top 16, 1c6fbd4) |
 | Flat clock insertion / skew (own check, SS) | at most 595 ps / 100 ps | not yet measured routed; 590.7 ps / **138.1 ps** at global route (stage estimate) | top 19, f349bfd | 561.5 ps / **101.2 ps (FAIL)** (pipe 13, top 15, 66c9b88) |
 | Flat timing, both levels in sta (own check) | not negative | not yet measured | | setup +4.2 ps, hold +3.8 ps (pipe 13, top 15, 66c9b88) |
 | Top scan shift and four-state run (own gate-level checks) | pass; damaged copies fail | four-state run on generic netlists passes, its damaged copy fails (`make xsim-top-generic`, func 07, cadffe9); routed netlists not yet run | | pass on the top 15 netlist (66c9b88) |
@@ -131,7 +131,7 @@ the RTL before the mends, where the mended design has none yet.
 | Coverage | at least 90% | 99.4% / 99.3% lines / branches (`qm_pipe`), 99.6% / 99.6% (`qm_top`) | func 07, 1ced688 | |
 | Mutants | | `qm_pipe` 29 of 30, control 20 of 20; `qm_top` 28 of 30, control 19 of 20 (survivors argued in the specification's verification section) | func 07, 1ced688 | |
 | Locator table fill | stated | 991 of 1,024 (minimum over 20 seeds) | model, 276f8b9 | |
-| Late changes, instances added or moved | at most 847 (3%) | `eco1` 424 added, 55 moved (route not converged, not signed off); `eco2` not yet counted | eco 11, fe5f3e1 | `eco1` 332 added, 63 moved (eco 07); `eco2` 249 added, 2 moved (eco 09) |
+| Late changes, instances added or moved | at most 847 (3%) | `eco1` 472 added, 41 moved (`frozen` passed in sign-off); `eco2` 246 added, 3 moved, and 3 slew buffers | eco 14, e82ec3d; eco 13, b8e3065 | `eco1` 332 added, 63 moved (eco 07); `eco2` 249 added, 2 moved (eco 09) |
 
 ## Status
 
@@ -164,42 +164,52 @@ Closed:
   Its own scan-shift and four-state runs pass on the final netlist.
 
 Open:
-- `qm_top` is not yet signed off on the mended RTL. Its build takes about
-  six hours after a partition that passes. Run top 18 (commit b1cf47f)
-  reached global route on run pipe 17's partition, but its own registers'
-  clock arrived from 491.2 to 664.2 ps at SS: leaves whose flops lay on
-  both sides of the spine's register files were routed round their south
-  ends (207.6 ps of slew), and far flops hung one stage deeper. The tree
-  stage now keeps each leaf's flops on one side of the macros, with copies
-  of the leaf buffer at the tree's depth (run top 19, commit f349bfd): at
-  global route the top's registers lay between 508.0 and 590.7 ps, with
-  the flat skew at 138.1 ps against the own limit of 100 ps. Run top 19's
-  first detailed route was killed by the kernel's out-of-memory handler
-  when a CI run started beside it and `eco1`'s route; the second was
-  routing at this commit. Its global-route stages read four nets of
-  the spine at 90 to 103 fF (663 um of global route within a 74 x 11 um
-  box) and a hold miss of -661.9 ps at FF at `u_pipe3/ring_out_ready`
-  that SS does not show; neither was traced to its cause, and the hold
-  stage added 3,638 hold buffers against it. Its clock slew (pending
-  entry `qm_top:clocks:slew/*/TT`) and its static IR drop at 45.36 um
-  bumps (pending entries `qm_top:ir:drop/VDD` and `drop/VSS`) are
-  expected to miss, and so is the own IR sum of both levels.
-- The late changes are not signed off on the mended partition (run
-  eco 11). Both ECO stages matched their revised netlists at every
-  endpoint, but their routes stopped with DRT-1231 and, routed again from
-  the incremental route's guides, stopped converging at 2,162 (`eco1`)
-  and 814 (`eco2`) markers in the scheduler and configuration logic. The
-  stage now routes the whole block from a new global route after such a
-  stop, and `eco1` sweeps the 112 inverse pair sums whose loads it moves
-  (561 dead cells removed with their inverters). Run eco 12 builds `eco1`
-  that way: its change's own route got further, stopped with DRT-1231 on
-  the same pin, and the route of the whole block from the new global route
-  read 15,677, 4,626 and 4,068 markers after its first three passes, close
-  to run eco 11's course; it was routing at this commit. `eco2` has not
-  been built again. No revision top
-  has been built on the mended design, so the revision tops' scan chains
-  are not yet listed; the pending entries of the revision tops mirror the
-  frozen top's.
+- `qm_top` is not yet signed off on the mended RTL. Run top 20 (files of
+  commit b6a3f6f on run top 19's global-route setup database) routed it
+  to 0 markers in eight passes. Its extracted route, after 2,431 Vt swaps,
+  read setup -369.5 ps at SS and hold -144.3 ps at FF, so its later stages
+  were stopped:
+  - The setup misses end at the buckets' operand registers. One net,
+    `u_shaper/u_buckets/_12103_`, a BUFx3 with ten loads spread over
+    106 um, took 629.5 ps on thin layers; placement estimates had put the
+    same path 100 ps inside the limit.
+  - The hold misses are on the ring between `u_pipe2` and `u_pipe3`. Their
+    ring_clk branch runs from its buffer in the spine to the partitions'
+    ring_clk pins on their south edge, 150 um below.
+  - Run top 20 had judged the global-route hold stage on placement
+    estimates, after run top 19's stage read -661.9 ps of hold at
+    `u_pipe3/ring_out_ready` on the global route's parasitics and added
+    3,638 hold buffers. Run top 20's route showed that reading to be the
+    route's own, and commit d39c9a2 returns the stage to those parasitics.
+  - Next: clock pins of the partitions that face the spine, or ring_clk
+    buffers beside them; and buffering of the buckets' wide nets that does
+    not make run top 19's long BUFx16f chains.
+  - Its clock slew (pending entry `qm_top:clocks:slew/*/TT`) and its
+    static IR drop at 45.36 um bumps (pending entries `qm_top:ir:drop/VDD`
+    and `drop/VSS`) are expected to miss, and so is the own IR sum of both
+    levels.
+- The late changes are not signed off on the mended partition.
+  - The ECO stage now routes the change with the whole block from a new
+    global route (commit b8e3065). Routed among the wires that stay, both
+    revisions had stopped with DRT-1231 after two passes.
+  - `eco1` (run eco 14) is built without AO333 cells: 1,435 of the 2,162
+    markers at which run eco 11 stopped lay at its 208 AO333, a cell that
+    the partition's own netlist does not use. Its route converged to 0
+    markers. `signoff run` then failed on hold at scan inputs of
+    `u_config` (123 endpoints at FF, worst -90.0 ps) and on slew (29 pins
+    over 0.32 ns at SS, worst 0.446 ns). The whole-block route takes the
+    clock tree's wires off too, and the stage has no hold repair after its
+    route. Next: keep the clock nets' wires through that route, and
+    repair hold and slew on the routed change.
+  - `eco2` (run eco 13) routed to 0 markers. Its slew stage put three
+    buffers on nets with new loads. Decap placed again everywhere met the
+    wires that stay, and the route stopped with DRT-1231. The stage now
+    clears decap only around the buffers (commit e82ec3d), and that route
+    was running at this commit. The clock tree was rerouted as in `eco1`,
+    so the same misses are expected.
+  - No revision top has been built on the mended design, so the revision
+    tops' scan chains are not yet listed; the pending entries of the
+    revision tops mirror the frozen top's.
 - The supply feed of 16 um bumps every 45.36 um is a micro-bump pitch that a
   package can provide. The top met its 1.0% share only with bumps every
   22.68 um (0.81% VDD, 0.82% VSS, run top 15), and with bumps every
