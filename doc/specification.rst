@@ -1460,9 +1460,8 @@ the same way. The new loads of any net that the route leaves over the slew
 limit are then moved behind a buffer of their own and routed among the
 wires that stay (the copy can hang many loads on one register, run
 eco 05); only the decap around the buffers gives way, and the gaps take
-filler, which has no metal, since decap placed again everywhere meets
-those wires. The frozen flow's extraction, Vt swaps, fill and final
-stages close the stage.
+filler, which has no metal. The frozen flow's extraction, Vt swaps, fill
+and final stages close the stage.
 
 10.1 Spare cells
 ----------------

@@ -61,12 +61,19 @@ violations after the first pass and 280 after the second, then::
 
     [ERROR DRT-1231] Pin u_loc_match/d3_way_flex\[2\]$_DFF_P_/SI does not have access point
 
-The stage took 3,236 s to that stop. The decap placed again met the wires
-that stay, as the top's routed change had found in run top 12 before it
-cleared decap only around its new cells. Commit e82ec3d does the same in
+The stage took 3,236 s to that stop. The top's routed change had met such
+a stop in run top 12, where decap placed again everywhere met the wires
+that stay, and cleared decap only around its new cells after it. Commit
+e82ec3d does the same in
 the slew stage: decap within 2 um and one row of each buffer gives way
 (wider if the buffers find no room), the gaps take filler, which has no
 metal, and the route goes through the fallback that routes the whole block
 after a DRT-1231 stop. A scratch run of the new stage on the routed
 database cleared 74 decap cells, moved the buffers at most 1.4 um and
 placed 114 filler cells.
+
+The stage was run again with commit e82ec3d. Its route read 336
+violations after the first pass and 282 after the second, about as many
+as before, so decap placed again was not their cause, or not the only
+one. The route was still running when this record was written; its
+violation report is written at its end, and the cause is not yet known.

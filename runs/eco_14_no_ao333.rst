@@ -58,7 +58,10 @@ Sign-off
 ========
 
 ``signoff run signoff/qm_pipe_eco1.toml -j 4`` (logs in
-build/signoff/qm_pipe_eco1):
+build/signoff/qm_pipe_eco1), 2,568 s::
+
+    SIGNOFF FAIL qm_pipe-eco1 (not signed off): 27 passed; failed: slack, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
 
 - ``frozen``, ``equiv``, ``lvs``, ``crossings``, ``grid``, ``parasitics``,
   ``corners`` and the other early items passed: the change stays within
@@ -70,10 +73,24 @@ build/signoff/qm_pipe_eco1):
   ``u_config/place6265/A`` at 0.446 ns), 11 at TT and FF in
   ``u_loc_match`` (0.34 to 0.37 ns).
 
+- ``record`` failed because the revision's figures in runs/signoff.csv
+  are those of run eco 07, before the mends (cell area 4,489.8 against
+  4,642 um2, cells changed 395 against 513), and two bench figures are
+  not in the file. The run was not recorded, since it did not pass.
+- ``mutants`` passed with two survivors of the revision's bench listed:
+  ``u_sched.u_deficit.request[2]`` stuck at 1 (``qm_deficit.sv`` line 293)
+  and ``u_sched.u_queue_state.zero_weight[133]`` stuck at 0 in the event
+  unit's sendable logic (``qm_event.sv`` line 24). Neither has a better
+  test yet.
+
 The whole-block route took the wires of the clock tree off with every
 other net's and routed them again from a new global route, so the skews
 and wires for which the partition's own stages had repaired hold and slew
-(run pipe 17: +5.3 ps of hold, no slew over) no longer hold. The ECO stage
+(run pipe 17: +5.3 ps of hold, no slew over) no longer hold. In the worst
+hold path the capture clock's branch
+``clknet_0_u_config/gen_short[6].entry_clk`` carried 50.4 fF at FF, against
+32.2 fF in run pipe 17's sign-off, and the next clock buffer's stage took
+129.7 ps: the capture flop's clock came 124 ps after the launch flop's. The ECO stage
 has no hold repair after its route. The next build keeps the clock nets'
 wires through the whole-block route and repairs hold and slew on the
 routed change.

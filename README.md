@@ -37,8 +37,8 @@ of the mended design at this commit.
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
 | frozen | **SIGNOFF PASS**, 28 passed | not signed off: run top 20 routed the mended top to 0 markers, and its extracted route read setup -369.5 ps at SS (one 106 um net of the buckets on thin layers) and ring_clk hold -144.3 ps at FF (the ring_clk branch from the spine to the partitions' pins on their south edge); its later stages were stopped | none | pipe 17, top 20 | 4a4ff7d, b6a3f6f |
-| `eco1` | **SIGNOFF FAIL**: route converged (0 markers) without AO333 cells, but hold misses at scan inputs of `u_config` (worst -90.0 ps at FF) and 29 slew pins over 0.32 ns at SS; the whole-block route rerouted the clock tree too, and the stage has no hold repair after it | not yet built | 472 added, 41 moved | eco 14 | e82ec3d |
-| `eco2` | not signed off: route converged (0 markers, run eco 13); its slew stage's three buffers were being routed at this commit after a DRT-1231 stop of the stage's earlier form; the clock tree was rerouted as in `eco1` | not yet built | 246 added, 3 moved (and 3 slew buffers) | eco 13 | b8e3065, e82ec3d |
+| `eco1` | **SIGNOFF FAIL**, 27 passed, failed slack, electrical and record: route converged (0 markers) without AO333 cells, but hold misses at scan inputs of `u_config` (worst -90.0 ps at FF) and 29 slew pins over 0.32 ns at SS; the whole-block route rerouted the clock tree too, and the stage has no hold repair after it | not yet built | 472 added, 41 moved | eco 14 | e82ec3d |
+| `eco2` | not signed off: route converged (0 markers, run eco 13); the route of its slew stage's three buffers stopped with DRT-1231, and again read about 300 violations after two passes with decap cleared only around them (running at this commit); the clock tree was rerouted as in `eco1` | not yet built | 246 added, 3 moved (and 3 slew buffers) | eco 13 | b8e3065, e82ec3d |
 
 The layouts of the RTL before the mends no longer describe the design, and
 their records stay in `runs/`: `qm_pipe` SIGNOFF PASS, 28 passed (run
@@ -202,11 +202,13 @@ Open:
     route. Next: keep the clock nets' wires through that route, and
     repair hold and slew on the routed change.
   - `eco2` (run eco 13) routed to 0 markers. Its slew stage put three
-    buffers on nets with new loads. Decap placed again everywhere met the
-    wires that stay, and the route stopped with DRT-1231. The stage now
-    clears decap only around the buffers (commit e82ec3d), and that route
-    was running at this commit. The clock tree was rerouted as in `eco1`,
-    so the same misses are expected.
+    buffers on nets with new loads, and their route among the wires that
+    stay read about 300 violations after each of its first two passes
+    and stopped with DRT-1231. With decap cleared only around the buffers
+    (commit e82ec3d) the route read 336 and 282 violations after its first
+    two passes, about as many, and was still running at this commit; the
+    cause of those violations is not yet known. The clock tree was
+    rerouted as in `eco1`, so the same misses are expected.
   - No revision top has been built on the mended design, so the revision
     tops' scan chains are not yet listed; the pending entries of the
     revision tops mirror the frozen top's.
@@ -233,7 +235,11 @@ Open:
   walk; the top's `5_5_swap` stage and the partition's routed repair
   (`5_3_repair`) read the SRAM-flavour library after their first
   constraints (the partition's new `5_4_hold` stage reads it first);
-  mutant survivors are argued in the specification. The decap list of the
+  mutant survivors are argued in the specification. The `eco1` revision's
+  bench leaves two mutants alive in run eco 14's sign-off
+  (`u_sched.u_deficit.request[2]` stuck at 1, and
+  `u_sched.u_queue_state.zero_weight[133]` stuck at 0 in the event unit),
+  and neither has a better test yet. The decap list of the
   partition's route stage (`detail_route.tcl`) repeats that of
   `routed_edit.tcl`, because changing the stage would route the partition
   again. The mesh trials of run pipe 16 ran in a scratch session that is
