@@ -139,6 +139,6 @@ the wheel's slot phase on its way to the buckets: the path from
 before the stage and at 1,903.7 ps after it (placement estimates, SS). The
 routed stages swap Vt only, which does not recover 300 ps. Run top 20
 repeated the hold stage on placement estimates, and its route showed the
-global route's reading of the ring_clk branch to be the route's own: the
-branch runs from the spine to the partitions' ring_clk pins on their south
-edge.
+global route's reading of the ring_clk branch to be the route's own: one
+leaf net serves the ring_clk pins of ``u_pipe2`` and ``u_pipe3``, 13.6 and
+122.8 um from its buffer.

@@ -80,13 +80,16 @@ y = 173 to 179 um, 62.2 fF routed on the thin layers. No macro stands
 between them. On placement estimates the same path met setup with about
 100 ps to spare.
 
-The ring_clk branch ``clknet_1_1_1_ring_clk`` runs from its buffer at
-(307.4, 158.8) um in the spine to the ring_clk pins of ``u_pipe2`` and
-``u_pipe3``, which stand on the partitions' south edge at y = 6.5 um. Its
-97.1 fF and 738.9 ps on the global route (run top 19) were the route's
-own. The hold stage's reading there was real, and the change of this run
-rested on a wrong reading of it. The stages after the Vt swaps were
-stopped; commit d39c9a2 returns the hold stage to the global route's
+The ring_clk leaf ``clknet_1_1_1_ring_clk`` runs from its buffer at
+(307.7, 158.8) um in the spine to the ring_clk pins of ``u_pipe2`` and
+``u_pipe3`` on the partitions' north edges, at x = 294.4 um (13.6 um away)
+and x = 430.5 um (122.8 um away); the tree routes leaf nets on the thin
+layers like signal nets. Its 97.1 fF and 738.9 ps on the global route
+(run top 19) were the route's own, and the pins' distances from the
+buffer give the skew behind the hold misses from ``u_pipe2`` to
+``u_pipe3``. The hold stage's reading there was real, and the change of
+this run rested on a wrong reading of it. The stages after the Vt swaps
+were stopped; commit d39c9a2 returns the hold stage to the global route's
 parasitics.
 
 .. image:: qm_top_20_routed.png
@@ -94,11 +97,11 @@ parasitics.
 The routed top after the Vt swaps (``make -f flow/qm_top.mk TOP_INNER=1
 picture-top TOP_PICTURE=5_5_swap``): the buckets (red) fill the spine's
 centre between the wheel's register files (grey, west) and the node
-tables' (grey, east); the partitions' port buffers stand along their south
-edge.
+tables' (grey, east); the cells below the partitions are the top's
+buffers of the pipe ports on the die's south edge.
 
-Left for the next build: the partitions' ring_clk pins face away from the
-spine, so the top's ring_clk branches cross the partitions' height; and
-the buckets' wide nets need buffering on the global route's parasitics
+Left for the next build: a ring_clk leaf of its own for each partition's
+pin, beside it, in place of one leaf for two partitions 136 um apart; and
+buffering of the buckets' wide nets on the global route's parasitics
 without the long BUFx16f chains that run top 19's slew repair made.
 

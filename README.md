@@ -36,7 +36,7 @@ of the mended design at this commit.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | **SIGNOFF PASS**, 28 passed | not signed off: run top 20 routed the mended top to 0 markers, and its extracted route read setup -369.5 ps at SS (one 106 um net of the buckets on thin layers) and ring_clk hold -144.3 ps at FF (the ring_clk branch from the spine to the partitions' pins on their south edge); its later stages were stopped | none | pipe 17, top 20 | 4a4ff7d, b6a3f6f |
+| frozen | **SIGNOFF PASS**, 28 passed | not signed off: run top 20 routed the mended top to 0 markers, and its extracted route read setup -369.5 ps at SS (one 106 um net of the buckets on thin layers) and ring_clk hold -144.3 ps at FF (one ring_clk leaf for the pins of two partitions, 13.6 and 122.8 um from its buffer); its later stages were stopped | none | pipe 17, top 20 | 4a4ff7d, b6a3f6f |
 | `eco1` | **SIGNOFF FAIL**, 27 passed, failed slack, electrical and record: route converged (0 markers) without AO333 cells, but hold misses at scan inputs of `u_config` (worst -90.0 ps at FF) and 29 slew pins over 0.32 ns at SS; the whole-block route rerouted the clock tree too, and the stage has no hold repair after it | not yet built | 472 added, 41 moved | eco 14 | e82ec3d |
 | `eco2` | not signed off: route converged (0 markers, run eco 13); the route of its slew stage's three buffers stopped with DRT-1231, and again read about 300 violations after two passes with decap cleared only around them (running at this commit); the clock tree was rerouted as in `eco1` | not yet built | 246 added, 3 moved (and 3 slew buffers) | eco 13 | b8e3065, e82ec3d |
 
@@ -173,17 +173,17 @@ Open:
     `u_shaper/u_buckets/_12103_`, a BUFx3 with ten loads spread over
     106 um, took 629.5 ps on thin layers; placement estimates had put the
     same path 100 ps inside the limit.
-  - The hold misses are on the ring between `u_pipe2` and `u_pipe3`. Their
-    ring_clk branch runs from its buffer in the spine to the partitions'
-    ring_clk pins on their south edge, 150 um below.
+  - The hold misses are on the ring between `u_pipe2` and `u_pipe3`. One
+    ring_clk leaf net serves both partitions' ring_clk pins, 13.6 and
+    122.8 um from its buffer, on thin layers.
   - Run top 20 had judged the global-route hold stage on placement
     estimates, after run top 19's stage read -661.9 ps of hold at
     `u_pipe3/ring_out_ready` on the global route's parasitics and added
     3,638 hold buffers. Run top 20's route showed that reading to be the
     route's own, and commit d39c9a2 returns the stage to those parasitics.
-  - Next: clock pins of the partitions that face the spine, or ring_clk
-    buffers beside them; and buffering of the buckets' wide nets that does
-    not make run top 19's long BUFx16f chains.
+  - Next: a ring_clk leaf of its own beside each partition's pin; and
+    buffering of the buckets' wide nets that does not make run top 19's
+    long BUFx16f chains.
   - Its clock slew (pending entry `qm_top:clocks:slew/*/TT`) and its
     static IR drop at 45.36 um bumps (pending entries `qm_top:ir:drop/VDD`
     and `drop/VSS`) are expected to miss, and so is the own IR sum of both
