@@ -189,12 +189,17 @@ proc macro_blocks {x0 y0 x1 y1 boxes} {
     return 1
 }
 
-# The flops of each clock buffer are joined into groups: two flops join
-# when they lie within link_um of each other and no macro stands between
-# them. The group nearest the buffer stays on it, with every other group
-# that lies within reach_um of it and that no macro separates from it. Each
-# remaining group gets a copy of the buffer at its centre, fed from the
-# buffer's own input net, so that its flops keep the tree's depth.
+# The sinks of each clock buffer (flops, and the partitions' clock pins)
+# are joined into groups: two sinks join when they lie within link_um of
+# each other and no macro stands between them. The group nearest the buffer
+# stays on it, with every other group that lies within reach_um of it and
+# that no macro separates from it. Each remaining group gets a copy of the
+# buffer at its centre, fed from the buffer's own input net, so that its
+# sinks keep the tree's depth. A partition's pin lies on the partition's
+# widened box, so it always stands alone and gets a buffer beside it: in run
+# top 20 one ring_clk leaf served the pins of u_pipe2 and u_pipe3, 13.6 and
+# 122.8 um from its buffer, on the thin layers that leaf nets take, and
+# the ring between them missed hold by 144 ps at FF.
 proc split_leaves {reach_um link_um halo_um} {
     set block [current_block]
     set reach [dbu $reach_um]
@@ -217,22 +222,29 @@ proc split_leaves {reach_um link_um halo_um} {
     set copies 0
     set moved 0
     foreach inst $buffers {
-        set flops {}
+        # Clock pins of flops, and the partitions' clock pins at the pin
+        # itself; the SRAMs' clock pins stay where join_clock_pins hung them
+        set sinks  {}
+        set points {}
         foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
             set sink [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_flop $sink]} {
-                lappend flops $sink
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[is_flop $sink]} {
+                lappend sinks  $iterm
+                lappend points [$sink getLocation]
+            } elseif {[[$sink getMaster] getName] eq "qm_pipe"} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks  $iterm
+                lappend points [list $x $y]
             }
         }
-        set count [llength $flops]
+        set count [llength $sinks]
         if {$count == 0} {
             continue
         }
-        set points {}
-        foreach flop $flops {
-            lappend points [$flop getLocation]
-        }
-        # Groups by union-find over the flops
+        # Groups by union-find over the sinks
         for {set i 0} {$i < $count} {incr i} {
             set parent($i) $i
         }
@@ -312,20 +324,20 @@ proc split_leaves {reach_um link_um halo_um} {
             set sum_x 0
             set sum_y 0
             foreach i $members {
-                set flop [lindex $flops $i]
-                [$flop findITerm CLK] disconnect
-                [$flop findITerm CLK] connect $net
+                set sink [lindex $sinks $i]
+                $sink disconnect
+                $sink connect $net
                 lassign [lindex $points $i] x y
                 incr sum_x $x
                 incr sum_y $y
             }
             $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
             $copy setPlacementStatus PLACED
-            puts [format "qm_top: %d of %d flops of %s on %s" [llength $members] $count [$inst getName] [$copy getName]]
+            puts [format "qm_top: %d of %d sinks of %s on %s" [llength $members] $count [$inst getName] [$copy getName]]
             incr copies
         }
     }
-    puts "qm_top: $copies leaf copies for flops out of reach or behind a macro, $moved leaf buffers moved"
+    puts "qm_top: $copies leaf copies for sinks out of reach or behind a macro, $moved leaf buffers moved"
     return $copies
 }
 
