@@ -74,6 +74,8 @@ placed 114 filler cells.
 
 The stage was run again with commit e82ec3d. Its route read 336
 violations after the first pass and 282 after the second, about as many
-as before, so decap placed again was not their cause, or not the only
-one. The route was still running when this record was written; its
-violation report is written at its end, and the cause is not yet known.
+as before, and stopped with DRT-1231 on the same pin,
+``u_loc_match/d3_way_flex[2]/SI``. Decap placed again was not the cause;
+the cause is not yet known. The stage then took every wire off and routed
+the whole block again (14,068 violations after its first pass); that
+route was running when this record was written.

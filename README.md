@@ -38,7 +38,7 @@ of the mended design at this commit.
 |---|---|---|---|---|---|
 | frozen | **SIGNOFF PASS**, 28 passed | not signed off: run top 20 routed the mended top to 0 markers, and its extracted route read setup -369.5 ps at SS (one 106 um net of the buckets on thin layers) and ring_clk hold -144.3 ps at FF (one ring_clk leaf for the pins of two partitions, 13.6 and 122.8 um from its buffer); its later stages were stopped | none | pipe 17, top 20 | 4a4ff7d, b6a3f6f |
 | `eco1` | **SIGNOFF FAIL**, 27 passed, failed slack, electrical and record: route converged (0 markers) without AO333 cells, but hold misses at scan inputs of `u_config` (worst -90.0 ps at FF) and 29 slew pins over 0.32 ns at SS; the whole-block route rerouted the clock tree too, and the stage has no hold repair after it | not yet built | 472 added, 41 moved | eco 14 | e82ec3d |
-| `eco2` | not signed off: route converged (0 markers, run eco 13); the route of its slew stage's three buffers stopped with DRT-1231, and again read about 300 violations after two passes with decap cleared only around them (running at this commit); the clock tree was rerouted as in `eco1` | not yet built | 246 added, 3 moved (and 3 slew buffers) | eco 13 | b8e3065, e82ec3d |
+| `eco2` | not signed off: route converged (0 markers, run eco 13); the route of its slew stage's three buffers stopped with DRT-1231, and again with decap cleared only around them; the whole block was being routed again at this commit; the clock tree was rerouted as in `eco1` | not yet built | 246 added, 3 moved (and 3 slew buffers) | eco 13 | b8e3065, e82ec3d |
 
 The layouts of the RTL before the mends no longer describe the design, and
 their records stay in `runs/`: `qm_pipe` SIGNOFF PASS, 28 passed (run
@@ -181,9 +181,13 @@ Open:
     `u_pipe3/ring_out_ready` on the global route's parasitics and added
     3,638 hold buffers. Run top 20's route showed that reading to be the
     route's own, and commit d39c9a2 returns the stage to those parasitics.
-  - Next: a ring_clk leaf of its own beside each partition's pin; and
-    buffering of the buckets' wide nets that does not make run top 19's
-    long BUFx16f chains.
+  - The tree stage now gives each partition clock pin a leaf buffer of
+    its own beside it (commit 00f2e20). Run top 21 builds the top with it
+    from the tree stage on: the tree stage split both ring_clk leaves of
+    two partitions and left the clk tree as in run top 19; its later
+    stages were running at this commit, to be judged at global route.
+  - Next: buffering of the buckets' wide nets that does not make run top
+    19's long BUFx16f chains.
   - Its clock slew (pending entry `qm_top:clocks:slew/*/TT`) and its
     static IR drop at 45.36 um bumps (pending entries `qm_top:ir:drop/VDD`
     and `drop/VSS`) are expected to miss, and so is the own IR sum of both
@@ -205,10 +209,11 @@ Open:
     buffers on nets with new loads, and their route among the wires that
     stay read about 300 violations after each of its first two passes
     and stopped with DRT-1231. With decap cleared only around the buffers
-    (commit e82ec3d) the route read 336 and 282 violations after its first
-    two passes, about as many, and was still running at this commit; the
-    cause of those violations is not yet known. The clock tree was
-    rerouted as in `eco1`, so the same misses are expected.
+    (commit e82ec3d) the route read 336 and 282 violations and stopped
+    with DRT-1231 on the same pin, so decap was not the cause; the cause
+    is not yet known. The stage then routed the whole block, which was
+    running at this commit. The clock tree was rerouted as in `eco1`, so
+    the same misses are expected.
   - No revision top has been built on the mended design, so the revision
     tops' scan chains are not yet listed; the pending entries of the
     revision tops mirror the frozen top's.
