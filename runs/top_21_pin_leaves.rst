@@ -41,3 +41,35 @@ Tree stage
 Each ring_clk leaf of two partitions became two leaves, one buffer beside
 each pin (the original moved to one of them). The clk tree came out as in
 run top 19 (56 copies, 18 buffers moved, the same register window).
+
+Global route
+============
+
+=================  ============================================================  =======
+Stage              Figures from the stage log                                    Time
+=================  ============================================================  =======
+``4_2_repair``     worst setup slack +10.53 ps (as in run top 19)                1,903 s
+``4_3_hold``       hold -32.01 ps before, +9.08 ps after (as in run top 19)      2,472 s
+``5_1_grt``        partition clk pins 279.9 to 280.2 ps; top registers 507.5     745 s
+                   to 605.1 ps; flat insertion 452.5 to 605.1 ps, skew
+                   152.6 ps (138.1 ps in run top 19)
+=================  ============================================================  =======
+
+A scratch session at FF in flow mode routed ``5_1_grt`` globally as the
+hold stage does and read the global route's parasitics:
+
+======================================  ===================  ===================
+Reading                                 Run top 19           Run top 21
+======================================  ===================  ===================
+ring_clk at ``u_pipe3/ring_clk``        882.1 ps             186.4 ps
+ring_clk at the four partition pins     not read             152.3 to 186.4 ps
+Worst ring_clk hold                     -629.8 ps            +15.0 ps
+Worst clk hold (buckets' scan inputs)   not read             -36.3 ps
+======================================  ===================  ===================
+
+(Run top 19's figures are from its ``5_2_setup`` database, read the same
+way.) The ring_clk misses are gone at global route; the clk misses are of
+the size that the hold stage mends. The session ended before the hold
+stage and the route, so the buckets' setup path of run top 20 is not yet
+read on this build.
+

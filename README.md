@@ -36,7 +36,7 @@ of the mended design at this commit.
 
 | Revision | `qm_pipe` | `qm_top` | Instances added or moved | Runs | Commit |
 |---|---|---|---|---|---|
-| frozen | **SIGNOFF PASS**, 28 passed | not signed off: run top 20 routed the mended top to 0 markers, and its extracted route read setup -369.5 ps at SS (one 106 um net of the buckets on thin layers) and ring_clk hold -144.3 ps at FF (one ring_clk leaf for the pins of two partitions, 13.6 and 122.8 um from its buffer); its later stages were stopped | none | pipe 17, top 20 | 4a4ff7d, b6a3f6f |
+| frozen | **SIGNOFF PASS**, 28 passed | not signed off: run top 21 (a leaf buffer beside each partition clock pin, commit 00f2e20) reached global route with the ring_clk hold misses gone; run top 20 routed the mended top to 0 markers, and its extracted route read setup -369.5 ps at SS (one 106 um net of the buckets on thin layers) and ring_clk hold -144.3 ps at FF (one ring_clk leaf for the pins of two partitions, 13.6 and 122.8 um from its buffer); its later stages were stopped | none | pipe 17, top 20, top 21 | 4a4ff7d, b6a3f6f, 00f2e20 |
 | `eco1` | **SIGNOFF FAIL**, 27 passed, failed slack, electrical and record: route converged (0 markers) without AO333 cells, but hold misses at scan inputs of `u_config` (worst -90.0 ps at FF) and 29 slew pins over 0.32 ns at SS; the whole-block route rerouted the clock tree too, and the stage has no hold repair after it | not yet built | 472 added, 41 moved | eco 14 | e82ec3d |
 | `eco2` | not signed off: route converged (0 markers, run eco 13); the route of its slew stage's three buffers stopped with DRT-1231, and again with decap cleared only around them; the whole block was being routed again at this commit; the clock tree was rerouted as in `eco1` | not yet built | 246 added, 3 moved (and 3 slew buffers) | eco 13 | b8e3065, e82ec3d |
 
@@ -183,9 +183,11 @@ Open:
     route's own, and commit d39c9a2 returns the stage to those parasitics.
   - The tree stage now gives each partition clock pin a leaf buffer of
     its own beside it (commit 00f2e20). Run top 21 builds the top with it
-    from the tree stage on: the tree stage split both ring_clk leaves of
-    two partitions and left the clk tree as in run top 19; its later
-    stages were running at this commit, to be judged at global route.
+    from the tree stage on. At global route ring_clk reached the four
+    partition pins at 152.3 to 186.4 ps at FF (`u_pipe3` at 882.1 ps in
+    run top 19), and the worst ring_clk hold read +15.0 ps (-629.8 ps in
+    run top 19). Its global-route setup stage was running at this commit;
+    the hold stage and the route are not yet run.
   - Next: buffering of the buckets' wide nets that does not make run top
     19's long BUFx16f chains.
   - Its clock slew (pending entry `qm_top:clocks:slew/*/TT`) and its
