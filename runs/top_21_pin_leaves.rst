@@ -53,6 +53,8 @@ Stage              Figures from the stage log                                   
 ``5_1_grt``        partition clk pins 279.9 to 280.2 ps; top registers 507.5     745 s
                    to 605.1 ps; flat insertion 452.5 to 605.1 ps, skew
                    152.6 ps (138.1 ps in run top 19)
+``5_2_setup``      -651.18 ps before repair, -524.31 ps after (run top 19:       1,086 s
+                   -1,359.48 and -571.99 ps); TNS -146,543 to -14,897 ps
 =================  ============================================================  =======
 
 A scratch session at FF in flow mode routed ``5_1_grt`` globally as the
@@ -71,5 +73,5 @@ Worst clk hold (buckets' scan inputs)   not read             -36.3 ps
 way.) The ring_clk misses are gone at global route; the clk misses are of
 the size that the hold stage mends. The session ended before the hold
 stage and the route, so the buckets' setup path of run top 20 is not yet
-read on this build.
+read on this build; the setup stage's worst endpoints were not listed.
 

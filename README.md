@@ -186,8 +186,8 @@ Open:
     from the tree stage on. At global route ring_clk reached the four
     partition pins at 152.3 to 186.4 ps at FF (`u_pipe3` at 882.1 ps in
     run top 19), and the worst ring_clk hold read +15.0 ps (-629.8 ps in
-    run top 19). Its global-route setup stage was running at this commit;
-    the hold stage and the route are not yet run.
+    run top 19). Its global-route setup stage left -524.31 ps (run top
+    19: -571.99 ps); the hold stage and the route are not yet run.
   - Next: buffering of the buckets' wide nets that does not make run top
     19's long BUFx16f chains.
   - Its clock slew (pending entry `qm_top:clocks:slew/*/TT`) and its
